@@ -61,7 +61,7 @@ hrdata           out    32     hclk   Read data
 scan_en          in     1             Scan shift enable, 0 in use
 test_mode        in     1             Test mode, 0 in use
 scan_in          in     8             Scan chain inputs
-scan_out         out    8             Scan chain outputs, 0 outside test
+scan_out         out    8             Scan chain outputs, to be ignored in use
 ===============  =====  =====  =====  ==============================================================
 
 Every output of the clk domain comes from a register. ``rd_ready`` acts

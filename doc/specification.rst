@@ -1,0 +1,622 @@
+.. ----------------------------------------------------------------------
+.. specification.rst  Architecture, floorplan and budgets of the ZSW block
+.. ----------------------------------------------------------------------
+
+=====================================
+ZSW segment writer: specification
+=====================================
+
+1 Design
+========
+
+The zero-suppressing segment writer (ZSW) sits between the eight ADC
+back-ends of a waveform digitizer and its readout serializer. Every clock
+brings two 12-bit samples per channel. The block subtracts a pedestal,
+keeps windows of samples around threshold crossings and stores them as
+64-word segments in eight 512 x 32 SRAM banks. A trigger accept qualifies
+the segments that start near its time, and the readout sends qualified
+segments out as a 32-bit stream. Segments that no trigger wants age out,
+and sent segments are freed when the receiver acknowledges them.
+
+The block is built flat in sky130hd as one level, ``zsw``, at 90 MHz.
+Beside the eight banks it holds about 31,000 placed cells by the first
+estimate of section 2.1, against the requirements' estimate of about
+35,000. A second sign-off configuration, ``zsw_eco``, takes the
+header-flag change of section 10 as an ECO on the routed base.
+
+Data flows from south to north. Samples enter on the south edge and pass
+the channel front ends and histories in the south band. Packers, header
+muxes and the write crossbar stand at the foot of a central spine, and
+each word is written through port 0 of its bank. Port 1 reads segments
+back into the spine, and the readout engine sends them from the north
+edge, where the trigger and acknowledge ports also are.
+
+Everything seen at the ports and registers is specified in *ZSW segment
+writer: interface*, which this document does not repeat. The findings of
+the design review and their covers are kept in *ZSW segment writer:
+design review*.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The units are listed in the next table in the order of the data flow.
+The cell counts are first estimates at a pre-trigger depth ``D`` of 32
+samples, registers included. The last column is filled in from the first
+synthesis.
+
+===================================  ========================  ======  ==============================================  ========  =======================
+Unit                                 Module                    Copies  Function                                        Estimate  Synthesized
+===================================  ========================  ======  ==============================================  ========  =======================
+Input register, pedestal, threshold  ``zsw_frontend``          8       Registers the pair, subtracts the pedestal,     1,800     pending first synthesis
+                                                                       flags a crossing
+History                              ``zsw_history``           8       ``D/2`` stages of 24 data bits and a valid bit  3,300     pending first synthesis
+Window builder                       ``zsw_window``            8       Pre and post extension, merging, fill and       2,000     pending first synthesis
+                                                                       continuation
+Packer and header mux                ``zsw_packer``            8       Three 32-bit words per four pairs, header       5,000     pending first synthesis
+                                                                       words at close
+Timestamp                            ``zsw_timestamp``         1       48-bit sample count, two per clock              200       pending first synthesis
+Write crossbar                       ``zsw_crossbar``          1       8 x 8, one word per bank per clock, registered  2,200     pending first synthesis
+                                                                       beside the bank
+Bank                                 ``zsw_bank``              8       SRAM wrapper and read capture register          400       pending first synthesis
+Segment manager                      ``zsw_segment_manager``,  1       Free map, descriptors, trigger match, aging,    8,000     pending first synthesis
+                                     ``zsw_bank_claim``,               acknowledge, bank claims
+                                     ``zsw_trigger_match``,
+                                     ``zsw_time_range``
+Readout engine                       ``zsw_readout``           1       Segment selection, port 1 reads, skid buffer,   1,500     pending first synthesis
+                                                                       stream
+AHB-Lite slave and registers         ``zsw_ahb``,              1       Register map, clock-crossing handshake, status  2,500     pending first synthesis
+                                     ``zsw_registers``                 counters
+Wrappers                             ``zsw_clock_gate``,       many    Kit clock gate, two-flop synchronizer           300       pending first synthesis
+                                     ``zsw_sync``
+Total                                                                                                                  27,200    pending first synthesis
+===================================  ========================  ======  ==============================================  ========  =======================
+
+Buffering, the clock tree and timing repair are expected to bring the
+27,200 cells to about 31,000 placed. Each further 8 samples of depth add
+768 history flip-flops (4 stages of 24 bits in 8 channels) and their
+clock gates.
+
+The history shifts every clock. Each stage's data register is clocked
+through a gate that opens only when the stage before it holds a valid
+pair, so invalid pairs cost no data-register power. This is the
+clock gating described in "Instruction-Level Parallelism for Low-Power
+Embedded Processors" (J.-M. Puiatti), section 7.3, "The DEVIL Latch-Based
+Pipeline". At ``D`` = 32 the histories have 128 such gates.
+
+``D`` is 32 in the delivered revision (*ZSW segment writer: interface*,
+section 1). The requirements allow 16 to 48 samples after trial
+synthesis. A change of ``D`` after the first synthesis changes the
+interface document, this table and the outline together.
+
+2.2 Latency
+-----------
+
+The write latency is counted from the clock edge at which the input
+register takes a pair from ``smp_data`` (edge 0) to the edge at which
+the bank writes the last word holding its bits. The requirement is 23
+cycles at ``D`` = 32. The budget is given in the next table, with the
+edge that each stage reaches at ``D`` = 32.
+
+================================================================  ===========  ===========
+Stage                                                             Cycles       Edge
+================================================================  ===========  ===========
+Input register takes the pair                                                  0
+Pedestal subtraction and crossing flag                            1            1
+Window decision                                                   1            2
+History                                                           ``D/2``      18
+Packing, including the wait for a word to fill                    2            20
+Header mux, crossbar and the write register beside the bank       1            21
+Bank write                                                        1            22
+Spare                                                             1            23
+================================================================  ===========  ===========
+
+The design uses 22 cycles (``D/2 + 6``), as the interface document
+states in section 11.1, and keeps one spare. Because the history shifts
+whether or not ``smp_valid`` is high, the latency does not depend on the
+sample valid. Pre extension delays the window's start decision instead
+of tapping the history, so ``D`` alone sets the history's length.
+
+3 Segments and protocol
+=======================
+
+3.1 Summary
+-----------
+
+Segment numbering, the header, the segment states, claims, trigger
+accepts, aging, the readout stream and acknowledges are specified in
+*ZSW segment writer: interface*, sections 5 to 8. This section says how
+the design carries them out.
+
+The segment manager keeps a 64-bit free map and 64 descriptors, each
+with its lifecycle state, start time, qualified bit and length. For
+every bank it keeps one free segment ready for the next opening, so a
+claim never waits for a search of the free map.
+
+The claim arbiter (``zsw_bank_claim``) stands beside the crossbar at the
+foot of the spine. It holds the table of which channel holds each bank,
+and serves claims in the same cycle. Because idle channels hold no bank,
+nothing is ever revoked, and a free segment in an unheld bank serves any
+channel. The arbiter reports each opening to the descriptors, which mark
+the segment open and refresh that bank's ready segment in the next
+cycle. Openings in one bank are at least two cycles apart, because only
+the holding channel opens segments there and two of its windows are
+separated by at least one pair. A refresh in one cycle therefore serves
+every spacing of windows that the interface allows.
+
+A segment opens at its window's first pair, when the pair reaches the
+packing stage, and takes that pair's time as its start time. The bank
+is claimed in the cycle after the crossing flag is registered, which is
+never later than the first pair's arrival at the packing stage, so the
+segment can open as soon as the window does. A continuation after
+a fill and a later window in a bank that the channel still holds open
+their segments by the same rule. A segment is therefore visible to the
+trigger match from ``D/2 + 2`` cycles after its first pair, which is the
+minimum trigger latency of *ZSW segment writer: interface*, section 6.
+
+3.2 Trigger match
+-----------------
+
+The match is a pipeline of four registers. The first takes the accept.
+The second holds 8 registered copies of the window bounds, each feeding
+the comparators of one bank. The third holds the 64 comparison results,
+and the fourth is the descriptor update, which sets the qualified bit at
+edge 3 after the accept. The requirement allows 4. The pipeline takes an
+accept in every cycle.
+
+In the update stage a comparison result is applied only to a descriptor
+that is still open or closed. Qualification wins over aging in the same
+cycle. A descriptor's state is written only in this stage, so there is no
+freeze of updates while comparisons are in flight, and an acknowledge in
+the cycle after a segment's last word always finds it delivered.
+
+3.3 Protocol models
+-------------------
+
+The ownership and ordering rules between the windows, the claim arbiter,
+the descriptors, the readout and the receiver form a protocol. It is
+model-checked in Murphi before the segment manager's RTL is written,
+with two channels, two banks of two segments each and a small
+timestamp. One model exchanges messages, and a message that a state does
+not expect is an error. The other follows the segment manager's pipeline
+cycle by cycle, with all its tables and only the stalls and bypasses
+stated here. Both check ownership, data, order and deadlock, and
+``make model`` runs them outside CI.
+
+4 Banks
+=======
+
+Each bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` inside
+``zsw_bank``. Port 0 only writes, with ``wmask0`` tied high, and port 1
+only reads. The instance of bank ``b`` is ``u_bank_<b>.u_sram``. The
+facts that the floorplan and the timing rest on are given in the next
+table.
+
+=============================  ===================================================================
+Item                           Value
+=============================  ===================================================================
+Size                           683.1 x 416.54 um
+Supplies                       ``vccd1`` and ``vssd1``, a ring on met4
+Port 0 pins                    Data, mask and two address bits on the bottom edge, 80 to 296 um
+                               from the left corner. Other address bits, select, write enable
+                               and clock on the left edge, near the bottom.
+Port 1 pins                    Data on the top edge, 143 to 530 um from the left corner. Address,
+                               select and clock on the right edge and at the right-hand corners.
+Read data                      0.38 to 0.53 ns after the falling edge of ``clk1``
+Minimum period                 1.96 ns
+Pin slew limit                 0.04 ns on the address and mask pins
+Timing view                    Typical (1.8 V, 25 C) only
+Power for static IR drop       8 mW each
+=============================  ===================================================================
+
+Because the kit gives a typical view only, sign-off derates the banks by
+10% at every corner, and every figure that rests on this view (the read
+half cycle of section 8, power and IR drop) is an estimate. No cell in
+the library meets the 0.04 ns slew limit. The layout runs from a copy of
+the view without that limit, the constraints hold those pins to the
+design's own maximum transition, and the pins are listed with this reason
+as exceptions to the electrical check.
+
+5 Floorplan
+===========
+
+5.1 Arrangement
+---------------
+
+The banks stand in two columns of four, flush with the west and east
+core edges. Bank ``b`` is in row ``b/2`` and column ``b mod 2``, column 0
+being the west one. Rows 0 and 2 are upright and rows 1 and 3 are
+flipped about the x axis, and the west column is mirrored about the y
+axis. The orientations that follow are given in the next table.
+
+=====  =======================  ===========  ===========
+Row    Bottom edge (core y)     West column  East column
+=====  =======================  ===========  ===========
+0      150 um                   MY           R0
+1      607 um                   R180         MX
+2      1,103 um                 MY           R0
+3      1,560 um                 R180         MX
+=====  =======================  ===========  ===========
+
+With these orientations port 1 of rows 0 and 1 face each other across a
+read gap, port 0 of rows 1 and 2 face each other across the write gap,
+and port 1 of rows 2 and 3 face each other across a second read gap.
+Port 0 of row 0 faces the south band and that of row 3 the north band.
+Every bank turns its port 0 control pins towards the spine and its port
+1 address pins towards the die edge.
+
+5.2 Sizes
+---------
+
+The core width is set by the banks and the spine. Two banks take
+2 x 683.1 = 1,366.2 um, and a core of 1,600 um leaves a spine of
+233.8 um between the columns. The spine must carry the buses of
+section 5.4, which need about 400 vertical tracks, and it must hold the
+packers, crossbar and segment manager at a density near that of the
+bands.
+
+The core height is the bank stack plus the two bands. The stack is four
+banks of 416.54 um, two read gaps of 40.46 um and a write gap of
+79.46 um, 1,826.54 um in all. A read gap must carry 32 read-data wires
+after the column mux on met3 (22 um of tracks) and hold the capture
+registers, which sets it near 40 um. The write gap must carry two write
+buses of 42 wires and 20 address and select wires back to the spine
+face on each side (104 wires, 71 um of met3 tracks), which sets it near
+80 um. The south band is 150 um, the height at which its 0.14 mm2 of
+front ends, histories and window builders reach about 58% density over
+the full width. The north band takes what is left of the planned height,
+57.46 um. The core is 1,600 x 2,034 um.
+
+The die adds a margin of 20 um on the west and east sides and 10 um on
+the south and north. The west and east margins carry the shared port 1
+address and select wires to the banks' outer edges, and the west margin
+also the pins. The die is 1,640 x 2,054 um, with an aspect of 1.25
+against the required 1.2 to 1.6.
+
+The layout lays the core on whole placement sites (0.46 um) and rows
+(2.72 um), which makes it 1,599.42 x 2,031.84 um, with margins of 20.24
+and 10.88 um. It also moves each bank row by at most 3.45 um, half of the router's
+6.9 um grid, so that the bank's top edge lies 1.0 um above a grid line,
+because channel mouths at larger offsets overflowed in global routing.
+A gap or band then differs from its planned height by at most 6.9 um.
+
+5.3 Utilization and regions
+---------------------------
+
+Utilization is the area of the placed standard cells without fill,
+decap and taps (the sign-off figure ``cell_area_um2``), divided by the
+core area less the bank footprints (``core_area_um2`` less
+``macro_area_um2``). The target is 48%. Sign-off's own figure
+``utilisation_pct`` counts the banks, so the project's script measures
+this one.
+
+The banks cover 8 x 284,538 = 2,276,308 um2 of the 3,254,400 um2 core,
+which leaves 978,092 um2. At 48% the planned outline holds 469,484 um2
+of cells. The regions and their planned contents are given in the next
+table, with the logic area as estimated before buffering.
+
+================  =================  ==========  ===========  =======  ================================================
+Region            Core y (um)        Area (mm2)  Logic (mm2)  Density  Contents
+================  =================  ==========  ===========  =======  ================================================
+South band        0 to 150           0.240       0.140        58%      Input registers above their pins (channel 0 west
+                                                                       to 7 east), front ends, histories, window
+                                                                       builders, AHB-Lite slave and registers at the
+                                                                       west end, write registers of row 0
+Read gap 0 and 1  566.54 to 607      0.055       0.005        9%       Capture registers of rows 0 and 1, a 2:1 mux
+                                                                       per column
+Write gap         1,023.54 to 1,103  0.109       0.005        5%       Write registers of rows 1 and 2
+Read gap 2 and 3  1,519.54 to 1,560  0.055       0.005        9%       Capture registers of rows 2 and 3
+North band        1,976.54 to 2,034  0.092       0.030        33%      Readout engine and output registers, trigger
+                                                                       input and fan-out, acknowledge, write registers
+                                                                       of row 3
+Spine             150 to 1,976.54    0.427       0.180        42%      Packers, header muxes, claim arbiter and
+                                                                       crossbar at the foot, descriptors and trigger
+                                                                       match in the upper half, read return and write
+                                                                       buses
+Total                                0.978       0.365        37%
+================  =================  ==========  ===========  =======  ================================================
+
+The gap areas leave out the spine, which is counted once. The logic adds
+up to 37%. The remaining 11 points up to 48% are left for buffering, the
+clock tree and timing repair, which take about 7 to 10 points of
+utilization in this kit. The layout caps the read gaps at 30% and the write
+gap at 25% placement density, to keep their tracks for the buses.
+
+The outline is fixed at RTL freeze from the cell area ``A`` measured
+then. The width stays 1,600 um, and the bank stack, gaps and north band
+keep their heights, so only the south band changes. A deeper history
+adds its area there. The free area outside the south band
+is 738,092 um2, so the south band's height is
+``(A / 0.48 - 738,092) / 1,600`` um. This is 150 um at the planned
+469,484 um2, and each further 1,000 um2 of cells adds 1.3 um. The
+die's aspect stays within 1.2 to 1.6 for ``A`` between about 403,000
+and 907,000 um2, where the south band would be 64 um and 720 um tall.
+
+5.4 Wire demand
+---------------
+
+The channels are sized by the wires that cross them. The demand at the
+busiest places is given in the next table, against the sky130hd track
+pitches of 0.46 um on met2, 0.68 um on met3 and 0.92 um on met4. Vertical
+runs use met2 and met4, horizontal runs met3.
+
+====================  =================================================================  ===================================  =====
+Place                 Signals                                                            Tracks available                     Use
+====================  =================================================================  ===================================  =====
+Spine at row 1        6 write buses of 42 (data, address, select), 32 read return,       508 met2 and 254 met4 in 233.8 um    53%
+                      20 read address and select, about 100 segment manager links,
+                      about 404 in all
+Write gap, each side  2 buses of 42, and 20 returning to the address pins on the spine   116 met3 in 79.46 um, and met1       90%
+                      face, 104 in all
+Read gap, each side   32 after the column mux                                            59 met3 in 40.46 um                  54%
+====================  =================================================================  ===================================  =====
+
+No met4 strap crosses the gaps, so their met3 and met4 stay free for
+signals. The met4 straps over the spine take a part of its 254 met4
+tracks, which the use figure does not count.
+
+6 Clocks, resets and modes
+==========================
+
+The block has two clocks with no phase relation, given in the next
+table. The clock pins, the reset behaviour and the handshake between the
+domains are specified in *ZSW segment writer: interface*, section 3.
+
+=======  ==================  ===========  ===============  ==============================================================
+Clock    Functional          Scan shift   Setup / hold     Drives
+                                          uncertainty
+=======  ==================  ===========  ===============  ==============================================================
+clk      90 MHz (11.111 ns)  40 ns        0.33 / 0.05 ns   Sample path, banks, segment manager, readout, configuration
+                                                           registers
+hclk     50 MHz (20 ns)      40 ns        0.6 / 0.05 ns    AHB-Lite slave and its side of the register handshake
+=======  ==================  ===========  ===============  ==============================================================
+
+Each clock has its own reset, as given in the next table.
+
+=========  ======  =========================================================================================
+Reset      Clock   Implementation
+=========  ======  =========================================================================================
+rst_n      clk     Asserted asynchronously, released through a two-flop synchronizer in the block. Its path
+                   to both synchronizer flops is bounded to half a clk period.
+hresetn    hclk    Drives the hclk registers' asynchronous reset directly. It is released in step with hclk,
+                   so it has an input delay on hclk and its recovery and removal are timed.
+=========  ======  =========================================================================================
+
+A synchronizer on ``hresetn`` would hold the slave in reset during the
+first transfer after release while ``hreadyout`` is high, and that
+transfer would be lost. This is why ``hresetn`` is timed instead.
+
+The sign-off modes are given in the next table.
+
+============  =========  ===========  ====================================================================
+Mode          scan_en    test_mode    Use
+============  =========  ===========  ====================================================================
+func          0          0            Normal operation, clk at 11.111 ns and hclk at 20 ns
+scan_shift    1          1            Scan shift, both clocks at 40 ns, every clock gate open, every
+                                      asynchronous reset held released
+============  =========  ===========  ====================================================================
+
+7 Power grid and clock trees
+============================
+
+7.1 Power grid
+--------------
+
+The grid has met1 rails in every cell row, met4 straps over the spine
+and the bands, and met5 straps across the whole core. The met5 straps
+join each bank's met4 ring by via4. No met4 strap crosses a gap, and the
+rails in the gaps are fed from the spine and the die margins. Signals
+use met1 to met5. The block's supply pins are the met5 straps at the
+core edge.
+
+The static IR drop must stay within 3% of the supply on each rail at the
+workload's power, with each bank counted at 8 mW. At the typical corner
+that is 54 mV. The eight banks alone draw 64 mW. The drop on the chip's
+own grid down to these pins is not part of this figure and must be
+shared out at chip level (*ZSW segment writer: integration notes*,
+section 7).
+
+7.2 Clock trees
+---------------
+
+The clk tree starts at the west pin and runs up the spine, with branches
+into the south band, the gaps and the north band. Both clock pins of each
+bank are balanced with the registers that launch into and capture from
+that bank, so the read half cycle of section 8 is not shortened by skew.
+The registers on port paths are kept near the mean clock arrival, within
+sign-off's port-register skew bound. The hclk tree serves the south-west
+corner, where the AHB-Lite slave stands.
+
+Clock gates are ``zsw_clock_gate`` instances of the kit's
+``sky130_fd_sc_hd__sdlclkp`` cells, with ``scan_en`` on the test enable.
+The history's gates of section 2.1 are the largest group.
+
+8 Timing budgets
+================
+
+8.1 Ports
+---------
+
+Port budgets count from the mean clock arrival at the registers. Each
+budget is converted in the next table into the time left inside the
+block between the pin and the register, setup or clock-to-output
+included, after the setup uncertainty. Every port of the sample, trigger,
+readout and acknowledge interfaces goes straight to or from a register
+at its edge, except ``rd_ready``.
+
+=============================================  =====  ==================  =======================  =========================
+Ports                                          Clock  Budget outside      Inside the block         Path
+=============================================  =====  ==================  =======================  =========================
+``smp_valid``, ``smp_data``                    clk    input 4.4 ns        6.38 ns                  Pin to input register
+``trg_valid``, ``trg_time``                    clk    input 5.5 ns        5.28 ns                  Pin to input register
+``ack_valid``, ``ack_segment``                 clk    input 5.0 ns        5.78 ns                  Pin to input register
+``rd_ready``                                   clk    input 5.0 ns        5.78 ns                  Pin through the load
+                                                                                                   enable gates to the
+                                                                                                   stream's output register
+``rd_valid``, ``rd_data``, ``rd_segment``,     clk    output 5.0 ns       5.78 ns                  Output register to pin
+``rd_last``
+AHB-Lite inputs and ``hresetn``                hclk   input 10 ns         9.4 ns                   Pin to register, or to
+                                                                                                   recovery for ``hresetn``
+``hreadyout``, ``hresp``, ``hrdata``           hclk   output 10 ns        9.4 ns                   Register to pin
+=============================================  =====  ==================  =======================  =========================
+
+The minimum input and output delays are 0 ns, so hold at the port
+registers is checked against a launch at the mean clock arrival. Every
+input, clocks included, is driven by a ``sky130_fd_sc_hd__buf_4``, and
+every output is loaded with 10 fF.
+The scan ports, ``scan_en`` and ``test_mode`` leave a fifth of the
+period outside the block, 8 ns in mode ``scan_shift``, where they are
+used.
+
+``rd_ready`` is not registered at the pin. A registered ready would make
+the output register's next value independent of whether the current word
+was taken, and a word would be lost or repeated at every change of
+ready. Its 5.78 ns must cover the pin, a few gates and the buffer tree
+to the enables of the 40 output bits.
+
+8.2 Internal paths
+------------------
+
+The paths that set the floorplan are given in the next table. All are
+met at the slow corner with 5% on-chip variation on cells and nets.
+
+==================================================  =====================  ======================================================
+Path                                                Limit                  Plan
+==================================================  =====================  ======================================================
+Bank read to capture register                       about 4.3 ns           Capture registers at the port 1 pins
+Packer register through header mux and crossbar     one cycle, up to       Select logic at the foot, buffered met3 and met4
+to the write register beside the bank               2.2 mm of wire
+Trigger accept to qualified bit                     3 cycles of 4          Section 3.2
+Claim arbiter, and a bank's ready-segment refresh   one cycle each         Arbiter at the foot beside the crossbar
+Crossings between clk and hclk                      one clk period         Synchronized request and acknowledge, held data
+==================================================  =====================  ======================================================
+
+A read has half a cycle. The address is taken at the rising edge and the
+data leave the bank after the falling edge, to be captured at the next
+rising edge. Of the 5.56 ns half period, the derated read delay takes
+0.58 ns (0.53 ns and 10%) and the setup uncertainty 0.33 ns, which leaves
+4.64 ns. After about 0.3 ns of setup for a scan flip-flop at the slow
+corner, about 4.3 ns remain for the wires and the column mux.
+
+The longest write path runs from the foot of the spine to a write
+register in the north band. It climbs 1.83 mm of spine and then runs up
+to 0.3 mm across to the port 0 data pins, which lie 80 to 296 um from
+the spine face, so it is up to 2.2 mm long. One cycle leaves 10.78 ns
+after uncertainty for the registers, the header mux, the crossbar select
+and the buffered wire.
+
+The trigger match fans one time out to 64 comparators. Each registered
+copy of the bounds drives the 8 comparators of one bank, and each
+comparator has a full cycle for one 16-bit subtraction and compare, so
+no stage carries both the fan-out and the compare.
+
+The claim arbiter serves up to 8 claims in channel order, each taking
+the lowest-numbered unheld bank with a free segment. The k-th claiming
+channel in channel order takes the k-th available bank from the bottom,
+which gives the result of a chain of eight priority pickers. The ranks
+are counted in parallel, because such a chain would not fit in one
+cycle at the slow corner. The arbiter and the
+holder table stand beside the crossbar, which the holder table steers,
+and next to the packers that ask for claims, so neither path carries a
+long wire.
+
+9 Test
+======
+
+Every flip-flop is a scan flip-flop, and the banks are on no chain.
+There are eight chains, each within one clock domain, as given in the
+next table. Chains are stitched by location after the first placement,
+and no chain ends on a synchronizer's first stage.
+
+===========  ========  ========================================
+Chains       Clock     Ports
+===========  ========  ========================================
+0 to 6       clk       ``scan_in[6:0]``, ``scan_out[6:0]``
+7            hclk      ``scan_in[7]``, ``scan_out[7]``
+===========  ========  ========================================
+
+Because each chain stays in one domain, no lockup latch is needed
+between clocks. Every clock gate uses a kit cell with a test enable,
+driven by ``scan_en``, and ``test_mode`` holds both asynchronous resets
+released. In the RTL the scan ports exist with the outputs tied low, and
+scan insertion rewires them.
+
+10 Header-flag ECO
+==================
+
+The later revision sets bit 31 of header word 1 of a segment that fills
+while its window goes on, and bit 30 of header word 1 of its
+continuation. It adds one flag flip-flop per channel in the header mux
+that feeds the crossbar. Banks, grid and clock tree stay frozen, at most
+150 cells may be added and at most 300 moved, and the new flip-flops
+join existing clock leaves and scan chains.
+
+The base revision prepares for this. It builds header word 1 in one
+register stage per channel at the foot of the spine beside row 0, with
+the two flag bits as separate constant inputs to that stage, so the ECO
+only replaces two constants per channel by the flag logic. The stage
+holds 24 scan flip-flops per channel (start time bits 47:32 and the
+sample count), 192 in all or about 5,000 um2.
+
+The lowest 200 um of the spine, beside row 0, is capped at 35% placement
+density. The region covers 233.8 x 200 = 46,760 um2, of which at least
+30,394 um2 stay free. The ECO adds at most about 1,300 um2 (8 scan
+flip-flops of 26 um2 and at most 142 other cells at an average of
+7.5 um2, between a two-input NAND and a two-input mux), about 4% of that
+free area, so the new cells can be legalized beside the registers
+that they change with few moves.
+
+The ECO is a script on the base's routed database. Its RTL change is a
+patch that the build applies to a copy, its netlist is proved equal to
+the patched RTL, and its sign-off records the cells added and moved.
+
+11 Sign-off
+===========
+
+Sign-off covers the two levels given in the next table, both in modes
+``func`` and ``scan_shift`` at the corners ss_100C_1v60 (slow, maximum
+RC), tt_025C_1v80 (typical) and ff_n40C_1v95 (fast, minimum RC).
+
+=========  =============================================================================
+Level      Content
+=========  =============================================================================
+zsw        Base revision, from RTL to GDS
+zsw_eco    Header-flag revision, an ECO on the base's routed database, with the base's
+           layout frozen except for the listed changes
+=========  =============================================================================
+
+``zsw`` is one flat level with the banks as macros, so sign-off's timing
+is already flat and no separate flat timing run is needed.
+
+The testbench prints the figures given in the next table, which the
+sign-off goals read with the prefix ``bench_``. Both levels have the
+same goals.
+
+=================================  ===============================================================  ==================================
+Figure                             Meaning                                                          Goal
+=================================  ===============================================================  ==================================
+``readout_words_per_kcycle``       Words sent per 1,000 cycles while qualified segments wait and    at least 1,000
+                                   ``rd_ready`` is high, in the workload run
+``max_write_latency_cycles``       Largest write latency of section 2.2 seen in a run               at most ``7 + D/2``
+``pretrigger_samples``             ``D``
+``max_qualify_latency_cycles``     Largest time from an accept to a qualified bit seen in a run,    at most 4
+                                   measured as the interface document states in section 11.3
+=================================  ===============================================================  ==================================
+
+The targets that sign-off does not measure are checked by the project's
+own scripts, as given in the next table.
+
+===================================================  ==========================================================
+Target                                               Check
+===================================================  ==========================================================
+Utilization 48% by the definition of section 5.3     Utilization script on the placed and the routed layout
+Outline, aspect 1.2 to 1.6, pin sides, keep-outs,    Floorplan check on the placed layout and the flow settings
+bank orientation, chains, routing layers
+Every scan chain shifts end to end                   Scan shift simulation
+No control output unknown after reset                Four-state simulation
+===================================================  ==========================================================
+
+The ECO level also bounds sign-off's frozen-layout figures
+``cells_added`` and ``cells_moved`` by goals of 150 and 300.
