@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------
+# Makefile  Build, check and sign-off targets of the ZSW block
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+PDK_ROOT     ?= /opt/pdk
+export PDK_ROOT
+
+# build/ is a link to a cache on the team's machines. Elsewhere it is made
+# here as a plain folder, or its target is made if the link dangles.
+BUILD_READY := $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; \
+                       elif [ ! -e build ]; then mkdir build; fi; test -d build && echo yes)
+ifneq ($(BUILD_READY),yes)
+$(error build/ is not a folder and could not be made)
+endif
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+RTL_LIST     := rtl/zsw.f
+RTL_FILES    := $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' $(RTL_LIST) 2>/dev/null)
+SDC_FILES    := $(wildcard constraints/*.sdc)
+SYNTH_SDC    := constraints/zsw_func.sdc
+
+SYNTH_DIR    := build/synth
+XCHECK_DIR   := build/xcheck
+LAYOUT_DIR   := $(CURDIR)/build/layout
+ZSW_NETLIST  := $(CURDIR)/$(SYNTH_DIR)/zsw.v
+ZSW_SDC      := $(CURDIR)/constraints/zsw.sdc
+export LAYOUT_DIR ZSW_NETLIST ZSW_SDC
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# $(call content_stamp,STAMP,FILES,WORDS) names a file that holds the hash
+# of the files' contents and the words (tool versions, options). It is
+# rewritten only when that hash changes, so a stage reruns on a change of
+# content and not of dates.
+define content_stamp
+$(shell mkdir -p $(dir $(1)); \
+    hash=$$( { printf '%s\n' '$(3)'; sha256sum $(2) 2>&1; } | sha256sum | cut -c1-64); \
+    [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(1); \
+    echo $(1))
+endef
+
+# A stage writes its results beside, then copies each one that changed, so
+# later stages see a new date only on new content.
+define copy_if_changed
+cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_STAMP := $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(SYNTH_VERSION))
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/zsw.v
+
+$(SYNTH_DIR)/synth.done: $(SYNTH_STAMP)
+	@rm -rf $(SYNTH_DIR)/run && mkdir -p $(SYNTH_DIR)/run
+	@$(call synth_recipe,$(RTL_LIST),$(SYNTH_SDC),$(SYNTH_DIR)/run)
+	@$(call copy_if_changed,$(SYNTH_DIR)/run/zsw.v,$(SYNTH_DIR)/zsw.v)
+	@cat $(SYNTH_DIR)/run/cells_by_module.txt
+	@touch $@
+
+$(SYNTH_DIR)/zsw.v: $(SYNTH_DIR)/synth.done ;
+
+# ----------------------------------------------------------------------
+# Constraints read on the synthesized netlist
+# ----------------------------------------------------------------------
+
+SDC_MODES := func scan_shift
+SDC_STAMP := $(call content_stamp,$(SYNTH_DIR)/constraints.sha256,$(SDC_FILES) constraints/check.tcl,)
+
+.PHONY: sdc-check
+sdc-check: $(foreach mode,$(SDC_MODES),$(SYNTH_DIR)/sdc_$(mode).rpt)
+
+$(SYNTH_DIR)/sdc_%.rpt: $(SYNTH_DIR)/zsw.v $(SDC_STAMP)
+	NETLIST=$< SDC=constraints/zsw_$*.sdc REPORT=$@.new openroad -no_init -exit constraints/check.tcl \
+	    > $(SYNTH_DIR)/sdc_$*.log 2>&1 || { cat $@.new 2>/dev/null; tail -20 $(SYNTH_DIR)/sdc_$*.log; exit 1; }
+	@mv $@.new $@
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+EQUIV_STAMP := $(call content_stamp,$(EQUIV_DIR)/inputs.sha256,$(RTL_LIST) $(RTL_FILES) $(EQUIV_TOOL_FILES),$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+.PHONY: equiv equiv-place equiv-finish
+equiv: $(EQUIV_DIR)/synth/pass
+
+$(EQUIV_DIR)/synth/pass: $(SYNTH_DIR)/zsw.v $(EQUIV_STAMP)
+	@rm -f $@
+	$(call equiv_recipe,$(SYNTH_DIR)/zsw.v,$(EQUIV_DIR)/synth,$(SYNTH_DIR)/run/stages,plain)
+	@touch $@
+
+# Layout netlists carry scan, so scan_en is held low and scan_out left out.
+equiv-place:  $(EQUIV_DIR)/3_place/pass
+equiv-finish: $(EQUIV_DIR)/6_finish/pass
+
+.PRECIOUS: $(EQUIV_DIR)/%/zsw.v
+$(EQUIV_DIR)/%/zsw.v: $(LAYOUT_DIR)/%/zsw.odb $(LAYOUT_NETLIST_FILES)
+	@mkdir -p $(@D)
+	$(call layout_netlist_recipe,$<,$@.new)
+	@$(call copy_if_changed,$@.new,$@)
+
+$(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/zsw.v $(SYNTH_DIR)/zsw.v $(EQUIV_STAMP)
+	@rm -f $@
+	$(call equiv_recipe,$<,$(EQUIV_DIR)/$*/proof,$(SYNTH_DIR)/run/stages,scan)
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------
+
+XCHECK_BENCH := tests/xcheck/zsw_xcheck_tb.sv
+XCHECK_STAMP := $(call content_stamp,$(XCHECK_DIR)/inputs.sha256,$(RTL_LIST) $(RTL_FILES) $(XCHECK_BENCH) $(SIM_TOOL_FILES),$(SIM_VERSION))
+
+.PHONY: xcheck
+xcheck: $(XCHECK_DIR)/pass
+
+$(XCHECK_DIR)/pass: $(XCHECK_STAMP)
+	@rm -f $@
+	$(call xcheck_recipe,$(RTL_FILES),$(XCHECK_BENCH),$(XCHECK_DIR)/xcheck.log)
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+.PHONY: place route gds handoff
+place: layout-place
+route: layout-route
+gds:   layout-gds
+handoff: layout-handoff
+else
+.PHONY: place route gds handoff layout-ci
+place route gds handoff layout-ci:
+	@echo "flow/layout.mk is missing, so there is no layout to make" >&2; exit 1
+endif
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIGS := $(wildcard signoff/zsw.toml signoff/zsw_eco.toml)
+
+.PHONY: signoff
+signoff: gds equiv-finish xcheck
+	@test -n "$(SIGNOFF_CONFIGS)" || { echo "no sign-off configuration in signoff/" >&2; exit 1; }
+	@for config in $(SIGNOFF_CONFIGS); do signoff run $$config || exit 1; done
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	signoff run signoff/zsw.toml --only lock,design,bench
+	$(MAKE) synth sdc-check equiv xcheck
+	$(MAKE) layout-ci
+	$(MAKE) equiv-place
+
+# ----------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------
+
+.PHONY: model
+model:
+	@test -f model/model.mk || { echo "model/model.mk is missing" >&2; exit 1; }
+	$(MAKE) -f model/model.mk
+
+# ----------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf build/*
