@@ -1,0 +1,162 @@
+// ----------------------------------------------------------------------
+// zsw_ahb.sv  AHB-Lite slave and register request handshake
+// ----------------------------------------------------------------------
+module zsw_ahb (
+  input  logic        hclk,
+  input  logic        rst_n,
+
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  // SEQ and NONSEQ are served alike, so htrans[0] is not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  output logic        request,
+  output logic        request_write,
+  output logic [3:0]  request_address,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data,
+  input  logic        clk_ready
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_DATA,
+    PENDING,
+    WAIT_ACK,
+    ERROR
+  } ahb_state_t;
+
+  ahb_state_t  state;
+  logic        acknowledge_synced;
+  logic        clk_ready_synced;
+  logic [1:0]  settle;
+  logic        settled;
+  logic        clk_down;
+  logic        may_request;
+  logic        selected;
+  logic        word_transfer;
+  logic        mapped;
+
+  // ======================================================================
+  // Crossings from the clk domain
+  // ======================================================================
+  zsw_sync #(
+    .WIDTH (2)
+  ) u_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     ({clk_ready, acknowledge}),
+    .q     ({clk_ready_synced, acknowledge_synced})
+  );
+
+  // The synchronizer restarts at 0 with hresetn, which would read as an
+  // acknowledge already low and a clk domain in reset. Both are trusted
+  // only once it has sampled twice, so that an acknowledge left high by a
+  // cut transfer is waited out.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign settled     = settle[1];
+  assign clk_down    = settled & ~clk_ready_synced;
+  assign may_request = settled & clk_ready_synced & ~acknowledge_synced;
+
+  // ======================================================================
+  // Transfer decode
+  // ======================================================================
+  assign selected      = hsel & htrans[1] & hready;
+  assign word_transfer = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
+  assign mapped        = (haddr[11:7] == 5'd0) & ~haddr[5];
+
+  // ======================================================================
+  // Transfer sequencing
+  // ======================================================================
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= IDLE;
+      hreadyout       <= 1'b1;
+      hresp           <= 1'b0;
+      hrdata          <= '0;
+      request         <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+    end else begin
+      case (state)
+        WRITE_DATA, PENDING: begin
+          if (clk_down) begin
+            hresp <= 1'b1;
+            state <= ERROR;
+          end else if (may_request) begin
+            request <= 1'b1;
+            state   <= WAIT_ACK;
+          end else begin
+            state <= PENDING;
+          end
+        end
+        WAIT_ACK: begin
+          if (!clk_ready_synced) begin
+            request <= 1'b0;
+            hresp   <= 1'b1;
+            state   <= ERROR;
+          end else if (acknowledge_synced) begin
+            request   <= 1'b0;
+            hreadyout <= 1'b1;
+            hrdata    <= response_data;
+            state     <= IDLE;
+          end
+        end
+        ERROR: begin
+          hreadyout <= 1'b1;
+          state     <= IDLE;
+        end
+        default: begin
+          hresp <= 1'b0;
+          if (selected && !word_transfer) begin
+            hreadyout <= 1'b0;
+            hresp     <= 1'b1;
+            state     <= ERROR;
+          end else if (selected && !mapped) begin
+            hrdata <= '0;
+          end else if (selected) begin
+            hreadyout       <= 1'b0;
+            request_write   <= hwrite;
+            request_address <= {haddr[6], haddr[4:2]};
+            if (clk_down) begin
+              hresp <= 1'b1;
+              state <= ERROR;
+            end else if (hwrite) begin
+              state <= WRITE_DATA;
+            end else if (may_request) begin
+              request <= 1'b1;
+              state   <= WAIT_ACK;
+            end else begin
+              state <= PENDING;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Write data arrives in the first data-phase cycle
+  always_ff @(posedge hclk) begin
+    if (state == WRITE_DATA) begin
+      request_data <= hwdata;
+    end
+  end
+
+endmodule

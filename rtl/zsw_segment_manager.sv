@@ -1,0 +1,363 @@
+// ----------------------------------------------------------------------
+// zsw_segment_manager.sv  Segment descriptors, free map, aging and ack
+// ----------------------------------------------------------------------
+module zsw_segment_manager
+  import zsw_pkg::*;
+#(
+  localparam int BANK_BITS    = $clog2(BANKS),
+  localparam int SLOT_BITS    = $clog2(SLOTS),
+  localparam int SEGMENT_BITS = BANK_BITS + SLOT_BITS,
+  localparam int SEGMENTS     = BANKS * SLOTS
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic [15:0]                            time_now,
+
+  input  logic                                   trg_valid,
+  input  logic [15:0]                            trg_time,
+  input  logic                                   ack_valid,
+  input  logic [SEGMENT_BITS-1:0]                ack_segment,
+
+  input  logic [15:0]                            trigger_before,
+  input  logic [15:0]                            trigger_after,
+  input  logic [14:0]                            age_samples,
+
+  output logic [BANKS-1:0]                       ready_valid,
+  output logic [BANKS-1:0][SLOT_BITS-1:0]        ready_slot,
+  input  logic [CHANNELS-1:0]                    open,
+  input  logic [CHANNELS-1:0][BANK_BITS-1:0]     open_bank,
+  input  logic [CHANNELS-1:0][15:0]              open_start,
+  input  logic [CHANNELS-1:0]                    close,
+  input  logic [CHANNELS-1:0][SEGMENT_BITS-1:0]  close_segment,
+  input  logic [CHANNELS-1:0][5:0]               close_words,
+
+  output logic [SEGMENTS-1:0]                    waiting,
+  input  logic                                   drain_start,
+  input  logic [SEGMENT_BITS-1:0]                drain_segment,
+  output logic [5:0]                             drain_words,
+  input  logic                                   deliver,
+  input  logic [SEGMENT_BITS-1:0]                deliver_segment,
+
+  output logic [6:0]                             free_count,
+  output logic                                   bad_ack
+);
+
+  // ======================================================================
+  // Descriptor state
+  // ======================================================================
+  // The codes make every decode below a two-input gate.
+  typedef enum logic [2:0] {
+    FREE      = 3'b000,
+    OPENED    = 3'b001,
+    CLOSED    = 3'b011,
+    DRAINING  = 3'b110,
+    DELIVERED = 3'b100
+  } segment_state_t;
+
+  localparam int AGE_UNITS = SEGMENTS / 2;
+
+  segment_state_t [SEGMENTS-1:0]        state;
+  segment_state_t [SEGMENTS-1:0]        state_next;
+  logic [SEGMENTS-1:0]                  qualified;
+  logic [SEGMENTS-1:0][15:0]            start;
+  logic [SEGMENTS-1:0][5:0]             words;
+
+  logic [SEGMENTS-1:0]                  live;
+  logic [SEGMENTS-1:0]                  free;
+  logic [SEGMENTS-1:0]                  delivered;
+  logic [SEGMENTS-1:0]                  match;
+  logic [SEGMENTS-1:0]                  qualify;
+  logic [SEGMENTS-1:0]                  aged;
+
+  logic [SEGMENTS-1:0]                  open_here;
+  logic [SEGMENTS-1:0]                  close_here;
+  logic [SEGMENTS-1:0]                  drain_here;
+  logic [SEGMENTS-1:0]                  deliver_here;
+  logic [SEGMENTS-1:0]                  ack_here;
+
+  logic [BANKS-1:0]                     bank_open;
+  logic [BANKS-1:0][15:0]               bank_open_start;
+  logic [BANKS-1:0]                     bank_close;
+  logic [BANKS-1:0][SLOT_BITS-1:0]      bank_close_slot;
+  logic [BANKS-1:0][5:0]                bank_close_words;
+
+  logic                                 ack_pending;
+  logic [SEGMENT_BITS-1:0]              ack_number;
+
+  logic [15:0]                          age_low;
+  logic [15:0]                          age_high;
+  logic                                 age_wrapped;
+  logic [16:0]                          age_low_sum;
+  logic [15:0]                          now_next;
+  logic                                 age_phase;
+  logic [AGE_UNITS-1:0][15:0]           age_value;
+  logic [AGE_UNITS-1:0]                 age_in_range;
+  logic [AGE_UNITS-1:0]                 age_expired;
+
+  logic [BANKS-1:0]                     bank_any_free;
+  logic [BANKS-1:0][SLOT_BITS-1:0]      bank_lowest_free;
+  logic [BANKS-1:0][3:0]                bank_free_count;
+  logic [6:0]                           free_total;
+  logic [BANKS-1:0][3:0]                bank_free_next;
+
+  // Decodes
+  always_comb begin
+    for (int s = 0; s < SEGMENTS; s++) begin
+      live[s]      = state[s][0] & ~state[s][2];
+      free[s]      = ~state[s][0] & ~state[s][2];
+      delivered[s] = state[s][2] & ~state[s][1];
+      waiting[s]   = state[s][1] & ~state[s][2] & qualified[s];
+    end
+  end
+
+  // ======================================================================
+  // Opening and closing
+  // ======================================================================
+  // Bank ownership lets each bank take its open and close from whichever
+  // channel names it, with an AND-OR instead of a channel priority.
+  always_comb begin
+    bank_open        = '0;
+    bank_open_start  = '0;
+    bank_close       = '0;
+    bank_close_slot  = '0;
+    bank_close_words = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (open[c] && open_bank[c] == BANK_BITS'(b)) begin
+          bank_open[b]       = 1'b1;
+          bank_open_start[b] = bank_open_start[b] | open_start[c];
+        end
+        if (close[c] && close_segment[c][SEGMENT_BITS-1:SLOT_BITS] == BANK_BITS'(b)) begin
+          bank_close[b]       = 1'b1;
+          bank_close_slot[b]  = bank_close_slot[b] | close_segment[c][SLOT_BITS-1:0];
+          bank_close_words[b] = bank_close_words[b] | close_words[c];
+        end
+      end
+    end
+  end
+
+  // Per-segment events
+  always_comb begin
+    for (int s = 0; s < SEGMENTS; s++) begin
+      open_here[s]    = bank_open[s / SLOTS] & (ready_slot[s / SLOTS] == SLOT_BITS'(s % SLOTS));
+      close_here[s]   = bank_close[s / SLOTS] & (bank_close_slot[s / SLOTS] == SLOT_BITS'(s % SLOTS));
+      drain_here[s]   = drain_start & (drain_segment == SEGMENT_BITS'(s));
+      deliver_here[s] = deliver & (deliver_segment == SEGMENT_BITS'(s));
+      ack_here[s]     = ack_pending & (ack_number == SEGMENT_BITS'(s));
+    end
+  end
+
+  // ======================================================================
+  // Trigger match
+  // ======================================================================
+  zsw_trigger_match u_trigger_match (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .trg_valid      (trg_valid),
+    .trg_time       (trg_time),
+    .trigger_before (trigger_before),
+    .trigger_after  (trigger_after),
+    .start          (start),
+    .live           (live),
+    .match          (match)
+  );
+
+  assign qualify = match & live;
+
+  // ======================================================================
+  // Aging
+  // ======================================================================
+  // The bounds are taken one clock ahead (time_now + 2), so that in each
+  // cycle they hold that cycle's own time. Half of the descriptors are
+  // compared in each cycle, which keeps the freeing within three cycles.
+  assign now_next    = time_now + 16'd2;
+  assign age_low_sum = {1'b0, now_next} - {2'b00, age_samples};
+
+  always_ff @(posedge clk) begin
+    age_low     <= age_low_sum[15:0];
+    age_high    <= now_next;
+    age_wrapped <= age_low_sum[16];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_phase <= 1'b0;
+    end else begin
+      age_phase <= ~age_phase;
+    end
+  end
+
+  for (genvar u = 0; u < AGE_UNITS; u++) begin : gen_age
+    assign age_value[u] = age_phase ? start[2*u+1] : start[2*u];
+
+    zsw_time_range u_range (
+      .value      (age_value[u]),
+      .low        (age_low),
+      .high       (age_high),
+      .wrapped    (age_wrapped),
+      .everything (1'b0),
+      .in_range     (age_in_range[u])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_expired <= '0;
+    end else begin
+      age_expired <= ~age_in_range;
+    end
+  end
+
+  // The phase has turned since the results were registered, so they belong
+  // to the descriptors of the other parity.
+  always_comb begin
+    for (int s = 0; s < SEGMENTS; s++) begin
+      aged[s] = age_expired[s / 2] & ((s % 2 == 1) ^ age_phase);
+    end
+  end
+
+  // ======================================================================
+  // Acknowledge
+  // ======================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_pending <= 1'b0;
+      bad_ack     <= 1'b0;
+    end else begin
+      ack_pending <= ack_valid;
+      bad_ack     <= ack_pending & ~delivered[ack_number];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_number <= ack_segment;
+  end
+
+  // ======================================================================
+  // Descriptor update
+  // ======================================================================
+  always_comb begin
+    for (int s = 0; s < SEGMENTS; s++) begin
+      state_next[s] = state[s];
+      case (state[s])
+        OPENED: begin
+          if (close_here[s]) begin
+            state_next[s] = CLOSED;
+          end
+        end
+        CLOSED: begin
+          if (drain_here[s]) begin
+            state_next[s] = DRAINING;
+          end else if (aged[s] && !qualified[s] && !qualify[s]) begin
+            state_next[s] = FREE;
+          end
+        end
+        DRAINING: begin
+          if (deliver_here[s]) begin
+            state_next[s] = DELIVERED;
+          end
+        end
+        DELIVERED: begin
+          if (ack_here[s]) begin
+            state_next[s] = FREE;
+          end
+        end
+        default: begin
+          if (open_here[s]) begin
+            state_next[s] = OPENED;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state     <= {SEGMENTS{FREE}};
+      qualified <= '0;
+    end else begin
+      state     <= state_next;
+      qualified <= (qualified | qualify) & ~open_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SEGMENTS; s++) begin
+      if (open_here[s]) begin
+        start[s] <= bank_open_start[s / SLOTS];
+      end
+      if (close_here[s]) begin
+        words[s] <= bank_close_words[s / SLOTS];
+      end
+    end
+  end
+
+  assign drain_words = words[drain_segment];
+
+  // ======================================================================
+  // Ready segment per bank
+  // ======================================================================
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_any_free[b]    = |free[b*SLOTS +: SLOTS];
+      bank_lowest_free[b] = '0;
+      for (int i = SLOTS - 1; i >= 0; i--) begin
+        if (free[b*SLOTS + i]) begin
+          bank_lowest_free[b] = SLOT_BITS'(i);
+        end
+      end
+    end
+  end
+
+  // A bank that opens a segment shows no ready segment for one cycle, and
+  // its next free slot is offered from the updated map one edge later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_valid <= '0;
+      ready_slot  <= '0;
+    end else begin
+      ready_valid <= bank_any_free & ~bank_open;
+      ready_slot  <= bank_lowest_free;
+    end
+  end
+
+  // ======================================================================
+  // Free count
+  // ======================================================================
+  always_comb begin
+    free_total = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_free_next[b] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        bank_free_next[b] = bank_free_next[b] + 4'(free[b*SLOTS + i]);
+      end
+      free_total = free_total + 7'(bank_free_count[b]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_free_count <= {BANKS{4'(SLOTS)}};
+      free_count      <= 7'(SEGMENTS);
+    end else begin
+      bank_free_count <= bank_free_next;
+      free_count <= free_total;
+    end
+  end
+
+  // ======================================================================
+  // Invariants
+  // ======================================================================
+  // The reset only disables these checks, so its synchronous use is waived.
+  /* verilator lint_off SYNCASYNCNET */
+  for (genvar s = 0; s < SEGMENTS; s++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n) !open_here[s] || state[s] == FREE);
+    assert property (@(posedge clk) disable iff (!rst_n) !close_here[s] || state[s] == OPENED);
+    assert property (@(posedge clk) disable iff (!rst_n) !drain_here[s] || (state[s] == CLOSED && qualified[s]));
+    assert property (@(posedge clk) disable iff (!rst_n) !deliver_here[s] || state[s] == DRAINING);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (bank_open & ~ready_valid) == '0);
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
