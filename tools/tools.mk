@@ -72,3 +72,12 @@ $(SIM) sim -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(SIM_MODELS)) $(1) $(2) \
     --top zsw_xcheck_tb --seed 1 > $(3) 2>&1 || { grep -E 'ERROR|error|FAIL' $(3) | head -20; exit 1; }
 grep -h 'XCHECK PASS' $(3)
 endef
+
+# ----------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------
+
+# The layout scripts source this file once a stage has opened its database.
+LAYOUT_TOOL_OPTIONS := $(CURDIR)/tools/pnr/options.tcl
+export LAYOUT_TOOL_OPTIONS
+PNR_TOOL_FILES := tools/tools.mk tools/pnr/options.tcl
