@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# layout.mk  Layout stages of the ZSW block
+# ----------------------------------------------------------------------
+
+LAYOUT_ROOT  := $(patsubst %/,%,$(dir $(abspath $(dir $(lastword $(MAKEFILE_LIST))))))
+
+ifeq ($(origin PNR),undefined)
+include $(LAYOUT_ROOT)/tools/tools.mk
+endif
+
+OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
+SIGNOFF      ?= signoff
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+
+LAYOUT_DIR   ?= $(LAYOUT_ROOT)/build/layout
+ZSW_NETLIST  ?= $(LAYOUT_ROOT)/build/synth/zsw.v
+ZSW_SDC      ?= $(LAYOUT_ROOT)/constraints/zsw.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+VIEWS_DIR    := $(LAYOUT_DIR)/views
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+BANK         := sky130_sram_2kbyte_1rw1r_32x512_8
+
+FLOW_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/lib/*.tcl) $(LAYOUT_ROOT)/flow/zsw/setup.tcl
+BANK_VIEWS   := $(VIEWS_DIR)/$(BANK).lef $(VIEWS_DIR)/$(BANK).lib
+
+export ZSW_NETLIST ZSW_SDC LAYOUT_DIR PLATFORM_DIR VIEWS_DIR PDK_ROOT FLOW_HOME
+
+# ----------------------------------------------------------------------
+# Stage rule: script, log and run time
+# ----------------------------------------------------------------------
+
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@start=$$(date +%s); \
+	$(PNR) -no_init -no_splash -threads 8 -exit -log $(LAYOUT_DIR)/$(1)/$(1).log \
+	    $(LAYOUT_ROOT)/flow/zsw/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/times.txt
+endef
+
+# ----------------------------------------------------------------------
+# Bank views
+# ----------------------------------------------------------------------
+
+# The kit's 0.04 ns limit on address and mask pins, which no cell meets,
+# stops repair at the slow corner, so the run-time copy drops it.
+$(VIEWS_DIR)/$(BANK).lib: $(SRAM_DIR)/lib/$(BANK)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's LEF has no antenna values, so each input gets a gate area and
+# the router protects the nets into the banks.
+$(VIEWS_DIR)/$(BANK).lef: $(SRAM_DIR)/lef/$(BANK).lef
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
+	    -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+$(LAYOUT_DIR)/1_floorplan/zsw.odb: $(ZSW_NETLIST) $(ZSW_SDC) $(BANK_VIEWS) $(FLOW_SCRIPTS) $(LAYOUT_ROOT)/flow/zsw/floorplan.tcl
+	$(call run_stage,1_floorplan,floorplan)
+
+$(LAYOUT_DIR)/2_pdn/zsw.odb: $(LAYOUT_DIR)/1_floorplan/zsw.odb $(LAYOUT_ROOT)/flow/zsw/pdn.tcl
+	$(call run_stage,2_pdn,pdn)
+
+$(LAYOUT_DIR)/3_place/zsw.odb: $(LAYOUT_DIR)/2_pdn/zsw.odb $(LAYOUT_ROOT)/flow/zsw/place.tcl
+	$(call run_stage,3_place,place)
+
+$(LAYOUT_DIR)/4_clock/zsw.odb: $(LAYOUT_DIR)/3_place/zsw.odb $(LAYOUT_ROOT)/flow/zsw/clock.tcl
+	$(call run_stage,4_clock,clock)
+
+$(LAYOUT_DIR)/5_route/zsw.odb: $(LAYOUT_DIR)/4_clock/zsw.odb $(LAYOUT_ROOT)/flow/zsw/route.tcl
+	$(call run_stage,5_route,route)
+
+$(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/5_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl
+	$(call run_stage,6_finish,finish)
+
+# ----------------------------------------------------------------------
+# Hand-off views, GDS and picture
+# ----------------------------------------------------------------------
+
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(LAYOUT_DIR)/6_finish/zsw_%.lib: $(LAYOUT_DIR)/6_finish/zsw.odb $(LAYOUT_ROOT)/flow/zsw/views.tcl
+	VIEW_CORNER=$* $(PNR) -no_init -no_splash -threads 8 -exit -log $(LAYOUT_DIR)/6_finish/views_$*.log \
+	    $(LAYOUT_ROOT)/flow/zsw/views.tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/6_finish/views_$*.log; exit 1; }
+
+# The technology file is copied with absolute LEF paths, because the
+# reader takes them from the DEF's folder and drops the vias otherwise.
+$(VIEWS_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files>merged.lef</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef</lef-files><lef-files>$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef</lef-files><lef-files>$(abspath $(VIEWS_DIR))/$(BANK).lef</lef-files>|' $< > $@
+
+$(LAYOUT_DIR)/6_finish/zsw.gds: $(LAYOUT_DIR)/6_finish/zsw.odb $(VIEWS_DIR)/sky130hd.lyt $(LAYOUT_ROOT)/flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/6_finish/zsw.def -rd lyt=$(VIEWS_DIR)/sky130hd.lyt -rd top=zsw \
+	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(BANK).gds" \
+	    -rd out=$@ -r $(LAYOUT_ROOT)/flow/lib/merge_gds.py > $(LAYOUT_DIR)/6_finish/merge_gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/6_finish/merge_gds.log; exit 1; }
+
+PICTURE_STAGE ?= 6_finish
+$(LAYOUT_ROOT)/build/zsw_layout.png: $(LAYOUT_DIR)/$(PICTURE_STAGE)/zsw.odb $(LAYOUT_ROOT)/flow/zsw/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE)/zsw.def PICTURE_FILE=$@ PICTURE_WIDTH=800 PICTURE_POWER=false \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/zsw/picture.tcl \
+	    > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+.PHONY: layout-handoff layout-gds layout-picture
+layout-gds:     $(LAYOUT_DIR)/6_finish/zsw.gds
+layout-picture: $(LAYOUT_ROOT)/build/zsw_layout.png
+layout-handoff: layout-gds $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_finish/zsw_$(corner).lib)
+
+.PHONY: layout-floorplan layout-pdn layout-place layout-clock layout-route layout-finish
+layout-floorplan: $(LAYOUT_DIR)/1_floorplan/zsw.odb
+layout-pdn:       $(LAYOUT_DIR)/2_pdn/zsw.odb
+layout-place:     $(LAYOUT_DIR)/3_place/zsw.odb
+layout-clock:     $(LAYOUT_DIR)/4_clock/zsw.odb
+layout-route:     $(LAYOUT_DIR)/5_route/zsw.odb
+layout-finish:    $(LAYOUT_DIR)/6_finish/zsw.odb
+
+# ----------------------------------------------------------------------
+# Checks of the placed design
+# ----------------------------------------------------------------------
+
+.PHONY: layout-check layout-early layout-ci
+layout-check: $(LAYOUT_DIR)/3_place/zsw.odb
+	$(OPENROAD) -no_init -no_splash -threads 8 -exit -log $(LAYOUT_DIR)/3_place/floorplan_check.log \
+	    $(LAYOUT_ROOT)/checks/floorplan_check.tcl > /dev/null \
+	    || { grep -E 'FAIL|ERROR' $(LAYOUT_DIR)/3_place/floorplan_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|NOTE)' $(LAYOUT_DIR)/3_place/floorplan_check.log
+
+layout-early: $(LAYOUT_DIR)/3_place/zsw.odb
+	cd $(LAYOUT_ROOT) && $(SIGNOFF) run signoff/zsw.toml --early $(LAYOUT_DIR)/3_place/zsw.def
+
+layout-ci: layout-place layout-check layout-early

@@ -1,0 +1,525 @@
+# ----------------------------------------------------------------------
+# regions.tcl  Placement regions of the units, and their fences
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------
+
+# Region of a named instance, or "" for a cell that the flat netlist left
+# without a module path. Configuration registers stand with the unit that
+# reads them: a channel's own (pedestal and threshold, 12 bits a channel,
+# and its enable) in that channel, the trigger window and the age limit
+# in the north, where adders of about 8 ns follow them. Of the timestamp,
+# the count for aging stands in the north and the pair count, which the
+# packers read, at the foot. The ready segments of the banks stand at the
+# foot beside the claim arbiter that reads them in the same cycle.
+proc region_of_name {name} {
+    set name [string map {\\ ""} $name]
+    switch -regexp -matchvar match -- $name {
+        {^g_channel\[(\d+)\]\.u_(?:frontend|history|window)\.} { return channel_[lindex $match 1] }
+        {^g_channel\[\d+\]\.u_packer\.}                       { return foot }
+        {^u_crossbar\.g_bank\[(\d+)\]\.}                      { return write_[lindex $match 1] }
+        {^u_crossbar\.}                                       { return foot }
+        {^u_bank_claim\.}                                     { return foot }
+        {^u_timestamp\.now_count}                             { return north }
+        {^u_timestamp\.}                                      { return foot }
+        {^g_bank\[(\d+)\]\.u_bank\.read_data}                 { return read_[lindex $match 1] }
+        {^u_segment_manager\.ready_(?:valid|slot)\[}          { return foot }
+        {^u_segment_manager\.}                                { return north }
+        {^u_readout\.}                                        { return north }
+        {^u_registers\.(?:pedestal|threshold)\[(\d+)\]}       { return channel_[expr {[lindex $match 1] / 12}] }
+        {^u_registers\.channel_enable\[(\d+)\]}               { return channel_[lindex $match 1] }
+        {^u_registers\.(?:trigger_before|trigger_after|age_samples)\[} { return north }
+        {^u_registers\.}                                      { return west }
+        {^u_ahb\.}                                            { return west }
+        {^u_reset_sync\.}                                     { return west }
+    }
+    return ""
+}
+
+# The crossbar's output registers stand beside their banks, and the
+# multiplexers that feed them must stay at the foot with the packers, or
+# the buses would cross the spine eight times over. These registers lend
+# their region to no other cell.
+proc anchor_only {region} {
+    return [string match write_* $region]
+}
+
+# ----------------------------------------------------------------------
+# Labels by connectivity
+# ----------------------------------------------------------------------
+
+proc placeable {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master getType] eq "CORE"}]
+}
+
+# Clocks, resets, scan enable and constants would pull everything into
+# one region, so only signal nets of up to fanout_limit pins count.
+proc label_net {net fanout_limit} {
+    if {[$net getSigType] ne "SIGNAL"} { return 0 }
+    return [expr {[$net getITermCount] <= $fanout_limit}]
+}
+
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Every cell takes the region of the registers it feeds, ring by ring back
+# from the named registers. What feeds only anchored registers (the
+# crossbar multiplexers) takes the region of what drives it, and the rest
+# that of any neighbour. The read return, from the capture registers to
+# the readout, stays free, so that its multiplexers stand in the gaps
+# between the banks and one word travels up the spine, not eight. Returns
+# a dict region -> instances.
+proc label_cells {fanout_limit} {
+    set unlabeled 0
+    foreach inst [[block] getInsts] {
+        if {![placeable $inst]} continue
+        set region [region_of_name [$inst getName]]
+        if {$region ne ""} {
+            set label($inst) $region
+        } else {
+            incr unlabeled
+        }
+    }
+    set named_cells [array names label]
+
+    # read return
+    set sources [lmap inst $named_cells {expr {[string match read_* $label($inst)] ? $inst : [continue]}}]
+    set frontier [neighbours $sources loads label $fanout_limit]
+    while {[llength $frontier]} {
+        foreach inst $frontier {
+            set label($inst) FREE
+        }
+        set frontier [neighbours $frontier loads label $fanout_limit]
+    }
+
+    set by_loads   [spread_labels label loads $fanout_limit]
+    set by_drivers [spread_labels label drivers $fanout_limit]
+    set by_any     [spread_labels label any $fanout_limit]
+    set moved      [smooth_labels label $named_cells $fanout_limit]
+
+    set regions {}
+    foreach inst [array names label] {
+        if {$label($inst) ne "FREE"} {
+            dict lappend regions $label($inst) $inst
+        }
+    }
+    set free [expr {$unlabeled - $by_loads - $by_drivers - $by_any}]
+    puts "labels  [llength $named_cells] named, $by_loads by loads, $by_drivers by drivers,\
+          $by_any by neighbours, $free free, $moved moved"
+    return $regions
+}
+
+# One ring at a time, each unlabeled cell beside labeled ones (its loads,
+# its drivers or any) takes the region that most of them have. Returns
+# the number of cells labeled.
+proc spread_labels {label_array direction fanout_limit} {
+    upvar $label_array label
+    set reverse [dict get {loads drivers drivers loads any any} $direction]
+    set frontier [neighbours [array names label] $reverse label $fanout_limit]
+    set count 0
+    while {[llength $frontier]} {
+        set decided {}
+        foreach inst $frontier {
+            set votes [votes_of $inst $direction label $fanout_limit]
+            if {[dict size $votes]} {
+                lappend decided $inst [best_region $votes]
+            }
+        }
+        if {![llength $decided]} break
+        set grown {}
+        foreach {inst region} $decided {
+            set label($inst) $region
+            lappend grown $inst
+        }
+        incr count [llength $grown]
+        set frontier [neighbours $grown $reverse label $fanout_limit]
+    }
+    return $count
+}
+
+# Logic that serves several regions, such as the claim arbiter between the
+# windows, the bank table and the descriptors, first takes the region of
+# its nearest registers and zigzags between regions. Each labeled cell then
+# takes the region that most of its neighbours have, round after round.
+# Named cells and the read return keep theirs. Returns the changes made.
+proc smooth_labels {label_array named_cells fanout_limit {rounds 8}} {
+    upvar $label_array label
+    foreach inst $named_cells {
+        set fixed($inst) 1
+    }
+    set cells [lmap inst [array names label] {
+        expr {[info exists fixed($inst)] || $label($inst) eq "FREE" ? [continue] : $inst}
+    }]
+    set changes 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set decided {}
+        foreach inst $cells {
+            set votes [dict merge [list $label($inst) 0] [votes_of $inst any label $fanout_limit]]
+            set tally [tally_votes $votes]
+            set best  [best_region $votes]
+            if {[dict get $tally $best] > [dict get $tally $label($inst)]} {
+                lappend decided $inst $best
+            }
+        }
+        if {![llength $decided]} break
+        foreach {inst region} $decided {
+            set label($inst) $region
+        }
+        incr changes [expr {[llength $decided] / 2}]
+    }
+    return $changes
+}
+
+# Regions of the labeled neighbours in one direction, one vote a pin.
+proc votes_of {inst direction label_array fanout_limit} {
+    upvar $label_array label
+    set votes {}
+    foreach other [neighbours [list $inst] $direction label $fanout_limit 1] {
+        if {![info exists label($other)]} continue
+        set region $label($other)
+        if {$region eq "FREE" || [anchor_only $region]} continue
+        dict incr votes $region
+    }
+    return $votes
+}
+
+# Logic with wires into two or more channels serves them all (bank claims,
+# shared decodes), so there the channels' votes count for the foot as
+# well, which lies between the channels.
+proc tally_votes {votes} {
+    set channel_votes 0
+    set channels 0
+    dict for {region count} $votes {
+        if {[string match channel_* $region]} {
+            incr channel_votes $count
+            incr channels
+        }
+    }
+    if {$channels >= 2} {
+        dict incr votes foot $channel_votes
+    }
+    return $votes
+}
+
+proc best_region {votes} {
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 [tally_votes $votes]]] 0]
+}
+
+# Movable cells on label nets of the instances: the cells they drive
+# (loads), the cells that drive them (drivers) or both (any). Only the
+# unlabeled ones, or with all set, every one once a pin.
+proc neighbours {insts direction label_array fanout_limit {all 0}} {
+    upvar $label_array label
+    set found {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {$direction eq "loads" && ![$iterm isOutputSignal]} continue
+            if {$direction eq "drivers" && ![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![label_net $net $fanout_limit]} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ![placeable $neighbour]} continue
+                if {$direction eq "loads" && ![$other isInputSignal]} continue
+                if {$direction eq "drivers" && ![$other isOutputSignal]} continue
+                if {$all} {
+                    lappend found $neighbour
+                } elseif {![info exists label($neighbour)]} {
+                    dict set found $neighbour 1
+                }
+            }
+        }
+    }
+    return [expr {$all ? $found : [dict keys $found]}]
+}
+
+# ----------------------------------------------------------------------
+# Boxes (microns, {x0 y0 x1 y1})
+# ----------------------------------------------------------------------
+
+proc subtract_box {boxes hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set result {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+            lappend result $box
+            continue
+        }
+        set cy0 [expr {max($y0, $hy0)}]
+        set cy1 [expr {min($y1, $hy1)}]
+        if {$hy0 > $y0} { lappend result [list $x0 $y0 $x1 $hy0] }
+        if {$hy1 < $y1} { lappend result [list $x0 $hy1 $x1 $y1] }
+        if {$hx0 > $x0} { lappend result [list $x0 $cy0 $hx0 $cy1] }
+        if {$hx1 < $x1} { lappend result [list $hx1 $cy0 $x1 $cy1] }
+    }
+    return $result
+}
+
+proc subtract_boxes {boxes holes} {
+    foreach hole $holes {
+        set boxes [subtract_box $boxes $hole]
+    }
+    return $boxes
+}
+
+proc box_area {boxes} {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
+    }
+    return $area
+}
+
+# Box edges on whole sites and rows of the core, rounded to the nearest,
+# or outwards for a keep-out. Boxes that share an edge keep sharing it.
+proc snap_box {box {outwards 0}} {
+    lassign $box x0 y0 x1 y1
+    set ox $::core_origin_x
+    set oy $::core_origin_y
+    set site $::site_width
+    set row $::row_height
+    if {$outwards} {
+        set x0 [expr {$ox + floor(($x0 - $ox) / $site + 1e-6) * $site}]
+        set x1 [expr {$ox + ceil(($x1 - $ox) / $site - 1e-6) * $site}]
+        set y0 [expr {$oy + floor(($y0 - $oy) / $row + 1e-6) * $row}]
+        set y1 [expr {$oy + ceil(($y1 - $oy) / $row - 1e-6) * $row}]
+    } else {
+        set x0 [expr {$ox + round(($x0 - $ox) / $site) * $site}]
+        set x1 [expr {$ox + round(($x1 - $ox) / $site) * $site}]
+        set y0 [expr {$oy + round(($y0 - $oy) / $row) * $row}]
+        set y1 [expr {$oy + round(($y1 - $oy) / $row) * $row}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+proc box_dbu {box} {
+    return [lmap value $box {dbu $value}]
+}
+
+# ----------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------
+
+# One exclusive region for each fence, over its boxes (dbu), with its
+# cells as the group. Cells of no group stay outside every fence.
+proc make_fence {name boxes insts} {
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    return $group
+}
+
+# Distance from a point to a rectangle, both in dbu.
+proc rect_distance {x y rect} {
+    lassign $rect x0 y0 x1 y1
+    return [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inst_area {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+# The placer spreads a region's cells over the bounding box of its boxes,
+# and the T-shaped regions lost cells over the banks inside that box.
+# After a first placement, each box of a region becomes a region of its
+# own. Its cells go to the nearest box with room, those standing inside
+# a box first, so that a thin box beside a bank is not overfilled.
+proc split_fences {} {
+    set split 0
+    foreach group [[block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set rects [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        if {[llength $rects] < 2} continue
+        set name [$group getName]
+        set members [$group getInsts]
+        foreach inst $members {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+
+        set used 0.0
+        foreach inst $members {
+            set used [expr {$used + [inst_area $inst]}]
+        }
+        set total 0.0
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            set total [expr {$total + double($x1 - $x0) * ($y1 - $y0)}]
+        }
+        set fill [expr {min(1.0, $used / $total + 0.05)}]
+        set index 0
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            set room($index) [expr {double($x1 - $x0) * ($y1 - $y0) * $fill}]
+            incr index
+        }
+
+        set order {}
+        foreach inst $members {
+            lassign [inst_centre $inst] x y
+            set ranked {}
+            set index 0
+            foreach rect $rects {
+                lappend ranked [list [rect_distance $x $y $rect] $index]
+                incr index
+            }
+            set ranked [lsort -integer -index 0 $ranked]
+            lappend order [list [lindex $ranked 0 0] $inst $ranked]
+        }
+        set parts {}
+        foreach item [lsort -integer -index 0 $order] {
+            lassign $item - inst ranked
+            set area [inst_area $inst]
+            set chosen [lindex $ranked 0 1]
+            foreach choice $ranked {
+                if {$room([lindex $choice 1]) >= $area} {
+                    set chosen [lindex $choice 1]
+                    break
+                }
+            }
+            set room($chosen) [expr {$room($chosen) - $area}]
+            dict lappend parts $chosen $inst
+        }
+
+        set index 0
+        foreach rect $rects {
+            if {[dict exists $parts $index]} {
+                make_fence ${name}_$index [list $rect] [dict get $parts $index]
+            }
+            incr index
+        }
+        incr split
+        array unset room
+    }
+    puts "regions  $split regions split into one box each"
+}
+
+# A cell that repair, scan or the tree puts down joins the nearest fence
+# with room for it, or the legalizer would carry it to the nearest free
+# rows, which can be the spine hundreds of microns away. A cell nearer to
+# free rows than to any such fence stays free, as do repeaters on the
+# buses between regions. A fence counts as full at fence_fill of its rows.
+proc join_regions {{fence_fill 0.9}} {
+    set places {}
+    set fenced {}
+    foreach group [[block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set room($group) 0.0
+        foreach box [$region getBoundaries] {
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend places [concat $rect [list $group]]
+            lappend fenced $rect
+            set room($group) [expr {$room($group) + double([$box dx]) * [$box dy]}]
+        }
+        set room($group) [expr {$room($group) * $fence_fill}]
+    }
+    set halo [dbu $::bank_halo]
+    foreach inst [bank_instances] {
+        set box [$inst getBBox]
+        lappend fenced [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set core [[block] getCoreArea]
+    foreach rect [subtract_boxes [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] $fenced] {
+        lappend places [concat $rect [list NULL]]
+    }
+
+    # rows already taken by taps and by each fence's cells
+    foreach inst [[block] getInsts] {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            set room($group) [expr {$room($group) - [inst_area $inst]}]
+        } elseif {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            lassign [$inst getLocation] x y
+            foreach place $places {
+                lassign $place x0 y0 x1 y1 group
+                if {$group ne "NULL" && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                    set room($group) [expr {$room($group) - [inst_area $inst]}]
+                    break
+                }
+            }
+        }
+    }
+
+    set joined 0
+    set passed 0
+    foreach inst [[block] getInsts] {
+        if {![placeable $inst] || [$inst getGroup] ne "NULL"} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        lassign [inst_centre $inst] x y
+        set area [inst_area $inst]
+        set ranked [lmap place $places {list [rect_distance $x $y [lrange $place 0 3]] [lindex $place 4]}]
+        foreach choice [lsort -integer -index 0 $ranked] {
+            set group [lindex $choice 1]
+            if {$group eq "NULL"} break
+            if {$room($group) >= $area} {
+                $group addInst $inst
+                set room($group) [expr {$room($group) - $area}]
+                incr joined
+                break
+            }
+            incr passed
+        }
+    }
+    puts "regions  $joined new cells joined the nearest fence with room, $passed full fences passed"
+}
+
+# Fill of each fence: its cells over its rows less taps.
+proc report_regions {} {
+    set scale [expr {double([[block] getDbUnitsPerMicron]) ** 2}]
+    set fences {}
+    foreach group [[block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set rows($group) 0.0
+        foreach box [$region getBoundaries] {
+            set rows($group) [expr {$rows($group) + double([$box dx]) * [$box dy]}]
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+        }
+        set used($group) 0.0
+        foreach inst [$group getInsts] {
+            set used($group) [expr {$used($group) + [inst_area $inst]}]
+        }
+    }
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+        lassign [$inst getLocation] x y
+        foreach fence $fences {
+            lassign $fence x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set rows($group) [expr {$rows($group) - [inst_area $inst]}]
+                break
+            }
+        }
+    }
+    foreach group [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [array names rows]] {
+        puts [format "region %-10s cells %9.0f um2  rows %9.0f um2  fill %5.1f%%" [$group getName] \
+            [expr {$used($group) / $scale}] [expr {$rows($group) / $scale}] [expr {100 * $used($group) / $rows($group)}]]
+    }
+}

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------
+# place.tcl  Placement and scan stitching of the ZSW block
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/regions.tcl
+set_thread_count $threads
+open_stage 2_pdn slow
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------
+
+# Left free, the placer's congestion pass raised its target density to
+# 0.99, which packed the bands to 85% and overflowed global routing there.
+# The placer's own repair is held off, because the buffers it adds belong
+# to no region and were spread over the gaps and the spine. The placer
+# spreads a region's cells over the bounding box of its boxes, where the
+# T-shaped foot and north lost cells over banks 0 and 4, so the cells are
+# placed a second time with each box a region of its own.
+global_placement -timing_driven -density $place_density -routability_max_density $place_max_density \
+    -keep_resize_below_overflow 0
+split_fences
+global_placement -timing_driven -density $place_density -routability_max_density $place_max_density \
+    -keep_resize_below_overflow 0
+
+# The legalizer takes a partial blockage as hard and would empty the ECO
+# area, and DEF allows no blockage both partial and soft. Once global
+# placement has spread the cells, the area is kept as a soft blockage.
+foreach blockage [[block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        $blockage setMaxDensity 0
+        $blockage setSoft
+    }
+}
+
+detailed_placement
+
+file mkdir $layout_dir/3_place
+stitch_scan_chains [list clk $scan_chains_clk hclk $scan_chains_hclk] $layout_dir/3_place/scan_chains.txt
+connect_supplies
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+connect_supplies
+join_regions
+report_regions
+detailed_placement
+optimize_mirroring
+
+# ----------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------
+
+check_banks
+check_cell_placement
+check_supplies
+check_constrained
+
+estimate_parasitics -placement
+report_utilization
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+
+save_stage 3_place
