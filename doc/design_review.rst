@@ -48,7 +48,7 @@ OP-4  After one long window fills bank 0 and moves    Serious   Idle channels ho
 
 OP-5  A trigger whose window reaches forward past     Minor     A segment opens at its window's first pair,     open: bench run pending
       the newest open segment does not qualify a                with that pair's time as its start time. The    (accept at that latency and
-      segment that opens later.                                 minimum trigger latency of D/2 + 2 cycles is    one cycle under it)
+      segment that opens later.                                 minimum trigger latency of D/2 + 3 cycles is    one cycle under it)
                                                                 stated in the interface document, section 6.
 
 CP-1  Change of plan. The plan opened a segment at    Change    The claim happens at the crossing, but the      open: bench run and message

@@ -252,7 +252,7 @@ Accepts may come in every cycle. The experiment sends them at most
 every fourth cycle.
 
 A segment is seen by an accept only when the accept is taken at least
-``S + 2`` cycles after the segment's first pair. An accept taken one
+``S + 3`` cycles after the segment's first pair. An accept taken one
 cycle earlier does not qualify it, whatever its time. This is the
 minimum trigger latency.
 
@@ -264,7 +264,7 @@ The qualified bit is set 3 cycles after the edge that takes the accept.
 A closed segment that is not qualified is freed when its start time is
 older than AGE samples, that is when ``(now - start) mod 2^16 > AGE``,
 with ``now`` the low 16 bits of the time of the pair being taken. It is
-freed at most 3 cycles after that first holds. AGE must be below 2^15
+freed at most 11 cycles after that first holds. AGE must be below 2^15
 and above ``BEFORE`` plus the longest trigger latency of the experiment
 plus 16 samples. A segment that a trigger can still qualify is then
 never aged. An accept and the aging of one segment in the same cycle
@@ -311,7 +311,8 @@ The slave takes a transfer at an edge with ``hsel``, ``htrans[1]`` and
 are served; any other size or alignment ends with ERROR. An access to a
 register inserts wait states while the request crosses to the clk
 domain and back, between 4 and 10 hclk cycles. An address with no
-register reads 0 and ignores writes, with OKAY. Writes to read-only
+register reads 0 and ignores writes, with OKAY and no wait state. A
+wrong size or alignment answers ERROR at any address. Writes to read-only
 registers are ignored.
 
 9.2 Responses
@@ -333,20 +334,29 @@ same interval.
 
 The outcome of a transfer that meets a reset is given in the next table.
 
-===============================================  ====================================================
-Case                                             Outcome
-===============================================  ====================================================
-Address phase while ``rst_n`` low, 3 or more     ERROR
-hclk edges after ``rst_n`` fell
-Address phase 4 or more hclk edges after the     Served
-clk domain's first edge out of reset
-Address phase between those                      ERROR or served, order free
-Access in flight when ``rst_n`` falls            ERROR, or served after the clk domain leaves reset
-                                                 (a write answered OKAY then took effect after it)
-Access in flight when ``hresetn`` falls          The response is cut. A write may or may not take
-                                                 effect
-First access after ``hresetn`` rises             Served, with at most 10 extra wait states
-===============================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Address phase while ``rst_n`` is low, 3 or more hclk edges after
+       it fell
+     - ERROR
+   * - Address phase 4 or more hclk edges after the clk domain's first
+       edge out of reset
+     - Served
+   * - Address phase between those
+     - ERROR or served, order free
+   * - Access in flight when ``rst_n`` falls
+     - ERROR or OKAY, order free. A write answered OKAY took effect, and
+       the reset may have cleared it again if it fell within 3 hclk edges
+       of the response. A write answered ERROR may also have taken effect
+       after a short reset.
+   * - Access in flight when ``hresetn`` falls
+     - The response is cut. A write may or may not take effect.
+   * - First access after ``hresetn`` rises
+     - Served, with at most 10 extra wait states
 
 10 Registers
 ============

@@ -153,7 +153,7 @@ never later than the first pair's arrival at the packing stage, so the
 segment can open as soon as the window does. A continuation after
 a fill and a later window in a bank that the channel still holds open
 their segments by the same rule. A segment is therefore visible to the
-trigger match from ``D/2 + 2`` cycles after its first pair, which is the
+trigger match from ``D/2 + 3`` cycles after its first pair, which is the
 minimum trigger latency of *ZSW segment writer: interface*, section 6.
 
 3.2 Trigger match

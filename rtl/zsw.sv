@@ -148,13 +148,11 @@ module zsw
   // Time base
   // ----------------------------------------------------------------------
 
-  logic [15:0] time_now;
-  time_t       pair_time;
+  time_t pair_time;
 
   zsw_timestamp u_timestamp (
     .clk       (clk),
     .rst_n     (clk_rst_n),
-    .time_now  (time_now),
     .pair_time (pair_time)
   );
 
@@ -172,7 +170,6 @@ module zsw
   slot_t [BANKS-1:0]               ready_slot;
   logic [CHANNELS-1:0]             open_segment;
   bank_t [CHANNELS-1:0]            open_bank;
-  logic [CHANNELS-1:0][15:0]       open_start;
   logic [CHANNELS-1:0]             close;
   segment_t [CHANNELS-1:0]         close_segment;
   logic [CHANNELS-1:0][5:0]        close_words;
@@ -268,8 +265,6 @@ module zsw
       .close_segment (close_segment[c]),
       .close_words   (close_words[c])
     );
-
-    assign open_start[c] = pair_time[15:0];
   end
 
   // ----------------------------------------------------------------------
@@ -298,7 +293,6 @@ module zsw
   zsw_segment_manager u_segment_manager (
     .clk             (clk),
     .rst_n           (clk_rst_n),
-    .time_now        (time_now),
     .trg_valid       (trg_valid),
     .trg_time        (trg_time),
     .ack_valid       (ack_valid),
@@ -310,7 +304,6 @@ module zsw
     .ready_slot      (ready_slot),
     .open            (open_segment),
     .open_bank       (open_bank),
-    .open_start      (open_start),
     .close           (close),
     .close_segment   (close_segment),
     .close_words     (close_words),
@@ -334,6 +327,7 @@ module zsw
   logic [BANKS-1:0]            read_enable;
   address_t                    read_address;
   word_t [BANKS-1:0]           read_data;
+  word_t [1:0]                 read_return;
 
   zsw_crossbar u_crossbar (
     .clk           (clk),
@@ -351,6 +345,7 @@ module zsw
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     zsw_bank u_bank (
       .clk           (clk),
+      .rst_n         (clk_rst_n),
       .write_enable  (write_enable[b]),
       .write_address (write_address[b]),
       .write_data    (write_data[b]),
@@ -359,6 +354,12 @@ module zsw
       .read_data     (read_data[b])
     );
   end
+
+  // First level of the read return
+  // The four banks beside each read gap are ORed there, so that only one
+  // word crosses from each gap to the readout.
+  assign read_return[0] = read_data[0] | read_data[1] | read_data[2] | read_data[3];
+  assign read_return[1] = read_data[4] | read_data[5] | read_data[6] | read_data[7];
 
   zsw_readout u_readout (
     .clk             (clk),
@@ -371,7 +372,7 @@ module zsw
     .deliver_segment (deliver_segment),
     .read_enable     (read_enable),
     .read_address    (read_address),
-    .read_data       (read_data),
+    .read_return     (read_return),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .rd_segment      (rd_segment),

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------
 module zsw_bank (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -32,8 +33,20 @@ module zsw_bank (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Read capture
+  // The register holds a word only in the cycle after this bank's own
+  // read and zero otherwise, so the readout can OR the banks together.
+  logic read_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= read_enable;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    read_data <= sram_read_data;
+    read_data <= read_taken ? sram_read_data : '0;
   end
 
 endmodule

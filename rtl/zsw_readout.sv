@@ -21,7 +21,7 @@ module zsw_readout
 
   output logic [BANKS-1:0]              read_enable,
   output logic [SLOT_BITS+5:0]          read_address,
-  input  logic [BANKS-1:0][31:0]        read_data,
+  input  logic [1:0][31:0]              read_return,
 
   output logic                          rd_valid,
   output logic [31:0]                   rd_data,
@@ -152,15 +152,12 @@ module zsw_readout
   // Bank read pipeline
   // ======================================================================
   logic                     issue_valid;
-  logic [BANK_BITS-1:0]     issue_bank;
   logic [SEGMENT_BITS-1:0]  issue_number;
   logic                     issue_last;
   logic                     access_valid;
-  logic [BANK_BITS-1:0]     access_bank;
   logic [SEGMENT_BITS-1:0]  access_segment;
   logic                     access_last;
   logic                     capture_valid;
-  logic [BANK_BITS-1:0]     capture_bank;
   logic [SEGMENT_BITS-1:0]  capture_segment;
   logic                     capture_last;
 
@@ -170,7 +167,6 @@ module zsw_readout
       read_enable  <= '0;
       read_address <= '0;
       issue_valid  <= 1'b0;
-      issue_bank   <= '0;
       issue_number <= '0;
       issue_last   <= 1'b0;
     end else begin
@@ -180,7 +176,6 @@ module zsw_readout
       end
       if (issue) begin
         read_address <= {issue_segment[SLOT_BITS-1:0], issue_word};
-        issue_bank   <= issue_segment[SEGMENT_BITS-1:SLOT_BITS];
         issue_number <= issue_segment;
         issue_last   <= final_word;
       end
@@ -191,20 +186,16 @@ module zsw_readout
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid    <= 1'b0;
-      access_bank     <= '0;
       access_segment  <= '0;
       access_last     <= 1'b0;
       capture_valid   <= 1'b0;
-      capture_bank    <= '0;
       capture_segment <= '0;
       capture_last    <= 1'b0;
     end else begin
       access_valid    <= issue_valid;
-      access_bank     <= issue_bank;
       access_segment  <= issue_number;
       access_last     <= issue_valid & issue_last;
       capture_valid   <= access_valid;
-      capture_bank    <= access_bank;
       capture_segment <= access_segment;
       capture_last    <= access_last;
     end
@@ -233,7 +224,9 @@ module zsw_readout
   logic                                     take;
   logic                                     transfer;
 
-  assign capture_data = read_data[capture_bank];
+  // Second level of the read return, one input per read gap. Only the
+  // bank that was read holds a nonzero capture register.
+  assign capture_data = read_return[0] | read_return[1];
   assign buffer_empty = buffer_count == 3'd0;
 
   // Every captured word enters the buffer, and a word that finds it empty

@@ -179,6 +179,7 @@ module zsw_registers
         STATUS_INDEX[2:0]:   read_value = {16'd0, held, 1'b0, free_count};
         DROPS_INDEX[2:0]:    read_value[15:0] = drops;
         BAD_ACKS_INDEX[2:0]: read_value[15:0] = bad_acks;
+        default:             read_value = '0;
       endcase
     end
   end

@@ -11,7 +11,6 @@ module zsw_segment_manager
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
-  input  logic [15:0]                            time_now,
 
   input  logic                                   trg_valid,
   input  logic [15:0]                            trg_time,
@@ -26,7 +25,6 @@ module zsw_segment_manager
   output logic [BANKS-1:0][SLOT_BITS-1:0]        ready_slot,
   input  logic [CHANNELS-1:0]                    open,
   input  logic [CHANNELS-1:0][BANK_BITS-1:0]     open_bank,
-  input  logic [CHANNELS-1:0][15:0]              open_start,
   input  logic [CHANNELS-1:0]                    close,
   input  logic [CHANNELS-1:0][SEGMENT_BITS-1:0]  close_segment,
   input  logic [CHANNELS-1:0][5:0]               close_words,
@@ -54,8 +52,6 @@ module zsw_segment_manager
     DELIVERED = 3'b100
   } segment_state_t;
 
-  localparam int AGE_UNITS = SEGMENTS / 2;
-
   segment_state_t [SEGMENTS-1:0]        state;
   segment_state_t [SEGMENTS-1:0]        state_next;
   logic [SEGMENTS-1:0]                  qualified;
@@ -76,7 +72,6 @@ module zsw_segment_manager
   logic [SEGMENTS-1:0]                  ack_here;
 
   logic [BANKS-1:0]                     bank_open;
-  logic [BANKS-1:0][15:0]               bank_open_start;
   logic [BANKS-1:0]                     bank_close;
   logic [BANKS-1:0][SLOT_BITS-1:0]      bank_close_slot;
   logic [BANKS-1:0][5:0]                bank_close_words;
@@ -84,15 +79,19 @@ module zsw_segment_manager
   logic                                 ack_pending;
   logic [SEGMENT_BITS-1:0]              ack_number;
 
+  logic [14:0]                          time_count;
+  logic [15:0]                          time_last;
+  logic [15:0]                          open_time;
+
   logic [15:0]                          age_low;
   logic [15:0]                          age_high;
   logic                                 age_wrapped;
   logic [16:0]                          age_low_sum;
-  logic [15:0]                          now_next;
-  logic                                 age_phase;
-  logic [AGE_UNITS-1:0][15:0]           age_value;
-  logic [AGE_UNITS-1:0]                 age_in_range;
-  logic [AGE_UNITS-1:0]                 age_expired;
+  logic [SLOT_BITS-1:0]                 age_phase;
+  logic [SLOT_BITS-1:0]                 checked_phase;
+  logic [BANKS-1:0][15:0]               age_value;
+  logic [BANKS-1:0]                     age_in_range;
+  logic [BANKS-1:0]                     age_expired;
 
   logic [BANKS-1:0]                     bank_any_free;
   logic [BANKS-1:0][SLOT_BITS-1:0]      bank_lowest_free;
@@ -117,15 +116,13 @@ module zsw_segment_manager
   // channel names it, with an AND-OR instead of a channel priority.
   always_comb begin
     bank_open        = '0;
-    bank_open_start  = '0;
     bank_close       = '0;
     bank_close_slot  = '0;
     bank_close_words = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (open[c] && open_bank[c] == BANK_BITS'(b)) begin
-          bank_open[b]       = 1'b1;
-          bank_open_start[b] = bank_open_start[b] | open_start[c];
+          bank_open[b] = 1'b1;
         end
         if (close[c] && close_segment[c][SEGMENT_BITS-1:SLOT_BITS] == BANK_BITS'(b)) begin
           bank_close[b]       = 1'b1;
@@ -135,6 +132,23 @@ module zsw_segment_manager
       end
     end
   end
+
+  // Time count
+  // The count holds the time of the pair taken at the last edge, so it
+  // starts one pair before time 0. Every channel opens with the pair in
+  // its window-decision register, taken STAGES + 2 edges before that.
+  localparam logic [15:0] OPEN_OFFSET = 16'(2 * (STAGES + 2));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_count <= '1;
+    end else begin
+      time_count <= time_count + 15'd1;
+    end
+  end
+
+  assign time_last = {time_count, 1'b0};
+  assign open_time = time_last - OPEN_OFFSET;
 
   // Per-segment events
   always_comb begin
@@ -167,36 +181,39 @@ module zsw_segment_manager
   // ======================================================================
   // Aging
   // ======================================================================
-  // The bounds are taken one clock ahead (time_now + 2), so that in each
-  // cycle they hold that cycle's own time. Half of the descriptors are
-  // compared in each cycle, which keeps the freeing within three cycles.
-  assign now_next    = time_now + 16'd2;
-  assign age_low_sum = {1'b0, now_next} - {2'b00, age_samples};
+  // The bounds hold the time of the pair taken two edges ago. An accept
+  // sets its qualified bit three edges after it is taken, so an accept in
+  // the cycle in which aging first holds still wins against the freeing.
+  assign age_low_sum = {1'b0, time_last} - {2'b00, age_samples};
 
   always_ff @(posedge clk) begin
     age_low     <= age_low_sum[15:0];
-    age_high    <= now_next;
+    age_high    <= time_last;
     age_wrapped <= age_low_sum[16];
   end
 
+  // One comparator per bank checks the bank's slots in turn, so a segment
+  // is freed between 3 and 10 edges after aging first holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age_phase <= 1'b0;
+      age_phase     <= '0;
+      checked_phase <= '0;
     end else begin
-      age_phase <= ~age_phase;
+      age_phase     <= age_phase + 1'b1;
+      checked_phase <= age_phase;
     end
   end
 
-  for (genvar u = 0; u < AGE_UNITS; u++) begin : gen_age
-    assign age_value[u] = age_phase ? start[2*u+1] : start[2*u];
+  for (genvar b = 0; b < BANKS; b++) begin : gen_age
+    assign age_value[b] = start[{BANK_BITS'(b), age_phase}];
 
     zsw_time_range u_range (
-      .value      (age_value[u]),
+      .value      (age_value[b]),
       .low        (age_low),
       .high       (age_high),
       .wrapped    (age_wrapped),
       .everything (1'b0),
-      .in_range     (age_in_range[u])
+      .in_range   (age_in_range[b])
     );
   end
 
@@ -208,11 +225,10 @@ module zsw_segment_manager
     end
   end
 
-  // The phase has turned since the results were registered, so they belong
-  // to the descriptors of the other parity.
+  // Results belong to the slot checked one edge earlier
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      aged[s] = age_expired[s / 2] & ((s % 2 == 1) ^ age_phase);
+      aged[s] = age_expired[s / SLOTS] & (checked_phase == SLOT_BITS'(s % SLOTS));
     end
   end
 
@@ -284,7 +300,7 @@ module zsw_segment_manager
   always_ff @(posedge clk) begin
     for (int s = 0; s < SEGMENTS; s++) begin
       if (open_here[s]) begin
-        start[s] <= bank_open_start[s / SLOTS];
+        start[s] <= open_time;
       end
       if (close_here[s]) begin
         words[s] <= bank_close_words[s / SLOTS];
