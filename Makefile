@@ -165,12 +165,29 @@ signoff: gds equiv-finish xcheck
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci
+CI_STEPS := ci-function ci-synth ci-layout ci-equiv
+
+# Each step runs even when an earlier one failed, and the count closes the
+# log in the form that the CI service reads.
+.PHONY: ci $(CI_STEPS)
 ci:
-	signoff run signoff/zsw.toml --only lock,design,bench
-	$(MAKE) synth sdc-check equiv xcheck
-	$(MAKE) layout-ci
-	$(MAKE) equiv-place
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/zsw.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-synth: synth sdc-check equiv xcheck
+
+ci-layout: layout-ci
+
+ci-equiv: equiv-place
 
 # ----------------------------------------------------------------------
 # Protocol models

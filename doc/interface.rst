@@ -218,7 +218,8 @@ A window, or the rest of a window after a fill, is dropped when no
 segment can be had for it. Its pairs are not stored, and DROPS counts
 one. A channel never has more than two segments that are open or have
 close words pending. A window or continuation that would make a third
-is dropped in the same way.
+is dropped in the same way. A segment counts toward this limit from its
+opening until its header word 1 takes the write slot.
 
 5.3 Segment states
 ------------------
@@ -245,8 +246,9 @@ A trigger accept is ``trg_valid`` high at an edge, with the time ``T``
 on ``trg_time``. It qualifies every open or closed segment whose start
 time's low 16 bits lie in the window from ``T - BEFORE`` to
 ``T + AFTER``, modulo 2^16, both ends included. ``BEFORE`` and
-``AFTER`` come from the TRIGGER register. A segment that is open when
-it is qualified stays qualified when it closes.
+``AFTER`` come from the TRIGGER register. When ``BEFORE + AFTER`` is
+65,535 or more, every open or closed segment is qualified. A segment
+that is open when it is qualified stays qualified when it closes.
 
 Accepts may come in every cycle. The experiment sends them at most
 every fourth cycle.
@@ -312,7 +314,8 @@ are served; any other size or alignment ends with ERROR. An access to a
 register inserts wait states while the request crosses to the clk
 domain and back, between 4 and 10 hclk cycles. An address with no
 register reads 0 and ignores writes, with OKAY and no wait state. A
-wrong size or alignment answers ERROR at any address. Writes to read-only
+wrong size or alignment answers ERROR at any address. Both rules hold
+while the clk domain is in reset. Writes to read-only
 registers are ignored.
 
 9.2 Responses
@@ -371,7 +374,7 @@ Offset   Name       Access  Reset        Fields
 0x008    WINDOW     RW      0x0008_0004  [4:0] ``P`` (pairs), [23:16] ``Q`` (pairs)
 0x00C    TRIGGER    RW      0x0040_0040  [15:0] ``BEFORE``, [31:16] ``AFTER`` (samples)
 0x010    AGE        RW      0x0000_1000  [14:0] ``AGE`` (samples)
-0x014    STATUS     RO      0x0000_0040  [6:0] free segments, [15:8] banks held
+0x014    STATUS     RO      0x0000_0040  [6:0] free segments, [15:8] one bit per bank held
 0x018    DROPS      RO      0x0000_0000  [15:0] windows dropped, saturating
 0x01C    BAD_ACKS   RO      0x0000_0000  [15:0] acknowledges ignored, saturating
 0x040    CHANNEL0   RW      0x07FF_0000  [11:0] PEDESTAL (unsigned), [27:16] THRESHOLD (signed)
@@ -391,11 +394,17 @@ A pair taken at edge 0 reaches the segment's packing stage at edge
 ``S + 2``. The channel has one write slot per clock. A data word
 completed by pair ``p`` takes the slot at edge ``t(p) + S + 3``, and
 every word is written by the bank at the second edge after it takes the
-slot. In cycles in which no data word completes, the slot takes a
-pending close word: first a flush (the last, partly filled data word of
-a segment), then header word 0, then header word 1, oldest segment
-first. A segment is closed at the edge at which its bank writes header
-word 1.
+slot.
+
+A segment's close words become pending one cycle after its last pair's
+packing cycle. Its flush (the last, partly filled data word), if any,
+takes the slot at edge ``t(last) + S + 4``, where no data word can
+complete. Header word 0 and then header word 1 take the next slots in
+which no data word completes and no flush is due, the older segment's
+first, and no other header word comes between the two of one segment.
+A segment without a flush can send header word 0 at edge
+``t(last) + S + 4``. A segment is closed at the edge at which its bank
+writes header word 1.
 
 A pair's write latency is the number of cycles from edge 0 to the edge
 at which the last word holding its bits is written. It is at most

@@ -1,0 +1,826 @@
+// ----------------------------------------------------------------------
+// zsw_tb_runs.svh  Runs of the ZSW testbench
+// ----------------------------------------------------------------------
+
+  // ====================================================================
+  // Common tasks
+  // ====================================================================
+
+  // Several channels cross at one edge and one accept qualifies them
+  // all. Five at most, so that banks stay free for their claims.
+  task automatic plan_event(int delay, int channels = 5);
+    longint at = cycle + 10;
+    int first = rng.range(0, CHANNELS - 1);
+    for (int i = 0; i < channels; i++) plan_pulse((first + 3 * i) % CHANNELS, at, rng.range(4, 30));
+    planned_accept[at + delay] = time_at(window_first(at));
+  endtask
+
+  task automatic wait_idle();
+    int idle = 0;
+    while (idle < 60) begin
+      wait_cycles(1);
+      idle = (rd_valid === 1'b1) ? 0 : idle + 1;
+    end
+  endtask
+
+  task automatic random_traffic(int permille, int shortest, int longest, int long_percent);
+    for (int ch = 0; ch < CHANNELS; ch++) pulse_permille[ch] = permille;
+    pulse_min          = shortest;
+    pulse_max          = longest;
+    pulse_long_percent = long_percent;
+    samples_quiet      = 0;
+  endtask
+
+  // accepts every fourth cycle with T shortly after the minimum latency
+  task automatic qualify_everything();
+    quiet_write(REG_TRIGGER, 32'h4000_4000);
+    trigger_period         = 4;
+    trigger_recent_percent = 100;
+    trigger_delay_min      = depth_pairs + 2;
+    trigger_delay_max      = depth_pairs + 12;
+  endtask
+
+  // pedestal and threshold with quiet levels reachable below the threshold
+  task automatic random_channel(int ch);
+    int pedestal = rng.range(0, 4095);
+    int low = 350 - pedestal;
+    int high = 4095 - pedestal - 350;
+    if (low < -2048) low = -2048;
+    if (high > 2000) high = 2000;
+    if (low > high) begin
+      pedestal = 2048;
+      low      = -1000;
+      high     = 1000;
+    end
+    quiet_write(REG_CHANNEL0 + 12'(4 * ch), {4'h0, 12'(rng.range(low, high)), 4'h0, 12'(pedestal)});
+  endtask
+
+  // ====================================================================
+  // Sustained workload
+  // ====================================================================
+
+  task automatic run_workload();
+    int cycles = 36000;
+    void'($value$plusargs("cycles=%d", cycles));
+    start_up();
+    traffic_setup(8, 24, 6, 6, 400);
+    random_traffic(3, 1, 40, 4);
+    trigger_period         = 4;
+    trigger_recent_percent = 40;
+    trigger_delay_min      = depth_pairs + 4;
+    trigger_delay_max      = 100;
+    ack_delay_min          = 0;
+    ack_delay_max          = 40;
+    for (int elapsed = 0; elapsed < cycles; elapsed += 1500) begin
+      wait_cycles(1200);
+      plan_event(60);
+      wait_cycles(300);
+    end
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Registers and AHB-Lite responses
+  // ====================================================================
+
+  task automatic expect_response(bit write, bit [11:0] address, bit [2:0] size, int expected);
+    bit [31:0] data;
+    int outcome;
+    ahb_access(write, address, 32'hFFFF_FFFF, size, data, outcome);
+    if (outcome != expected)
+      fail($sformatf("%s of %03h size %0d ended with outcome %0d, expected %0d", write ? "write" : "read",
+                     address, size, outcome, expected));
+    if (outcome == 0 && !write && data !== 0 && !register_address(address))
+      fail($sformatf("unmapped %03h reads %08h", address, data));
+  endtask
+
+  // hsel, htrans or hready keep a transfer from being taken
+  task automatic not_taken(bit select, bit [1:0] trans);
+    @(negedge hclk);
+    hsel   = select;
+    haddr  = REG_CONTROL;
+    htrans = trans;
+    hwrite = 1;
+    hsize  = 3'd2;
+    @(negedge hclk);
+    hsel   = 0;
+    htrans = 0;
+    hwrite = 0;
+    hwdata = 32'h0000_005A;
+    repeat (4) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("slave answered hsel %0d htrans %0d", select, trans));
+      @(negedge hclk);
+    end
+    hwdata = 0;
+  endtask
+
+  task automatic run_registers();
+    bit [11:0] writable[$];
+    bit [31:0] masks[$];
+    bit [11:0] unmapped[$];
+    bit [31:0] value;
+    start_up();
+
+    // reset values
+    expect_register(REG_ID, {16'h5A53, 8'h01, 8'(2 * depth_pairs)});
+    expect_register(REG_CONTROL, 32'h0000_0000);
+    expect_register(REG_WINDOW, 32'h0008_0004);
+    expect_register(REG_TRIGGER, 32'h0040_0040);
+    expect_register(REG_AGE, 32'h0000_1000);
+    expect_register(REG_STATUS, 32'h0000_0040);
+    expect_register(REG_DROPS, 32'h0000_0000);
+    expect_register(REG_BAD_ACKS, 32'h0000_0000);
+    for (int ch = 0; ch < CHANNELS; ch++) expect_register(REG_CHANNEL0 + 12'(4 * ch), 32'h07FF_0000);
+
+    // writable bits
+    writable = '{REG_CONTROL, REG_WINDOW, REG_TRIGGER, REG_AGE};
+    masks    = '{32'h0000_00FF, 32'h00FF_001F, 32'hFFFF_FFFF, 32'h0000_7FFF};
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      writable.push_back(REG_CHANNEL0 + 12'(4 * ch));
+      masks.push_back(32'h0FFF_0FFF);
+    end
+    foreach (writable[i]) begin
+      bit [31:0] pattern = rng.next();
+      write_register(writable[i], 32'hFFFF_FFFF);
+      expect_register(writable[i], masks[i]);
+      write_register(writable[i], pattern);
+      expect_register(writable[i], pattern & masks[i]);
+      write_register(writable[i], 32'h0);
+      expect_register(writable[i], 32'h0);
+    end
+
+    // read-only registers ignore writes
+    write_register(REG_ID, 32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_DROPS, 32'hFFFF_FFFF);
+    write_register(REG_BAD_ACKS, 32'hFFFF_FFFF);
+    expect_register(REG_ID, {16'h5A53, 8'h01, 8'(2 * depth_pairs)});
+    expect_register(REG_STATUS, 32'h0000_0040);
+    expect_register(REG_DROPS, 32'h0);
+    expect_register(REG_BAD_ACKS, 32'h0);
+
+    // unmapped addresses
+    unmapped = '{12'h020, 12'h024, 12'h03C, 12'h060, 12'h064, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_response(0, unmapped[i], 3'd2, 0);
+      expect_response(1, unmapped[i], 3'd2, 0);
+      expect_response(0, unmapped[i], 3'd2, 0);
+    end
+
+    // sizes and alignment
+    write_register(REG_CONTROL, 32'h0000_00A5);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_response(1, REG_CONTROL, 3'(size), 1);
+        expect_response(0, REG_CONTROL, 3'(size), 1);
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_response(1, REG_CONTROL + 12'(offset), 3'd2, 1);
+      expect_response(0, REG_CHANNEL0 + 12'(offset), 3'd2, 1);
+      expect_response(1, REG_CHANNEL0 + 12'(4 + offset), 3'd0, 1);
+    end
+    expect_register(REG_CONTROL, 32'h0000_00A5);
+    expect_register(REG_CHANNEL0, 32'h0000_0000);
+
+    // transfers that are not taken
+    not_taken(1, 2'b00);
+    not_taken(1, 2'b01);
+    not_taken(0, 2'b10);
+    not_taken(0, 2'b11);
+    expect_register(REG_CONTROL, 32'h0000_00A5);
+    address_hold = 3;
+    write_register(REG_CONTROL, 32'h0000_003C);
+    expect_register(REG_CONTROL, 32'h0000_003C);
+    address_hold = 0;
+
+    // back-to-back transfers
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] pattern = rng.next() & 32'h00FF_001F;
+      write_then_read(REG_WINDOW, pattern, REG_WINDOW, value);
+      if (value != pattern) fail($sformatf("WINDOW reads %08h right after a write of %08h", value, pattern));
+      write_then_read(REG_AGE, 32'(i), REG_ID, value);
+      if (value != {16'h5A53, 8'h01, 8'(2 * depth_pairs)}) fail($sformatf("ID reads %08h", value));
+    end
+    write_then_read(REG_CONTROL, 32'h0, 12'h200, value);
+    if (value != 0) fail($sformatf("unmapped 200 reads %08h after a write", value));
+
+    // traffic with the registers read while it runs
+    write_register(REG_CONTROL, 32'h0);
+    traffic_setup(8, 16, 32, 32, 1000);
+    random_traffic(3, 1, 30, 2);
+    trigger_period = 4;
+    repeat (12) begin
+      wait_cycles(200);
+      read_register(REG_STATUS, value);
+      if (value[6:0] > 64 || value[31:16] != 0 || value[7] != 0)
+        fail($sformatf("STATUS reads %08h", value));
+      read_register(REG_DROPS, value);
+      if (value != 0) fail($sformatf("DROPS reads %0d", value));
+    end
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Each reset alone in mid-traffic
+  // ====================================================================
+
+  // outcome of a register access that may meet a reset of the clk domain
+  function automatic void reset_outcome(string what, int outcome);
+    if (ahb_address_in_reset && ahb_address_hclk >= reset_fall_hclk + 3 && outcome != 1)
+      fail($sformatf("%s in reset ended with outcome %0d, not ERROR", what, outcome));
+    if (!ahb_address_in_reset && ahb_address_settled && outcome != 0)
+      fail($sformatf("%s after reset ended with outcome %0d, not OKAY", what, outcome));
+    if (outcome > 1) fail($sformatf("%s ended with outcome %0d", what, outcome));
+  endfunction
+
+  task automatic traffic_for(int cycles);
+    traffic_setup(rng.range(0, 16), rng.range(4, 30), 32'h4000, 32'h4000, 32'h1000);
+    random_traffic(1, 1, 30, 2);
+    trigger_period         = 4;
+    trigger_recent_percent = 100;
+    trigger_delay_min      = depth_pairs + 2;
+    trigger_delay_max      = depth_pairs + 40;
+    wait_cycles(cycles);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit [31:0] window_value = {8'h0, 8'd9, 11'h0, 5'd5};
+    bit [31:0] channel7_value = 32'h0123_0456;
+    bit [31:0] channel7_before;
+    longint cut_cycle;
+    int outcome;
+    start_up();
+    ack_delay_min = 0;
+    ack_delay_max = 10;
+    traffic_for(1500);
+
+    // clk domain reset with a write in flight
+    ahb_strict = 0;
+    fork
+      begin
+        bit [31:0] unused;
+        ahb_access(1, REG_WINDOW, window_value, 3'd2, unused, outcome);
+      end
+      begin
+        wait (hsel === 1'b1);
+        @(posedge hclk);
+        @(negedge hclk);
+        clk_reset_on();
+        wait_cycles(30);
+        clk_reset_off(1);
+      end
+    join
+    note($sformatf("write in flight at reset: outcome %0d, answered at cycle %0d, first edge out %0d",
+                   outcome, ahb_response_cycle, first_edge));
+    if (outcome == 0) begin
+      if (ahb_response_cycle < first_edge) fail("write in flight answered OKAY before the clk domain left reset");
+      settings = apply_write(settings, REG_WINDOW, window_value);
+      board.model.add_change(first_edge, ahb_response_cycle, settings);
+    end else if (outcome != 1) begin
+      fail($sformatf("write in flight at reset ended with outcome %0d", outcome));
+    end
+    wait_registers();
+    ahb_strict = 1;
+    expect_register(REG_BAD_ACKS, 32'h1);
+    expect_register(REG_DROPS, 32'h0);
+    expect_register(REG_STATUS, 32'h0000_0040);
+    expect_register(REG_CONTROL, 32'h0);
+    expect_register(REG_WINDOW, (outcome == 0) ? window_value : 32'h0008_0004);
+    expect_register(REG_CHANNEL0 + 12'd4, 32'h07FF_0000);
+    traffic_for(1500);
+
+    // clk domain reset right after the address phase of a write
+    ahb_strict = 0;
+    fork
+      begin
+        bit [31:0] unused;
+        ahb_access(1, REG_AGE, 32'h0000_0900, 3'd2, unused, outcome);
+      end
+      begin
+        wait (hsel === 1'b1);
+        @(posedge hclk);
+        #1;
+        clk_reset_on(1);
+        wait_cycles(20);
+        clk_reset_off(1);
+      end
+    join
+    note($sformatf("write at reset: outcome %0d", outcome));
+    if (outcome == 0) begin
+      if (ahb_response_cycle < first_edge) fail("write answered OKAY before the clk domain left reset");
+      settings = apply_write(settings, REG_AGE, 32'h0000_0900);
+      board.model.add_change(first_edge, ahb_response_cycle, settings);
+    end else if (outcome != 1) begin
+      fail($sformatf("write at reset ended with outcome %0d", outcome));
+    end
+    wait_registers();
+    ahb_strict = 1;
+    expect_register(REG_AGE, (outcome == 0) ? 32'h0000_0900 : 32'h0000_1000);
+    expect_register(REG_BAD_ACKS, 32'h1);
+    traffic_for(1000);
+
+    // clk domain reset with accesses during it and right after it
+    ahb_strict = 0;
+    clk_reset_on();
+    repeat (4) begin
+      ahb_access(0, REG_STATUS, 0, 3'd2, value, outcome);
+      reset_outcome("read of STATUS", outcome);
+    end
+    clk_reset_off(1);
+    do begin
+      ahb_access(0, REG_TRIGGER, 0, 3'd2, value, outcome);
+      reset_outcome("read of TRIGGER", outcome);
+      if (outcome == 0 && value != 32'h0040_0040) fail($sformatf("TRIGGER reads %08h after reset", value));
+    end while (outcome != 0 && !ahb_address_settled);
+    ahb_strict = 1;
+    wait_registers();
+    expect_register(REG_BAD_ACKS, 32'h1);
+    expect_register(REG_STATUS, 32'h0000_0040);
+    traffic_for(1500);
+
+    // hclk domain reset with a write in flight, channel 7 off so that
+    // either outcome of the write leaves the samples alone
+    quiet_write(REG_CONTROL, 32'h7F);
+    read_register(REG_CHANNEL0 + 12'd28, channel7_before);
+    fork
+      begin
+        bit [31:0] unused;
+        ahb_access(1, REG_CHANNEL0 + 12'd28, channel7_value, 3'd2, unused, outcome);
+        if (outcome != 2) fail($sformatf("write cut by hresetn ended with outcome %0d", outcome));
+      end
+      begin
+        wait (hsel === 1'b1);
+        @(posedge hclk);
+        @(negedge hclk);
+        @(negedge hclk);
+        hclk_reset_on();
+      end
+    join
+    cut_cycle = ahb_address_cycle;
+    repeat (12) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("hreadyout low or hresp high in hclk reset");
+    end
+
+    // release with a write in the first cycle, and no accepts near it
+    trigger_period = 0;
+    wait_cycles(10);
+    @(negedge hclk);
+    hresetn = 1;
+    begin
+      bit [31:0] unused;
+      ahb_access(1, REG_TRIGGER, 32'h4000_3FFF, 3'd2, unused, outcome, 1);
+    end
+    if (outcome != 0 || ahb_waits > 20)
+      fail($sformatf("first write after hresetn: outcome %0d after %0d wait states", outcome, ahb_waits));
+    settings = apply_write(settings, REG_TRIGGER, 32'h4000_3FFF);
+    board.model.add_change(ahb_address_cycle, ahb_response_cycle, settings);
+    wait_cycles(10);
+    trigger_period = 4;
+    expect_register(REG_TRIGGER, 32'h4000_3FFF);
+    read_register(REG_CHANNEL0 + 12'd28, value);
+    if (value != channel7_before && value != (channel7_value & 32'h0FFF_0FFF))
+      fail($sformatf("CHANNEL7 reads %08h after a write cut by hresetn", value));
+    settings = apply_write(settings, REG_CHANNEL0 + 12'd28, value);
+    board.model.add_change(cut_cycle, ahb_response_cycle, settings);
+    expect_register(REG_CONTROL, 32'h7F);
+    wait_cycles(1000);
+
+    // test_mode holds both resets released
+    test_mode = 1;
+    wait_cycles(2);
+    rst_n = 0;
+    @(negedge hclk);
+    hresetn = 0;
+    wait_cycles(20);
+    expect_register(REG_CONTROL, 32'h7F);
+    wait_cycles(20);
+    rst_n = 1;
+    @(negedge hclk);
+    hresetn = 1;
+    wait_cycles(2);
+    test_mode = 0;
+    expect_register(REG_TRIGGER, 32'h4000_3FFF);
+    wait_cycles(500);
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Windows: extension, merging, continuation
+  // ====================================================================
+
+  task automatic run_windows();
+    int pres[$]  = '{0, 4, 16, 20, 31, 1, 16, 8};
+    int posts[$] = '{0, 8, 0, 5, 255, 1, 40, 3};
+    int lengths[$] = '{81, 82, 83, 164, 165, 246, 247, 2, 1};
+    start_up();
+    for (int ch = 0; ch < CHANNELS; ch++) channel_setup(ch, rng.range(0, 1000), rng.range(100, 900));
+    write_register(REG_CONTROL, 32'hFF);
+    settle();
+    ack_delay_min = 0;
+    ack_delay_max = 30;
+    qualify_everything();
+    foreach (pres[setting]) begin
+      int pre;
+      int post;
+      int reach;
+      longint at;
+      quiet_write(REG_WINDOW, {8'h0, 8'(posts[setting]), 11'h0, 5'(pres[setting])});
+      random_channel(setting % CHANNELS);
+      pre   = pres[setting] > depth_pairs ? depth_pairs : pres[setting];
+      post  = posts[setting];
+      reach = pre + post;
+
+      // single crossings, pairs of crossings around the reach
+      at = cycle + 40;
+      plan_pulse(0, at, 1);
+      for (int gap = 1; gap <= 4; gap++) begin
+        plan_pulse(1 + gap % 2, at + 20 * gap, 1);
+        plan_pulse(1 + gap % 2, at + 20 * gap + reach + gap - 1, 1);
+      end
+      plan_pulse(3, at, 3);
+      plan_pulse(3, at + 3 + post, 2);
+      plan_pulse(4, at, 1);
+      plan_pulse(4, at + post + 1, 1);
+      plan_pulse(4, at + 2 * post + 2 + pre, 1);
+
+      // windows of given lengths, for fills and continuations, one at a
+      // time so that the readout keeps up
+      foreach (lengths[i]) begin
+        int pulse = lengths[i] - reach;
+        if (pulse >= 1) plan_pulse(5 + i % 3, at + 100 + 300 * i, pulse);
+      end
+      wait_cycles(400 + 300 * lengths.size() + reach);
+      wait_idle();
+
+      // random traffic for a while with this setting
+      random_traffic(1, 1, 40, 3);
+      wait_cycles(800);
+      stimulus_off();
+      trigger_period = 4;
+    end
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Banks: a full bank, no free segment, windows back to back
+  // ====================================================================
+
+  task automatic run_banks();
+    bit [31:0] value;
+    longint at;
+    longint zone;
+    int spacing[$] = '{2, 3, 9, 2, 14, 4, 12, 5, 2, 16, 3, 10, 6, 2, 12, 8, 3, 14};
+    start_up();
+    for (int ch = 0; ch < CHANNELS; ch++) channel_setup(ch, 100, 300);
+    write_register(REG_WINDOW, {8'h0, 8'd4, 11'h0, 5'd4});
+    write_register(REG_AGE, 32'h7000);
+    write_register(REG_CONTROL, 32'hFF);
+    settle();
+    qualify_everything();
+    ack_hold = 1;
+
+    // one window of nine segments fills bank 0 and goes on in another
+    // bank, while channels 1 to 3 cross as bank 0 fills
+    at = cycle + 20;
+    plan_pulse(0, at, 8 * SEGMENT_PAIRS + 20 - 8);
+    for (int i = 0; i < 8; i++)
+      board.expect_bank[zsw_scoreboard::key(0, start_of(at - 4 + SEGMENT_PAIRS * i))] = 0;
+    for (int ch = 1; ch < 4; ch++) plan_pulse(ch, at + 7 * SEGMENT_PAIRS - 20 + 10 * ch, 2);
+    wait_cycles(8 * SEGMENT_PAIRS + 20 + 150);
+
+    // every other channel crosses in one cycle: channel c gets bank c
+    at = cycle + 20;
+    for (int ch = 1; ch < CHANNELS; ch++) begin
+      plan_pulse(ch, at, 5);
+      board.expect_bank[zsw_scoreboard::key(ch, start_of(at - 4))] = ch;
+    end
+    wait_cycles(200);
+
+    // no free segment: windows until the pool is empty, then some more
+    zone = cycle;
+    for (int round = 0; round < 20; round++) begin
+      at = cycle + 10;
+      for (int ch = 0; ch < CHANNELS; ch++) plan_pulse(ch, at + 3 * ch, rng.range(1, 20));
+      wait_cycles(120);
+      read_register(REG_STATUS, value);
+      if (value[6:0] == 0) break;
+    end
+    if (value[6:0] != 0) fail($sformatf("pool not empty with every segment held: STATUS %08h", value));
+    repeat (2) begin
+      at = cycle + 10;
+      for (int ch = 0; ch < CHANNELS; ch++) plan_pulse(ch, at + 5 * ch, rng.range(1, 10));
+      wait_cycles(120);
+    end
+    read_register(REG_DROPS, value);
+    if (value < 16) fail($sformatf("DROPS reads %0d after 16 windows with no free segment", value));
+    ack_hold = 0;
+    wait_cycles(150);
+    board.model.allow_drops(zone, cycle);
+    expect_register(REG_STATUS, 32'h0000_0040);
+
+    // short windows back to back on channel 0 while 1 to 7 hold the other banks
+    quiet_write(REG_WINDOW, 32'h0);
+    quiet_write(REG_TRIGGER, 32'h0);
+    quiet_write(REG_AGE, 32'd240);
+    trigger_period = 0;
+    ack_delay_min  = 0;
+    ack_delay_max  = 0;
+    at = cycle + 20;
+    for (int ch = 1; ch < CHANNELS; ch++) plan_pulse(ch, at, 1000);
+    at += 100;
+    foreach (spacing[i]) begin
+      plan_pulse(0, at, 1);
+      planned_accept[at + depth_pairs + 2 + rng.range(0, 3)] = time_at(at);
+      board.expect_bank[zsw_scoreboard::key(0, start_of(at))] = 7;
+      at += spacing[i];
+    end
+    wait_cycles(1200);
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Acknowledges
+  // ====================================================================
+
+  task automatic run_acks();
+    start_up();
+    traffic_setup(6, 16, 24, 24, 800);
+    random_traffic(3, 1, 40, 2);
+    trigger_period         = 4;
+    trigger_recent_percent = 30;
+    trigger_delay_min      = depth_pairs + 2;
+    trigger_delay_max      = 60;
+
+    // in the first cycle after the last word, some sent twice
+    ack_delay_min      = 0;
+    ack_delay_max      = 0;
+    double_ack_percent = 20;
+    wait_cycles(3000);
+
+    // out of order
+    double_ack_percent = 0;
+    ack_delay_max      = 200;
+    wait_cycles(3000);
+
+    // held, then one every cycle
+    ack_hold = 1;
+    plan_event(40);
+    wait_cycles(1500);
+    ack_hold = 0;
+    wait_cycles(500);
+
+    // with nothing delivered every acknowledge is bad
+    drain();
+    for (int i = 0; i < 24; i++) planned_bad_ack[cycle + 5 + i] = (i < 12) ? i % 3 : rng.range(0, 63);
+    bad_acks_expected += 24;
+    wait_cycles(40);
+
+    ack_delay_max = 0;
+    random_traffic(3, 1, 40, 2);
+    trigger_period = 4;
+    wait_cycles(1000);
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Readout stalls
+  // ====================================================================
+
+  task automatic run_stalls();
+    int modes[$]    = '{1, 1, 2, 3, 1, 0, 2};
+    int percents[$] = '{50, 90, 0, 0, 20, 0, 0};
+    start_up();
+    traffic_setup(8, 20, 16, 16, 1500);
+    random_traffic(2, 1, 30, 1);
+    trigger_period         = 4;
+    trigger_recent_percent = 40;
+    trigger_delay_min      = depth_pairs + 2;
+    trigger_delay_max      = 80;
+    ack_delay_min          = 0;
+    ack_delay_max          = 10;
+    foreach (modes[i]) begin
+      ready_mode    = modes[i];
+      ready_percent = percents[i];
+      wait_cycles(400);
+      plan_event(50, 3);
+      wait_cycles(800);
+    end
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Gaps in smp_valid
+  // ====================================================================
+
+  task automatic run_gaps();
+    longint at;
+    start_up();
+    traffic_setup(16, 30, 0, 0, 32'h1000);
+    qualify_everything();
+    ack_delay_min = 0;
+    ack_delay_max = 20;
+
+    // single-cycle gaps
+    random_traffic(2, 1, 50, 2);
+    gap_permille = 40;
+    wait_cycles(2500);
+
+    // long gaps
+    gap_permille      = 0;
+    long_gap_permille = 6;
+    long_gap_min      = 2;
+    long_gap_max      = 200;
+    wait_cycles(2500);
+    stimulus_off();
+    trigger_period = 4;
+    wait_cycles(200);
+
+    // gaps placed against the pre and post extension and a fill
+    at = cycle + 40;
+    invalid_from.push_back(at);
+    invalid_to.push_back(at + 9);
+    plan_pulse(0, at + 12, 1);
+    plan_pulse(1, at - 3, 1);
+    plan_pulse(2, at - 40, 30);
+    invalid_from.push_back(at + 60);
+    invalid_to.push_back(at + 60);
+    plan_pulse(3, at + 50, 20);
+    plan_pulse(4, at + 100, SEGMENT_PAIRS + 10);
+    invalid_from.push_back(at + 100 + SEGMENT_PAIRS - 16);
+    invalid_to.push_back(at + 100 + SEGMENT_PAIRS - 16);
+    plan_pulse(5, at + 300, SEGMENT_PAIRS - 40);
+    invalid_from.push_back(at + 300 + SEGMENT_PAIRS - 46 + 30);
+    invalid_to.push_back(at + 300 + SEGMENT_PAIRS - 46 + 31);
+    wait_cycles(700);
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Trigger accepts: latency, wrap, aging, every cycle
+  // ====================================================================
+
+  // a window of one pair at an edge, with an accept a number of cycles
+  // after it, and the outcome the run means
+  task automatic probe(int ch, longint at, int delay, bit [15:0] offset, int outcome);
+    plan_pulse(ch, at, 1);
+    planned_accept[window_first(at) + delay] = time_at(window_first(at)) + offset;
+    board.expect_qualified[zsw_scoreboard::key(ch, start_of(window_first(at)))] = outcome;
+  endtask
+
+  // free every closed segment that no accept has qualified, so that a
+  // wide trigger window later cannot reach it
+  task automatic age_out();
+    int age = settings.age;
+    quiet_write(REG_AGE, 32'h20);
+    wait_cycles(40);
+    quiet_write(REG_AGE, 32'(age));
+  endtask
+
+  task automatic run_trigger();
+    longint at;
+    longint starts[$];
+    bit [15:0] middle;
+    start_up();
+    for (int ch = 0; ch < CHANNELS; ch++) channel_setup(ch, 100, 300);
+    write_register(REG_WINDOW, 32'h0);
+    write_register(REG_TRIGGER, 32'h0);
+    write_register(REG_CONTROL, 32'hFF);
+    settle();
+    ack_delay_min = 0;
+    ack_delay_max = 5;
+
+    // minimum trigger latency, for both ends of the pre extension
+    for (int pre = 0; pre <= depth_pairs; pre += depth_pairs) begin
+      quiet_write(REG_WINDOW, {27'h0, 5'(pre)});
+      at = cycle + 30;
+      for (int i = 0; i < 16; i++) begin
+        int ch = i % CHANNELS;
+        case (i % 4)
+          0: probe(ch, at + 40 * i, depth_pairs + 2, 0, 2);
+          1: probe(ch, at + 40 * i, depth_pairs + 1, 0, 0);
+          2: probe(ch, at + 40 * i, depth_pairs + 5, 1, 0);
+          default: probe(ch, at + 40 * i, depth_pairs + 3, 0, 2);
+        endcase
+      end
+      // a continuation, and a second window one cycle short
+      plan_pulse(0, at + 700, 90 - pre);
+      planned_accept[at + 700 - pre + SEGMENT_PAIRS + depth_pairs + 2] =
+        time_at(at + 700 - pre + SEGMENT_PAIRS);
+      board.expect_qualified[zsw_scoreboard::key(0, start_of(at + 700 - pre + SEGMENT_PAIRS))] = 2;
+      plan_pulse(1, at + 900, 90 - pre);
+      planned_accept[at + 900 - pre + SEGMENT_PAIRS + depth_pairs + 1] =
+        time_at(at + 900 - pre + SEGMENT_PAIRS);
+      board.expect_qualified[zsw_scoreboard::key(1, start_of(at + 900 - pre + SEGMENT_PAIRS))] = 0;
+      wait_cycles(1100);
+    end
+    quiet_write(REG_WINDOW, 32'h0);
+
+    // accepts in every cycle
+    age_out();
+    quiet_write(REG_TRIGGER, 32'h0002_0002);
+    at = cycle + 20;
+    for (int i = 0; i < 32; i++) begin
+      plan_pulse(i % CHANNELS, at + 3 * i, 1);
+      starts.push_back(at + 3 * i);
+    end
+    starts.shuffle();
+    foreach (starts[i]) planned_accept[at + 120 + i] = time_at(starts[i]) + 16'(rng.range(-4, 4));
+    for (int i = 32; i < 64; i++) planned_accept[at + 120 + i] = 16'(rng.next());
+    wait_cycles(400);
+
+    // trigger windows that wrap: T - BEFORE below zero, then T + AFTER
+    // above 0xFFFF, each ending at the third of six windows
+    for (int side = 0; side < 2; side++) begin
+      age_out();
+      starts.delete();
+      at = cycle + 300;
+      for (int i = 0; i < 6; i++) starts.push_back(at + 10 * i);
+      middle = time_at(starts[2]);
+      if (side == 0) quiet_write(REG_TRIGGER, {middle - 16'h0010, 16'h0100});
+      else quiet_write(REG_TRIGGER, {middle + 16'h0100, 16'h0010});
+      foreach (starts[i]) begin
+        plan_pulse(i % CHANNELS, starts[i], 1);
+        board.expect_qualified[zsw_scoreboard::key(i % CHANNELS, start_of(starts[i]))] = (i <= 2) ? 2 : 0;
+      end
+      planned_accept[at + 100] = (side == 0) ? 16'h0010 : 16'hFF00;
+      wait_cycles(400);
+    end
+
+    // a window covering all of 2^16
+    age_out();
+    quiet_write(REG_TRIGGER, 32'h7FFF_8000);
+    at = cycle + 30;
+    plan_pulse(2, at, 1);
+    planned_accept[at + 40] = time_at(at) + 16'h8000;
+    board.expect_qualified[zsw_scoreboard::key(2, start_of(at))] = 2;
+    plan_pulse(3, at + 5, 1);
+    planned_accept[at + 48] = time_at(at + 5) - 16'h7FFF;
+    board.expect_qualified[zsw_scoreboard::key(3, start_of(at + 5))] = 2;
+    wait_cycles(200);
+
+    // accepts against aging: AGE 120 first holds 61 cycles after the start
+    age_out();
+    quiet_write(REG_TRIGGER, 32'h0);
+    quiet_write(REG_AGE, 32'd120);
+    at = cycle + 30;
+    for (int i = 0; i < 16; i++)
+      probe(i % CHANNELS, at + 30 * i, 54 + i, 0, (54 + i <= 61) ? 2 : (54 + i <= 64) ? 1 : 0);
+    wait_cycles(600);
+    quiet_write(REG_AGE, 32'h1000);
+    audit(1);
+  endtask
+
+  // ====================================================================
+  // Configuration changes under traffic
+  // ====================================================================
+
+  task automatic run_config();
+    bit [31:0] value;
+    start_up();
+    traffic_setup(8, 16, 24, 24, 1200);
+    random_traffic(3, 1, 50, 2);
+    trigger_period         = 4;
+    trigger_recent_percent = 40;
+    trigger_delay_min      = depth_pairs + 2;
+    trigger_delay_max      = 100;
+    ack_delay_min          = 0;
+    ack_delay_max          = 30;
+    wait_cycles(600);
+
+    // saturation at both ends
+    quiet_write(REG_CHANNEL0 + 12'd8, {4'h0, 12'd1000, 4'h0, 12'd0});
+    quiet_write(REG_CHANNEL0 + 12'd12, {4'h0, 12'(-1500), 4'h0, 12'd4095});
+    extreme_samples[2] = 1;
+    extreme_samples[3] = 1;
+    wait_cycles(800);
+
+    for (int change = 0; change < 14; change++) begin
+      case (rng.range(0, 5))
+        0: quiet_write(REG_CONTROL, 32'(rng.range(1, 255)));
+        1: quiet_write(REG_WINDOW, {8'h0, 8'(rng.chance(20) ? rng.range(100, 255) : rng.range(0, 40)),
+                                    11'h0, 5'(rng.range(0, 31))});
+        2: random_channel(rng.range(0, 7));
+        3: quiet_write(REG_TRIGGER, {16'(rng.range(0, 40)), 16'(rng.range(0, 40))});
+        4: quiet_write(REG_AGE, 32'(rng.range(400, 3000)));
+        default: begin
+          int ch = rng.range(0, 7);
+          int low;
+          int high;
+          read_register(REG_CHANNEL0 + 12'(4 * ch), value);
+          low  = 350 - int'(value[11:0]);
+          high = 4095 - int'(value[11:0]) - 350;
+          if (low < -2048) low = -2048;
+          if (high > 2000) high = 2000;
+          if (low <= high)
+            quiet_write(REG_CHANNEL0 + 12'(4 * ch), {4'h0, 12'(rng.range(low, high)), 4'h0, value[11:0]});
+        end
+      endcase
+      wait_cycles(700);
+    end
+    quiet_write(REG_CONTROL, 32'hFF);
+    plan_event(60);
+    wait_cycles(500);
+    audit(1);
+  endtask
