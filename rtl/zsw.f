@@ -12,6 +12,7 @@ rtl/zsw_timestamp.sv
 rtl/zsw_crossbar.sv
 rtl/zsw_bank.sv
 rtl/zsw_bank_claim.sv
+rtl/zsw_segment_pool.sv
 rtl/zsw_time_range.sv
 rtl/zsw_trigger_match.sv
 rtl/zsw_segment_manager.sv

@@ -268,9 +268,12 @@ module zsw
   end
 
   // ----------------------------------------------------------------------
-  // Bank claims and segment manager
+  // Bank claims, segment pool and segment manager
   // ----------------------------------------------------------------------
 
+  logic [BANKS-1:0]       opened;
+  slot_t [BANKS-1:0]      opened_slot;
+  logic [BANKS*SLOTS-1:0] freed;
   logic [BANKS*SLOTS-1:0] waiting;
   logic                   drain_start;
   segment_t               drain_segment;
@@ -290,6 +293,19 @@ module zsw
     .held          (held)
   );
 
+  zsw_segment_pool u_segment_pool (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .open        (open_segment),
+    .open_bank   (open_bank),
+    .ready_valid (ready_valid),
+    .ready_slot  (ready_slot),
+    .opened      (opened),
+    .opened_slot (opened_slot),
+    .freed       (freed),
+    .free_count  (free_count)
+  );
+
   zsw_segment_manager u_segment_manager (
     .clk             (clk),
     .rst_n           (clk_rst_n),
@@ -300,10 +316,9 @@ module zsw
     .trigger_before  (trigger_before),
     .trigger_after   (trigger_after),
     .age_samples     (age_samples),
-    .ready_valid     (ready_valid),
-    .ready_slot      (ready_slot),
-    .open            (open_segment),
-    .open_bank       (open_bank),
+    .opened          (opened),
+    .opened_slot     (opened_slot),
+    .freed           (freed),
     .close           (close),
     .close_segment   (close_segment),
     .close_words     (close_words),
@@ -313,7 +328,6 @@ module zsw
     .drain_words     (drain_words),
     .deliver         (deliver),
     .deliver_segment (deliver_segment),
-    .free_count      (free_count),
     .bad_ack         (bad_ack)
   );
 

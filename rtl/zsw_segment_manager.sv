@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// zsw_segment_manager.sv  Segment descriptors, free map, aging and ack
+// zsw_segment_manager.sv  Segment descriptors, trigger match, aging and ack
 // ----------------------------------------------------------------------
 module zsw_segment_manager
   import zsw_pkg::*;
@@ -21,10 +21,9 @@ module zsw_segment_manager
   input  logic [15:0]                            trigger_after,
   input  logic [14:0]                            age_samples,
 
-  output logic [BANKS-1:0]                       ready_valid,
-  output logic [BANKS-1:0][SLOT_BITS-1:0]        ready_slot,
-  input  logic [CHANNELS-1:0]                    open,
-  input  logic [CHANNELS-1:0][BANK_BITS-1:0]     open_bank,
+  input  logic [BANKS-1:0]                       opened,
+  input  logic [BANKS-1:0][SLOT_BITS-1:0]        opened_slot,
+  output logic [SEGMENTS-1:0]                    freed,
   input  logic [CHANNELS-1:0]                    close,
   input  logic [CHANNELS-1:0][SEGMENT_BITS-1:0]  close_segment,
   input  logic [CHANNELS-1:0][5:0]               close_words,
@@ -36,7 +35,6 @@ module zsw_segment_manager
   input  logic                                   deliver,
   input  logic [SEGMENT_BITS-1:0]                deliver_segment,
 
-  output logic [6:0]                             free_count,
   output logic                                   bad_ack
 );
 
@@ -71,7 +69,6 @@ module zsw_segment_manager
   logic [SEGMENTS-1:0]                  deliver_here;
   logic [SEGMENTS-1:0]                  ack_here;
 
-  logic [BANKS-1:0]                     bank_open;
   logic [BANKS-1:0]                     bank_close;
   logic [BANKS-1:0][SLOT_BITS-1:0]      bank_close_slot;
   logic [BANKS-1:0][5:0]                bank_close_words;
@@ -93,12 +90,6 @@ module zsw_segment_manager
   logic [BANKS-1:0]                     age_in_range;
   logic [BANKS-1:0]                     age_expired;
 
-  logic [BANKS-1:0]                     bank_any_free;
-  logic [BANKS-1:0][SLOT_BITS-1:0]      bank_lowest_free;
-  logic [BANKS-1:0][3:0]                bank_free_count;
-  logic [6:0]                           free_total;
-  logic [BANKS-1:0][3:0]                bank_free_next;
-
   // Decodes
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
@@ -112,18 +103,14 @@ module zsw_segment_manager
   // ======================================================================
   // Opening and closing
   // ======================================================================
-  // Bank ownership lets each bank take its open and close from whichever
-  // channel names it, with an AND-OR instead of a channel priority.
+  // Bank ownership lets each bank take its close from whichever channel
+  // names it, with an AND-OR instead of a channel priority.
   always_comb begin
-    bank_open        = '0;
     bank_close       = '0;
     bank_close_slot  = '0;
     bank_close_words = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (open[c] && open_bank[c] == BANK_BITS'(b)) begin
-          bank_open[b] = 1'b1;
-        end
         if (close[c] && close_segment[c][SEGMENT_BITS-1:SLOT_BITS] == BANK_BITS'(b)) begin
           bank_close[b]       = 1'b1;
           bank_close_slot[b]  = bank_close_slot[b] | close_segment[c][SLOT_BITS-1:0];
@@ -135,9 +122,10 @@ module zsw_segment_manager
 
   // Time count
   // The count holds the time of the pair taken at the last edge, so it
-  // starts one pair before time 0. Every channel opens with the pair in
-  // its window-decision register, taken STAGES + 2 edges before that.
-  localparam logic [15:0] OPEN_OFFSET = 16'(2 * (STAGES + 2));
+  // starts one pair before time 0. An open reaches the descriptors one
+  // edge after the pool took it, and its first pair was taken STAGES + 3
+  // edges before that.
+  localparam logic [15:0] OPEN_OFFSET = 16'(2 * (STAGES + 3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,7 +141,7 @@ module zsw_segment_manager
   // Per-segment events
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      open_here[s]    = bank_open[s / SLOTS] & (ready_slot[s / SLOTS] == SLOT_BITS'(s % SLOTS));
+      open_here[s]    = opened[s / SLOTS] & (opened_slot[s / SLOTS] == SLOT_BITS'(s % SLOTS));
       close_here[s]   = bank_close[s / SLOTS] & (bank_close_slot[s / SLOTS] == SLOT_BITS'(s % SLOTS));
       drain_here[s]   = drain_start & (drain_segment == SEGMENT_BITS'(s));
       deliver_here[s] = deliver & (deliver_segment == SEGMENT_BITS'(s));
@@ -311,53 +299,17 @@ module zsw_segment_manager
   assign drain_words = words[drain_segment];
 
   // ======================================================================
-  // Ready segment per bank
+  // Frees to the pool
   // ======================================================================
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_any_free[b]    = |free[b*SLOTS +: SLOTS];
-      bank_lowest_free[b] = '0;
-      for (int i = SLOTS - 1; i >= 0; i--) begin
-        if (free[b*SLOTS + i]) begin
-          bank_lowest_free[b] = SLOT_BITS'(i);
-        end
-      end
-    end
-  end
-
-  // A bank that opens a segment shows no ready segment for one cycle, and
-  // its next free slot is offered from the updated map one edge later.
+  // The free map at the foot takes each free one edge after the
+  // descriptor, over the wire down the spine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_valid <= '0;
-      ready_slot  <= '0;
+      freed <= '0;
     end else begin
-      ready_valid <= bank_any_free & ~bank_open;
-      ready_slot  <= bank_lowest_free;
-    end
-  end
-
-  // ======================================================================
-  // Free count
-  // ======================================================================
-  always_comb begin
-    free_total = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      bank_free_next[b] = '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        bank_free_next[b] = bank_free_next[b] + 4'(free[b*SLOTS + i]);
+      for (int s = 0; s < SEGMENTS; s++) begin
+        freed[s] <= ~free[s] & (state_next[s] == FREE);
       end
-      free_total = free_total + 7'(bank_free_count[b]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_free_count <= {BANKS{4'(SLOTS)}};
-      free_count      <= 7'(SEGMENTS);
-    end else begin
-      bank_free_count <= bank_free_next;
-      free_count <= free_total;
     end
   end
 
@@ -372,8 +324,6 @@ module zsw_segment_manager
     assert property (@(posedge clk) disable iff (!rst_n) !drain_here[s] || (state[s] == CLOSED && qualified[s]));
     assert property (@(posedge clk) disable iff (!rst_n) !deliver_here[s] || state[s] == DRAINING);
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) (bank_open & ~ready_valid) == '0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -22,7 +22,7 @@ module zsw_window
   output logic                   release_valid,
   output bank_t                  release_bank,
 
-  // Segment manager
+  // Segment pool
   input  logic [BANKS-1:0]       ready_valid,
   input  slot_t [BANKS-1:0]      ready_slot,
   output logic                   open_segment,
@@ -158,7 +158,7 @@ module zsw_window
   end
 
   // Claim request
-  // The manager refreshes a bank's ready segment one cycle after an
+  // The pool refreshes a bank's ready segment one cycle after an
   // opening, so the cycle after an opening asks for nothing.
   logic pending;
   logic opened;
