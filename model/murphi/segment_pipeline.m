@@ -1,5 +1,5 @@
 -- ----------------------------------------------------------------------
--- segment_pipeline.m  Segment manager pipeline, cycle by cycle
+-- segment_pipeline.m  Segment pool and descriptors, cycle by cycle
 -- ----------------------------------------------------------------------
 
 -- ======================================================================
@@ -14,7 +14,8 @@ const
   TIME        : 16;
   BEFORE      : 0;
   AFTER       : 1;
-  LATENCY     : 0;
+  LATENCY     : 1;
+  OPEN_DELAY  : 2;
   AGE         : 5;
   FILL        : 3;
   WORDS       : 3;
@@ -28,7 +29,7 @@ type
   slot_t      : 0..SLOTS-1;
   segment_t   : 0..SEGMENTS-1;
   time_t      : 0..TIME-1;
-  trigger_t   : 0..LATENCY+1;
+  trigger_t   : LATENCY..LATENCY+1;
   pair_t      : 0..FILL-1;
   word_t      : 0..WORDS-1;
   left_t      : 1..CLOSE_WORDS;
@@ -55,6 +56,12 @@ type
 
   holder_t : record
     valid     : boolean;
+    channel   : channel_t;
+  end;
+
+  opening_t : record
+    valid     : boolean;
+    slot      : slot_t;
     channel   : channel_t;
   end;
 
@@ -104,8 +111,10 @@ type
 
   registers_t : record
     descriptor : array [segment_t] of descriptor_t;
+    freeing    : array [segment_t] of boolean;
     free_map   : array [segment_t] of boolean;
     ready      : array [bank_t] of ready_t;
+    opening    : array [bank_t] of opening_t;
     holder     : array [bank_t] of holder_t;
     channel    : array [channel_t] of channel_r;
     trigger    : stage_t;
@@ -157,6 +166,11 @@ begin
   return h.valid & h.channel = c;
 end;
 
+function in_opening(o : opening_t; s : segment_t) : boolean;
+begin
+  return o.valid & segment_of(bank_of(s), o.slot) = s;
+end;
+
 function eligible(d : descriptor_t) : boolean;
 begin
   return d.state = CLOSED & d.qualified;
@@ -181,14 +195,36 @@ begin
   end;
 end;
 
-procedure check_write(d : descriptor_t; h : holder_t; c : channel_t);
+-- A word can reach a segment whose open is still on its way to the
+-- descriptors, so the open register counts as open.
+function open_for(d : descriptor_t; o : opening_t; s : segment_t; c : channel_t) : boolean;
 begin
-  if !(d.state = OPEN & d.owner = c) then
+  return (d.state = OPEN & d.owner = c) | (in_opening(o, s) & o.channel = c);
+end;
+
+procedure check_write(d : descriptor_t; o : opening_t; h : holder_t; s : segment_t; c : channel_t);
+begin
+  if !open_for(d, o, s, c) then
     error "word for a segment that is not open for this channel";
   end;
   if !holds(h, c) then
     error "word into a bank the channel does not hold";
   end;
+end;
+
+-- The pool takes the ready segment and sends the open up to the
+-- descriptors, which see it one edge later.
+procedure take_ready(q : registers_t; b : bank_t; c : channel_t);
+var s : segment_t;
+begin
+  s := segment_of(b, q.ready[b].slot);
+  if q.descriptor[s].state != FREE | q.freeing[s] | in_opening(q.opening[b], s) then
+    error "segment opened while its descriptor is not free";
+  end;
+  r.opening[b].valid := true;
+  r.opening[b].slot := q.ready[b].slot;
+  r.opening[b].channel := c;
+  r.free_map[s] := false;
 end;
 
 procedure push_closing(var ch : channel_r; s : segment_t; left : left_t);
@@ -242,8 +278,29 @@ begin
 
   -- Ages move one cycle back
   for k : segment_t do
+    r.freeing[k] := false;
     if !isundefined(q.descriptor[k].age) then
       r.descriptor[k].age := older_segment(q.descriptor[k].age);
+    end;
+  end;
+
+  -- ====================================================================
+  -- Descriptor opens from the open register
+  -- ====================================================================
+
+  for k : bank_t do
+    r.opening[k].valid := false;
+    undefine r.opening[k].slot;
+    undefine r.opening[k].channel;
+    if q.opening[k].valid then
+      s := segment_of(k, q.opening[k].slot);
+      if q.descriptor[s].state != FREE then
+        error "open reached a descriptor that is not free";
+      end;
+      r.descriptor[s].state := OPEN;
+      r.descriptor[s].qualified := false;
+      r.descriptor[s].age := OPEN_DELAY;
+      r.descriptor[s].owner := q.opening[k].channel;
     end;
   end;
 
@@ -260,6 +317,9 @@ begin
       if q.compare.match[k] then
         if !in_window(q.descriptor[k].age, q.compare.time) then
           error "qualified segment starts outside the trigger window";
+        end;
+        if q.descriptor[k].age <= OPEN_DELAY then
+          error "qualified a segment whose descriptor opened after the comparison";
         end;
         qualify[k] := true;
       elsif in_window(q.descriptor[k].age, q.compare.time) then
@@ -341,10 +401,10 @@ begin
     -- Write slot, data words first
     if q.channel[c].window = OPEN_WINDOW & q.channel[c].pair = FILL-1 then
       s := q.channel[c].segment;
-      check_write(q.descriptor[s], q.holder[bank_of(s)], c);
+      check_write(q.descriptor[s], q.opening[bank_of(s)], q.holder[bank_of(s)], s, c);
     elsif q.channel[c].closing[0].valid then
       s := q.channel[c].closing[0].segment;
-      check_write(q.descriptor[s], q.holder[bank_of(s)], c);
+      check_write(q.descriptor[s], q.opening[bank_of(s)], q.holder[bank_of(s)], s, c);
       if q.channel[c].closing[0].left = 1 then
         r.descriptor[s].state := CLOSED;
         undefine r.descriptor[s].owner;
@@ -380,11 +440,7 @@ begin
             b := q.channel[c].current;
             s := segment_of(b, q.ready[b].slot);
             taken[b] := true;
-            r.descriptor[s].state := OPEN;
-            r.descriptor[s].qualified := false;
-            r.descriptor[s].age := 1;
-            r.descriptor[s].owner := c;
-            r.free_map[s] := false;
+            take_ready(q, b, c);
             ch.window := OPEN_WINDOW;
             ch.segment := s;
             ch.pair := 1;
@@ -400,11 +456,7 @@ begin
         end;
         s := segment_of(b, q.ready[b].slot);
         taken[b] := true;
-        r.descriptor[s].state := OPEN;
-        r.descriptor[s].qualified := false;
-        r.descriptor[s].age := 1;
-        r.descriptor[s].owner := c;
-        r.free_map[s] := false;
+        take_ready(q, b, c);
         ch.window := OPEN_WINDOW;
         ch.segment := s;
         ch.pair := 1;
@@ -489,7 +541,7 @@ begin
       end;
       r.descriptor[k].state := FREE;
       clear_segment(r.descriptor[k]);
-      r.free_map[k] := true;
+      r.freeing[k] := true;
     end;
   end;
 
@@ -578,23 +630,33 @@ begin
     s := ack;
     if q.descriptor[s].state = DELIVERED then
       r.descriptor[s].state := FREE;
-      r.free_map[s] := true;
+      r.freeing[s] := true;
     end;
   end;
 
   -- ====================================================================
-  -- Ready segment refresh, one cycle after a take or a free
+  -- Free map, one edge after the descriptor
+  -- ====================================================================
+
+  for k : segment_t do
+    if q.freeing[k] then
+      if q.free_map[k] | in_opening(q.opening[bank_of(k)], k) then
+        error "segment freed twice";
+      end;
+      r.free_map[k] := true;
+    end;
+  end;
+
+  -- ====================================================================
+  -- Ready segments from the free map as it was
   -- ====================================================================
 
   for k : bank_t do
-    if taken[k] then
-      r.ready[k].valid := false;
-      undefine r.ready[k].slot;
-    elsif !q.ready[k].valid then
-      found := false;
+    r.ready[k].valid := false;
+    undefine r.ready[k].slot;
+    if !taken[k] then
       for j : slot_t do
-        if !found & q.free_map[segment_of(k, j)] then
-          found := true;
+        if !r.ready[k].valid & q.free_map[segment_of(k, j)] then
           r.ready[k].valid := true;
           r.ready[k].slot := j;
         end;
@@ -612,11 +674,15 @@ begin
   for s : segment_t do
     r.descriptor[s].state := FREE;
     clear_segment(r.descriptor[s]);
+    r.freeing[s] := false;
     r.free_map[s] := true;
   end;
   for b : bank_t do
     r.ready[b].valid := true;
     r.ready[b].slot := 0;
+    r.opening[b].valid := false;
+    undefine r.opening[b].slot;
+    undefine r.opening[b].channel;
     r.holder[b].valid := false;
     undefine r.holder[b].channel;
   end;
@@ -686,7 +752,9 @@ invariant "channel writes only into banks it holds"
     & forall i : 0..1 do
         r.channel[c].closing[i].valid ->
           (holds(r.holder[bank_of(r.channel[c].closing[i].segment)], c)
-           & r.descriptor[r.channel[c].closing[i].segment].state = OPEN)
+           & open_for(r.descriptor[r.channel[c].closing[i].segment],
+                      r.opening[bank_of(r.channel[c].closing[i].segment)],
+                      r.channel[c].closing[i].segment, c))
       end
   end;
 
@@ -696,9 +764,24 @@ invariant "segment open in one channel"
       -> r.channel[c].segment != r.channel[d].segment
   end end;
 
-invariant "free map matches descriptors"
+-- An open or a free on its way between the pool and the descriptors is
+-- the only difference the two may have.
+invariant "free map matches descriptors once settled"
   forall s : segment_t do
-    r.free_map[s] = (r.descriptor[s].state = FREE)
+    r.free_map[s] = (r.descriptor[s].state = FREE & !r.freeing[s]
+                     & !in_opening(r.opening[bank_of(s)], s))
+  end;
+
+invariant "segment in one stage at most"
+  forall s : segment_t do
+    !(r.freeing[s] & in_opening(r.opening[bank_of(s)], s))
+    & (r.freeing[s] -> r.descriptor[s].state = FREE)
+    & (in_opening(r.opening[bank_of(s)], s) -> r.descriptor[s].state = FREE)
+  end;
+
+invariant "segment on its way up in a bank its opener holds"
+  forall b : bank_t do
+    r.opening[b].valid -> holds(r.holder[b], r.opening[b].channel)
   end;
 
 invariant "ready segment free"
