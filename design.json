@@ -12,6 +12,7 @@
     "rtl/zsw_crossbar.sv",
     "rtl/zsw_bank.sv",
     "rtl/zsw_bank_claim.sv",
+    "rtl/zsw_segment_pool.sv",
     "rtl/zsw_time_range.sv",
     "rtl/zsw_trigger_match.sv",
     "rtl/zsw_segment_manager.sv",
@@ -58,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
+      "+test=registers +seed=2 +hclk_ns=7.3",
       "+test=resets +seed=3",
       "+test=windows +seed=4",
       "+test=banks +seed=5",

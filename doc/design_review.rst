@@ -91,8 +91,8 @@ BU-2  The rule that sets D for the placed count       Serious   Not taken. The r
       nearest 35,000 cells pushes D to 48. The                  samples after trial synthesis and tie the       synthesis and placement, bench
       finding asked to hold D at 32.                            23-cycle bound to the planned depth, so the     latency figure at the chosen D
                                                                 goal is 7 + D/2 cycles and the outline follows
-                                                                from the measured area. The interface document
-                                                                states D = 32 for the delivered revision.
+                                                                from the measured area. The placed count set
+                                                                D = 40 (specification, section 2.1).
 
 BU-3  A crossbar output register at the foot and a    Serious   One stage only, the crossbar output registers   open: flow run (placed timing
       write register beside each bank made the write            beside each bank's port 0, with the packer-to-  of these paths) and bench

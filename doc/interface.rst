@@ -21,7 +21,7 @@ age out.
 
 All behaviour below is stated at the ports and registers. ``D`` is the
 pre-trigger depth in samples and ``S = D/2`` the depth in sample pairs.
-The delivered revision has ``D`` = 32, so ``S`` = 16; the ID register
+The delivered revision has ``D`` = 40, so ``S`` = 20; the ID register
 reports ``D``.
 
 2 Ports
@@ -408,7 +408,9 @@ writes header word 1.
 
 A pair's write latency is the number of cycles from edge 0 to the edge
 at which the last word holding its bits is written. It is at most
-``S + 6`` cycles, 22 at ``D`` = 32, against the specification's 23.
+``S + 6`` cycles, 26 at ``D`` = 40. The specification allows 23 at the
+planned depth of 32, that is ``S + 7``, and ``S + 6`` keeps one cycle
+of that margin at every depth.
 
 11.2 Trigger to qualified
 -------------------------

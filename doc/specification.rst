@@ -43,48 +43,55 @@ design review*.
 ---------
 
 The units are listed in the next table in the order of the data flow.
-The cell counts are first estimates at a pre-trigger depth ``D`` of 32
-samples, registers included. The last column is filled in from the first
-synthesis.
+The estimates are the plan's, at a pre-trigger depth ``D`` of 32 samples,
+registers included. The synthesized counts are from a hierarchical
+synthesis at ``D`` = 40, before scan, and the flat netlist has fewer
+cells because small modules merge.
 
-===================================  ========================  ======  ==============================================  ========  =======================
+===================================  ========================  ======  ==============================================  ========  ===========
 Unit                                 Module                    Copies  Function                                        Estimate  Synthesized
-===================================  ========================  ======  ==============================================  ========  =======================
-Input register, pedestal, threshold  ``zsw_frontend``          8       Registers the pair, subtracts the pedestal,     1,800     pending first synthesis
+===================================  ========================  ======  ==============================================  ========  ===========
+Input register, pedestal, threshold  ``zsw_frontend``          8       Registers the pair, subtracts the pedestal,     1,800     2,137
                                                                        flags a crossing
-History                              ``zsw_history``           8       ``D/2`` stages of 24 data bits and a valid bit  3,300     pending first synthesis
-Window builder                       ``zsw_window``            8       Pre and post extension, merging, fill and       2,000     pending first synthesis
+History                              ``zsw_history``           8       ``D/2`` stages of 24 data bits and a valid bit  3,300     4,160
+Window builder                       ``zsw_window``            8       Pre and post extension, merging, fill and       2,000     2,346
                                                                        continuation
-Packer and header mux                ``zsw_packer``            8       Three 32-bit words per four pairs, header       5,000     pending first synthesis
+Packer and header mux                ``zsw_packer``            8       Three 32-bit words per four pairs, header       5,000     4,905
                                                                        words at close
-Timestamp                            ``zsw_timestamp``         1       48-bit sample count, two per clock              200       pending first synthesis
-Write crossbar                       ``zsw_crossbar``          1       8 x 8, one word per bank per clock, registered  2,200     pending first synthesis
+Timestamp                            ``zsw_timestamp``         1       48-bit sample count, two per clock              200       161
+Write crossbar                       ``zsw_crossbar``          1       8 x 8, one word per bank per clock, registered  2,200     2,376
                                                                        beside the bank
-Bank                                 ``zsw_bank``              8       SRAM wrapper and read capture register          400       pending first synthesis
-Segment manager                      ``zsw_segment_manager``,  1       Free map, descriptors, trigger match, aging,    8,000     pending first synthesis
-                                     ``zsw_bank_claim``,               acknowledge, bank claims
-                                     ``zsw_trigger_match``,
-                                     ``zsw_time_range``
-Readout engine                       ``zsw_readout``           1       Segment selection, port 1 reads, skid buffer,   1,500     pending first synthesis
+Bank                                 ``zsw_bank``              8       SRAM wrapper and read capture register          400       551
+Segment manager                      ``zsw_segment_manager``,  1       Descriptors, trigger match, aging,              8,000     13,016
+                                     ``zsw_segment_pool``,             acknowledge, free map, ready segments,
+                                     ``zsw_bank_claim``                bank claims
+Readout engine                       ``zsw_readout``           1       Segment selection, port 1 reads, skid buffer,   1,500     998
                                                                        stream
-AHB-Lite slave and registers         ``zsw_ahb``,              1       Register map, clock-crossing handshake, status  2,500     pending first synthesis
+AHB-Lite slave and registers         ``zsw_ahb``,              1       Register map, clock-crossing handshake, status  2,500     1,220
                                      ``zsw_registers``                 counters
-Wrappers                             ``zsw_clock_gate``,       many    Kit clock gate, two-flop synchronizer           300       pending first synthesis
+Wrappers                             ``zsw_clock_gate``,       many    Kit clock gate, two-flop synchronizer           300       184
                                      ``zsw_sync``
-Total                                                                                                                  27,200    pending first synthesis
-===================================  ========================  ======  ==============================================  ========  =======================
+Total                                                                                                                  27,200    31,966
+===================================  ========================  ======  ==============================================  ========  ===========
 
-Buffering, the clock tree and timing repair are expected to bring the
-27,200 cells to about 31,000 placed. Each further 8 samples of depth add
-768 history flip-flops (4 stages of 24 bits in 8 channels) and their
-clock gates.
+The segment manager is 60% over its estimate. Its 64 registered range
+comparisons of the trigger match take 5,500 cells by themselves, since
+each compares a 16-bit start time against a window that wraps modulo
+2^16. The flat netlist holds 29,376 cells and 10,699 registers.
+
+The depth was set from the placed count, as the plan asks: placed cells
+without taps, fill and decap nearest 35,000, within 16 to 48 samples.
+At ``D`` = 32 the first placement of the current netlist held 34,284
+cells. Each further 8 samples of depth add 768 history flip-flops (4
+stages of 24 bits in 8 channels), 32 clock gates and their buffers,
+about 900 cells, so ``D`` = 40 is nearest and is the delivered depth.
 
 The history shifts every clock. Each stage's data register is clocked
 through a gate that opens only when the stage before it holds a valid
 pair, so invalid pairs cost no data-register power. This is the
 clock gating described in "Instruction-Level Parallelism for Low-Power
 Embedded Processors" (J.-M. Puiatti), section 7.3, "The DEVIL Latch-Based
-Pipeline". At ``D`` = 32 the histories have 128 such gates.
+Pipeline". At ``D`` = 40 the histories have 160 such gates.
 
 ``D`` is 32 in the delivered revision (*ZSW segment writer: interface*,
 section 1). The requirements allow 16 to 48 samples after trial
@@ -113,8 +120,9 @@ Bank write                                                        1            2
 Spare                                                             1            23
 ================================================================  ===========  ===========
 
-The design uses 22 cycles (``D/2 + 6``), as the interface document
-states in section 11.1, and keeps one spare. Because the history shifts
+The design uses ``D/2 + 6`` cycles, as the interface document states in
+section 11.1, and keeps one spare at every depth: 22 cycles at ``D`` =
+32 and 26 at the delivered ``D`` = 40, against the goal of ``D/2 + 7``. Because the history shifts
 whether or not ``smp_valid`` is high, the latency does not depend on the
 sample valid. Pre extension delays the window's start decision instead
 of tapping the history, so ``D`` alone sets the history's length.

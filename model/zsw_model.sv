@@ -10,7 +10,8 @@ package zsw_model_pkg;
 
   localparam int CHANNELS      = 8;
   localparam int SEGMENT_PAIRS = 82;
-  localparam int ORDERS        = 6;
+  localparam int AGING_WINDOW  = 11;
+  localparam int QUALIFY_DELAY = 3;
 
   localparam bit [11:0] REG_ID       = 12'h000;
   localparam bit [11:0] REG_CONTROL  = 12'h004;
@@ -139,28 +140,36 @@ package zsw_model_pkg;
     bit [11:0]   samples[$];
     bit [31:0]   words[$];
 
-    // write schedule, one entry per close-word order
-    longint      flush_slot[8];
-    longint      header1_slot[8];
-    longint      closed_edge[8];
-    int          latency[8];
+    // write schedule, earliest and latest over undecided drops
+    longint      flush_slot;
+    longint      header1_slot;
+    longint      closed_edge;
+    longint      closed_last;
+    int          latency;
+    bit          dropped[2];
+    bit          dropped_sure[2];
+    longint      header1_in[2];
 
     // qualification: 0 never, 1 maybe, 2 certainly
     int          qualified;
     longint      accept_edge;    // first accept that certainly qualifies
     bit          ready_exact;
-    longint      ready_edge[8];
+    longint      ready_edge;
     longint      aged_first;     // earliest edge at which aging can first hold
     longint      aged_last;      // latest edge at which it first holds
 
     bit          drop_allowed;
-    bit [2:0]    close_left;     // flush, header 0, header 1 still to write
+    bit          drop_required;
+    bit          sent;
+    int          headers_left;
 
     function new();
       qualified      = 0;
       accept_edge    = -1;
       ready_exact    = 0;
       drop_allowed   = 0;
+      drop_required  = 0;
+      sent           = 0;
       last_of_window = 0;
     endfunction
 
@@ -168,18 +177,18 @@ package zsw_model_pkg;
       return first_pair + pairs - 1;
     endfunction
 
-    function longint closed_min();
-      longint value = closed_edge[0];
-      for (int order = 1; order < ORDERS; order++)
-        if (closed_edge[order] < value) value = closed_edge[order];
-      return value;
+    // edge at which the first pair reaches the packing stage
+    function longint opening(int depth);
+      return first_pair + depth + 2;
     endfunction
 
-    function longint closed_max();
-      longint value = closed_edge[0];
-      for (int order = 1; order < ORDERS; order++)
-        if (closed_edge[order] > value) value = closed_edge[order];
-      return value;
+    // first slot that a close word of this segment can take
+    function longint close_slot(int depth);
+      return last_pair() + depth + 4;
+    endfunction
+
+    function bit has_flush();
+      return pairs % 4 != 0;
     endfunction
 
     function string name();
@@ -220,6 +229,7 @@ package zsw_model_pkg;
     longint      drop_zone_first[$];
     longint      drop_zone_last[$];
     zsw_segment  segments[$];
+    zsw_segment  by_start[string];
     string       problems[$];
 
     function new(int depth, longint first);
@@ -360,86 +370,116 @@ package zsw_model_pkg;
     // Write schedule
     // ------------------------------------------------------------------
 
-    // Close words of a segment wait from the slot of its last pair, or
-    // from the cycle after it (orders 3 to 5). Among waiting words, order 0
-    // takes flushes first, then every header word 0, then every header
-    // word 1; order 1 flushes first, then each segment's headers oldest
-    // first; order 2 each segment's flush and headers oldest first.
-    function void schedule_channel(int ch, int order);
+    // A data word completed by pair p takes the slot at p + S + 3. A
+    // flush takes the slot at last + S + 4, which no data word can use.
+    // Header words take the remaining slots, the older segment first and
+    // the two words of one segment back to back.
+    //
+    // A segment counts toward the limit of two from its opening, at the
+    // packing edge of its first pair, until its header word 1 takes the
+    // slot. A header word 1 that takes the slot at the opening edge
+    // itself may count or not, because the two events meet in one cycle.
+    // A dropped segment writes nothing, so the schedule is played cycle
+    // by cycle, once with every undecided drop kept (variant 0) and once
+    // with it dropped (variant 1).
+    function void schedule_channel(int ch, int variant);
       zsw_segment list[$];
       zsw_segment pending[$];
+      zsw_segment last_closed;
       bit busy[longint];
       int next = 0;
-      int wait_extra = order / 3;
-      int rule = order % 3;
       longint cycle;
 
       foreach (segments[i]) if (segments[i].channel == ch) list.push_back(segments[i]);
       if (list.size() == 0) return;
+      foreach (list[i]) begin
+        list[i].dropped[variant]      = 0;
+        list[i].dropped_sure[variant] = 0;
+        list[i].header1_in[variant]   = -1;
+      end
 
-      foreach (list[i])
-        for (int k = 0; k < list[i].pairs; k++)
-          if (k % 4 != 0) busy[list[i].first_pair + k + depth_pairs + 3] = 1;
-
-      cycle = list[0].last_pair() + depth_pairs + 3 + wait_extra;
+      cycle = list[0].opening(depth_pairs);
       while (next < list.size() || pending.size() > 0) begin
-        int pick;
-        int kind;
-        zsw_segment chosen;
-        bit [2:0] left;
-        if (pending.size() == 0 && list[next].last_pair() + depth_pairs + 3 + wait_extra > cycle)
-          cycle = list[next].last_pair() + depth_pairs + 3 + wait_extra;
-        while (next < list.size() && list[next].last_pair() + depth_pairs + 3 + wait_extra <= cycle) begin
-          chosen = list[next];
-          chosen.close_left = {1'b1, 1'b1, chosen.pairs % 4 != 0};
-          chosen.flush_slot[order] = -1;
-          pending.push_back(chosen);
-          next++;
-        end
-        if (!busy.exists(cycle)) begin
-          pick = -1;
-          kind = -1;
-          if (rule != 2)
-            foreach (pending[i])
-              if (pick < 0 && pending[i].close_left[0]) begin
-                pick = i;
-                kind = 0;
-              end
-          if (pick < 0 && rule == 0)
-            foreach (pending[i])
-              if (pick < 0 && pending[i].close_left[1]) begin
-                pick = i;
-                kind = 1;
-              end
-          if (pick < 0) begin
-            pick = 0;
-            kind = pending[0].close_left[0] ? 0 : (pending[0].close_left[1] ? 1 : 2);
+        zsw_segment s;
+
+        // slot of this cycle
+        while (pending.size() > 0 && pending[0].dropped[variant]) void'(pending.pop_front());
+        if (!busy.exists(cycle) && pending.size() > 0 && pending[0].close_slot(depth_pairs) <= cycle) begin
+          pending[0].headers_left--;
+          if (pending[0].headers_left == 0) begin
+            pending[0].header1_in[variant] = cycle;
+            last_closed = pending.pop_front();
           end
-          chosen = pending[pick];
-          left = chosen.close_left;
-          left[kind] = 0;
-          chosen.close_left = left;
-          if (kind == 0) chosen.flush_slot[order] = cycle;
-          if (kind == 2) begin
-            chosen.header1_slot[order] = cycle;
-            chosen.closed_edge[order] = cycle + 2;
-            pending.delete(pick);
+        end
+
+        // opening at this cycle
+        if (next < list.size() && list[next].opening(depth_pairs) == cycle) begin
+          int sure = 0;
+          int maybe = 0;
+          bit zone = 0;
+          s = list[next];
+          next++;
+          foreach (pending[i]) if (pending[i].header1_in[variant] < 0) sure++;
+          if (last_closed != null && last_closed.header1_in[variant] == cycle) maybe++;
+          foreach (drop_zone_first[z])
+            if (s.first_pair >= drop_zone_first[z] && s.first_pair <= drop_zone_last[z]) zone = 1;
+          if (s.index > 0 && list[next - 2].dropped[variant]) begin
+            s.dropped[variant]      = 1;
+            s.dropped_sure[variant] = list[next - 2].dropped_sure[variant];
+          end else if (sure >= 2) begin
+            s.dropped[variant]      = 1;
+            s.dropped_sure[variant] = 1;
+          end else if (sure + maybe >= 2 || zone) begin
+            s.dropped[variant] = variant;
+          end
+          if (!s.dropped[variant]) begin
+            for (int k = 0; k < s.pairs; k++)
+              if (k % 4 != 0) busy[s.first_pair + k + depth_pairs + 3] = 1;
+            if (s.has_flush()) begin
+              if (busy.exists(s.close_slot(depth_pairs)))
+                problems.push_back($sformatf("model: flush of %s meets a data word", s.name()));
+              busy[s.close_slot(depth_pairs)] = 1;
+            end
+            s.headers_left = 2;
+            pending.push_back(s);
           end
         end
         cycle++;
       end
+    endfunction
 
-      // write latency of every pair, counted to its last word's write
-      foreach (list[i]) begin
-        zsw_segment s = list[i];
-        s.latency[order] = 0;
+    // Both variants of every channel, then each segment's own figures
+    function void schedule();
+      for (int variant = 0; variant < 2; variant++)
+        for (int ch = 0; ch < CHANNELS; ch++) schedule_channel(ch, variant);
+      foreach (segments[i]) begin
+        zsw_segment s = segments[i];
+        s.drop_required = s.dropped_sure[0] && s.dropped_sure[1];
+        s.drop_allowed  = s.dropped[0] || s.dropped[1];
+        s.flush_slot    = s.has_flush() ? s.close_slot(depth_pairs) : -1;
+        s.header1_slot  = -1;
+        s.closed_last   = -1;
+        for (int variant = 0; variant < 2; variant++)
+          if (!s.dropped[variant]) begin
+            if (s.header1_slot < 0 || s.header1_in[variant] < s.header1_slot) s.header1_slot = s.header1_in[variant];
+            if (s.header1_in[variant] + 2 > s.closed_last) s.closed_last = s.header1_in[variant] + 2;
+          end
+        if (s.header1_slot < 0) begin
+          // never stored: keep it out of aging and readout timing
+          s.header1_slot = s.close_slot(depth_pairs) + 1;
+          s.closed_last  = s.header1_slot + 2;
+        end
+        s.closed_edge = s.header1_slot + 2;
+
+        // write latency of every pair, counted to its last word's write
+        s.latency = 0;
         for (int k = 0; k < s.pairs; k++) begin
           int word = (24 * k + 23) / 32;
           int completing = (32 * (word + 1) + 23) / 24 - 1;
           longint written = (completing < s.pairs) ? s.first_pair + completing + depth_pairs + 5
-                                                   : s.flush_slot[order] + 2;
-          if (written - (s.first_pair + k) > s.latency[order])
-            s.latency[order] = int'(written - (s.first_pair + k));
+                                                   : s.flush_slot + 2;
+          if (written - (s.first_pair + k) > s.latency)
+            s.latency = int'(written - (s.first_pair + k));
         end
       end
     endfunction
@@ -448,13 +488,33 @@ package zsw_model_pkg;
     // Trigger accepts and aging
     // ------------------------------------------------------------------
 
-    function bit age_holds(zsw_segment s, longint cycle, bit smallest);
-      bit [15:0] elapsed = 16'(2 * (cycle - s.first_pair));
+    function int age_limit(longint cycle, bit smallest);
       zsw_config_t early = settings_at(cycle, 0, TRIGGER_MARGIN, TRIGGER_MARGIN);
       zsw_config_t late  = settings_at(cycle, 1, TRIGGER_MARGIN, TRIGGER_MARGIN);
-      int age = smallest ? (early.age < late.age ? early.age : late.age)
-                         : (early.age > late.age ? early.age : late.age);
-      return int'(elapsed) > age;
+      return smallest ? (early.age < late.age ? early.age : late.age)
+                      : (early.age > late.age ? early.age : late.age);
+    endfunction
+
+    function bit age_holds(zsw_segment s, longint cycle, bit smallest);
+      bit [15:0] elapsed = 16'(2 * (cycle - s.first_pair));
+      return int'(elapsed) > age_limit(cycle, smallest);
+    endfunction
+
+    // First edge at or after a given one at which aging holds. It steps
+    // to the edge at which the AGE in force would first hold, or to the
+    // next edge at which that AGE may change, whichever comes first.
+    function longint aging_from(zsw_segment s, longint cycle, bit smallest);
+      while (!age_holds(s, cycle, smallest)) begin
+        longint target = s.first_pair + age_limit(cycle, smallest) / 2 + 1;
+        foreach (changes[i]) begin
+          if (changes[i].first - TRIGGER_MARGIN > cycle && changes[i].first - TRIGGER_MARGIN < target)
+            target = changes[i].first - TRIGGER_MARGIN;
+          if (changes[i].last + TRIGGER_MARGIN + 1 > cycle && changes[i].last + TRIGGER_MARGIN + 1 < target)
+            target = changes[i].last + TRIGGER_MARGIN + 1;
+        end
+        cycle = (target > cycle) ? target : cycle + 1;
+      end
+      return cycle;
     endfunction
 
     // First edge from which aging can hold, for any AGE setting of the epoch
@@ -480,21 +540,23 @@ package zsw_model_pkg;
       bit maybe = 0;
       longint cycle;
 
-      cycle = s.closed_min();
+      cycle = s.closed_edge;
       if (aging_floor(s) > cycle) cycle = aging_floor(s);
-      while (!age_holds(s, cycle, 1)) cycle++;
+      cycle = aging_from(s, cycle, 1);
       s.aged_first = cycle;
-      cycle = s.closed_max();
+      cycle = s.closed_last;
       if (aging_floor(s) > cycle) cycle = aging_floor(s);
-      while (!age_holds(s, cycle, 0)) cycle++;
+      cycle = aging_from(s, cycle, 0);
       s.aged_last = cycle;
 
-      for (int i = first_accept(s.first_pair + depth_pairs + 2); i < accepts.size(); i++) begin
+      // an accept sees the segment from S + 3 cycles after its first pair
+      // until aging frees it, at most AGING_WINDOW cycles after it holds
+      for (int i = first_accept(s.first_pair + depth_pairs + 3); i < accepts.size(); i++) begin
         zsw_accept_t a;
         zsw_config_t early, late;
         bit match_early, match_late;
         a = accepts[i];
-        if (a.cycle > s.aged_last + 3) break;
+        if (a.cycle > s.aged_last + AGING_WINDOW) break;
         early = settings_at(a.cycle, 0, TRIGGER_MARGIN, TRIGGER_MARGIN);
         late  = settings_at(a.cycle, 1, TRIGGER_MARGIN, TRIGGER_MARGIN);
         match_early = in_trigger_window(s.start_time[15:0], a.time16, early.before_samples, early.after_samples);
@@ -510,38 +572,9 @@ package zsw_model_pkg;
         s.qualified = 1;
       end
 
-      for (int order = 0; order < ORDERS; order++)
-        s.ready_edge[order] = (s.qualified == 2 && s.accept_edge + 3 > s.closed_edge[order])
-                              ? s.accept_edge + 3 : s.closed_edge[order];
-    endfunction
-
-    // ------------------------------------------------------------------
-    // Drops that are allowed
-    // ------------------------------------------------------------------
-
-    function void mark_drops();
-      foreach (segments[i]) begin
-        zsw_segment s = segments[i];
-        int busy = 0;
-        foreach (drop_zone_first[z])
-          if (s.first_pair >= drop_zone_first[z] && s.first_pair <= drop_zone_last[z])
-            s.drop_allowed = 1;
-        // a third segment open or with close words pending
-        foreach (segments[j]) begin
-          zsw_segment o = segments[j];
-          longint pending_to = o.header1_slot[0];
-          for (int order = 1; order < ORDERS; order++)
-            if (o.header1_slot[order] > pending_to) pending_to = o.header1_slot[order];
-          if (o != s && o.channel == s.channel && o.first_pair < s.first_pair &&
-              o.first_pair + 1 <= s.first_pair + depth_pairs + 2 && pending_to >= s.first_pair + 1)
-            busy++;
-        end
-        if (busy >= 2) s.drop_allowed = 1;
-      end
-      // the rest of a window goes with it
-      foreach (segments[i])
-        if (segments[i].index > 0 && segments[i-1].drop_allowed)
-          segments[i].drop_allowed = 1;
+      s.ready_edge = (s.qualified == 2 && s.accept_edge + QUALIFY_DELAY > s.closed_edge)
+                     ? s.accept_edge + QUALIFY_DELAY : s.closed_edge;
+      if (s.closed_last > s.closed_edge && s.closed_last > s.accept_edge + QUALIFY_DELAY) s.ready_exact = 0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -551,6 +584,7 @@ package zsw_model_pkg;
     function void build();
       zsw_segment late_segments[$];
       segments.delete();
+      by_start.delete();
       find_segments(0, segments);
       find_segments(1, late_segments);
       if (late_segments.size() != segments.size()) begin
@@ -569,11 +603,8 @@ package zsw_model_pkg;
             break;
           end
       end
-      for (int ch = 0; ch < CHANNELS; ch++)
-        for (int order = 0; order < ORDERS; order++)
-          schedule_channel(ch, order);
+      schedule();
       foreach (segments[i]) qualify(segments[i]);
-      mark_drops();
     endfunction
 
     function bit same_words(zsw_segment a, zsw_segment b);
@@ -584,9 +615,10 @@ package zsw_model_pkg;
     endfunction
 
     function zsw_segment find(int ch, bit [47:0] start);
-      foreach (segments[i])
-        if (segments[i].channel == ch && segments[i].start_time == start) return segments[i];
-      return null;
+      string key = $sformatf("%0d/%0d", ch, start);
+      if (by_start.size() == 0)
+        foreach (segments[i]) by_start[$sformatf("%0d/%0d", segments[i].channel, segments[i].start_time)] = segments[i];
+      return by_start.exists(key) ? by_start[key] : null;
     endfunction
   endclass
 

@@ -56,14 +56,19 @@ module zsw
   // ----------------------------------------------------------------------
 
   logic reset_released;
+  logic reset_sync_rst_n;
   logic clk_rst_n;
   logic hclk_rst_n;
+
+  // The synchronizer's own flip-flops are on a scan chain, so test mode
+  // holds their reset released as well.
+  assign reset_sync_rst_n = rst_n | test_mode;
 
   zsw_sync #(
     .WIDTH (1)
   ) u_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reset_sync_rst_n),
     .d     (1'b1),
     .q     (reset_released)
   );

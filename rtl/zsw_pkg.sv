@@ -7,7 +7,7 @@ package zsw_pkg;
   localparam int CHANNELS      = 8;
   localparam int BANKS         = 8;
   localparam int SLOTS         = 8;
-  localparam int PRETRIGGER    = 32;
+  localparam int PRETRIGGER    = 40;
   localparam int STAGES        = PRETRIGGER / 2;
   localparam int SEGMENT_PAIRS = 82;
 

@@ -149,9 +149,13 @@ package zsw_bench_pkg;
             error($sformatf("%s sent twice, as segments %0d and %0d", s.name(), received[j].number,
                             r.number));
         r.expected = s;
+        s.sent = 1;
         if (s.qualified == 0)
           error($sformatf("%s sent as segment %0d at edge %0d but no accept qualified it",
                           s.name(), r.number, r.first_offer));
+        if (s.drop_required)
+          error($sformatf("%s sent as segment %0d, but two segments of its channel were open or closing",
+                          s.name(), r.number));
         if (r.words.size() != s.words.size())
           error($sformatf("%s: %0d words received, %0d expected", s.name(), r.words.size(),
                           s.words.size()));
@@ -169,8 +173,7 @@ package zsw_bench_pkg;
     // ------------------------------------------------------------------
 
     function bit is_received(zsw_segment s);
-      foreach (received[i]) if (received[i].expected == s) return 1;
-      return 0;
+      return s.sent;
     endfunction
 
     function void check_missing();
@@ -179,11 +182,13 @@ package zsw_bench_pkg;
         int last = first;
         int last_received = -1;
         int first_missing_yes = -1;
+        bit required = 0;
         while (last + 1 < model.segments.size() && model.segments[last + 1].index != 0) last++;
         for (int i = first; i <= last; i++)
           if (is_received(model.segments[i])) last_received = i;
         for (int i = first; i <= last; i++) begin
           zsw_segment s = model.segments[i];
+          if (s.drop_required) required = 1;
           if (s.qualified == 2 && !is_received(s)) begin
             if (i < last_received)
               error($sformatf("%s missing, a later segment of its window was sent", s.name()));
@@ -196,6 +201,8 @@ package zsw_bench_pkg;
           if (!model.segments[first_missing_yes].drop_allowed)
             error($sformatf("%s qualified at edge %0d never sent", model.segments[first_missing_yes].name(),
                             model.segments[first_missing_yes].accept_edge + model.first_edge));
+        end else if (required) begin
+          drops_certain++;
         end else if (last_received < last && model.segments[last].drop_allowed) begin
           drops_possible++;
         end
@@ -257,34 +264,25 @@ package zsw_bench_pkg;
     // Timing of the stream
     // ------------------------------------------------------------------
 
-    function longint ready_min(zsw_segment s);
-      longint value = s.ready_edge[0];
-      for (int order = 1; order < ORDERS; order++)
-        if (s.ready_edge[order] < value) value = s.ready_edge[order];
-      return value + model.first_edge;
-    endfunction
-
-    function longint ready_max(zsw_segment s);
-      longint value = s.ready_edge[0];
-      for (int order = 1; order < ORDERS; order++)
-        if (s.ready_edge[order] > value) value = s.ready_edge[order];
-      return value + model.first_edge;
+    // edge at which a segment is both closed and qualified
+    function longint ready_at(zsw_segment s);
+      return s.ready_edge + model.first_edge;
     endfunction
 
     // The readout counts as idle when no other word is on the stream and
     // no other segment is ready in the cycles before the offer.
     function bit idle_for(zsw_received r);
-      longint ready = ready_min(r.expected);
-      for (longint at = ready - 6; at < ready_max(r.expected) + 5; at++)
+      longint ready = ready_at(r.expected);
+      for (longint at = ready - 6; at < ready + 5; at++)
         if (valid_at(at)) return 0;
       foreach (received[i]) begin
         zsw_received o = received[i];
         if (o == r || o.expected == null || o.expected.qualified == 0) continue;
         if (o.expected.qualified == 1 || !o.expected.ready_exact) begin
-          if (o.last_transfer >= ready - 6 && o.first_offer <= ready_max(r.expected) + 5) return 0;
+          if (o.last_transfer >= ready - 6 && o.first_offer <= ready + 5) return 0;
           continue;
         end
-        if (ready_min(o.expected) <= ready_max(r.expected) + 5 && o.last_transfer >= ready - 6)
+        if (ready_at(o.expected) <= ready + 5 && o.last_transfer >= ready - 6)
           return 0;
       end
       return 1;
@@ -300,26 +298,23 @@ package zsw_bench_pkg;
         zsw_received r = received[i];
         zsw_segment s = r.expected;
         if (s == null || s.qualified != 2 || !s.ready_exact) continue;
-        if (r.first_offer < ready_min(s) + 5)
+        if (r.first_offer < ready_at(s) + 5)
           error($sformatf("%s offered at edge %0d, before it was closed and qualified (edge %0d) plus 5",
-                          s.name(), r.first_offer, ready_min(s)));
+                          s.name(), r.first_offer, ready_at(s)));
         if (verbose)
-          $display("segment %0d %s: offered %0d last %0d ready %0d to %0d accept %0d idle %0d",
-                   r.number, s.name(), r.first_offer, r.last_transfer, ready_min(s), ready_max(s),
+          $display("segment %0d %s: first pair %0d flush %0d header1 %0d offered %0d last %0d ready %0d accept %0d idle %0d",
+                   r.number, s.name(), s.first_pair + model.first_edge, s.flush_slot + model.first_edge,
+                   s.header1_slot + model.first_edge, r.first_offer, r.last_transfer, ready_at(s),
                    s.accept_edge + model.first_edge, idle_for(r));
         if (idle_for(r)) begin
-          int matched = -1;
-          for (int order = 0; order < ORDERS; order++)
-            if (matched < 0 && r.first_offer == s.ready_edge[order] + model.first_edge + 5)
-              matched = order;
           checked_idle++;
-          if (matched < 0) begin
+          if (r.first_offer != ready_at(s) + 5) begin
             error($sformatf("%s offered at edge %0d with the readout idle, expected %0d (closed %0d, accept %0d)",
-                            s.name(), r.first_offer, ready_min(s) + 5, s.closed_min() + model.first_edge,
+                            s.name(), r.first_offer, ready_at(s) + 5, s.closed_edge + model.first_edge,
                             s.accept_edge + model.first_edge));
           end else begin
-            if (s.latency[matched] > write_latency) write_latency = s.latency[matched];
-            if (s.accept_edge + 3 > s.closed_edge[matched]) begin
+            if (s.latency > write_latency) write_latency = s.latency;
+            if (s.accept_edge + QUALIFY_DELAY > s.closed_edge) begin
               int latency = int'(r.first_offer - (s.accept_edge + model.first_edge) - 5);
               if (latency > qualify_latency) qualify_latency = latency;
             end
@@ -327,7 +322,7 @@ package zsw_bench_pkg;
         end
 
         // cycles in which this segment waits for the stream
-        for (longint at = ready_max(s) + 5; at < r.last_transfer; at++) begin
+        for (longint at = ready_at(s) + 5; at < r.last_transfer; at++) begin
           longint n = at - model.first_edge;
           if (n >= 0 && n < length) waiting[n]++;
         end

@@ -119,6 +119,8 @@ module zsw_tb;
   int             plan_length[$];
   longint         invalid_from[$];
   longint         invalid_to[$];
+  longint         comb_from;           // every channel crosses at even edges in this interval
+  longint         comb_until;
 
   // trigger knobs
   int             trigger_period;
@@ -305,7 +307,7 @@ module zsw_tb;
           pulse_left[ch] = rng.range(pulse_min, pulse_max);
         end
       end
-      high = pulse_left[ch] > 0;
+      high = pulse_left[ch] > 0 || (next >= comb_from && next < comb_until && next % 2 == 0);
       if (pulse_left[ch] > 0) pulse_left[ch]--;
       if (pulse_left[ch] == 0) pulse_directed[ch] = 0;
       data[24*ch +: 24] = pair_value(ch, high);
@@ -620,7 +622,7 @@ module zsw_tb;
     bit [31:0] id;
     read_register(REG_ID, id);
     if (id[31:8] !== 24'h5A5301) fail($sformatf("ID reads %08h", id));
-    if (id[7:0] != 8'd32) fail($sformatf("ID gives D = %0d, the delivered revision has 32", id[7:0]));
+    if (id[7:0] != 8'd40) fail($sformatf("ID gives D = %0d, the delivered revision has 40", id[7:0]));
     depth_pairs = int'(id[7:0]) / 2;
     if (board != null) board.model.depth_pairs = depth_pairs;
   endtask
@@ -717,7 +719,7 @@ module zsw_tb;
       fail($sformatf("BAD_ACKS reads %0d, %0d bad acknowledges were sent", value, bad_acks_expected));
     read_register(REG_DROPS, value);
     board.check();
-    if (value < 32'(board.drops_certain) || value > 32'(board.drops_certain + board.drops_possible))
+    if (value < saturated(board.drops_certain) || value > saturated(board.drops_certain + board.drops_possible))
       fail($sformatf("DROPS reads %0d, the run dropped %0d windows and may have dropped %0d more",
                      value, board.drops_certain, board.drops_possible));
     if (check_free) begin
@@ -726,6 +728,10 @@ module zsw_tb;
       expect_register(REG_STATUS, 32'h0000_0040);
     end
   endtask
+
+  function automatic bit [31:0] saturated(int count);
+    return (count > 32'hFFFF) ? 32'hFFFF : 32'(count);
+  endfunction
 
   task automatic finish();
     foreach (boards[i]) begin
@@ -818,6 +824,8 @@ module zsw_tb;
     long_gap_min           = 2;
     long_gap_max           = 50;
     gap_left               = 0;
+    comb_from              = 0;
+    comb_until             = 0;
     trigger_period         = 0;
     trigger_recent_percent = 50;
     trigger_delay_min      = 20;

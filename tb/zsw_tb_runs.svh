@@ -92,6 +92,8 @@
                      address, size, outcome, expected));
     if (outcome == 0 && !write && data !== 0 && !register_address(address))
       fail($sformatf("unmapped %03h reads %08h", address, data));
+    if (outcome == 0 && !register_address(address) && ahb_waits != 0)
+      fail($sformatf("unmapped %03h answered after %0d wait states", address, ahb_waits));
   endtask
 
   // hsel, htrans or hready keep a transfer from being taken
@@ -178,7 +180,10 @@
       expect_response(1, REG_CONTROL + 12'(offset), 3'd2, 1);
       expect_response(0, REG_CHANNEL0 + 12'(offset), 3'd2, 1);
       expect_response(1, REG_CHANNEL0 + 12'(4 + offset), 3'd0, 1);
+      expect_response(0, 12'h100 + 12'(offset), 3'd2, 1);
     end
+    expect_response(1, 12'h100, 3'd0, 1);
+    expect_response(0, 12'hFFC, 3'd3, 1);
     expect_register(REG_CONTROL, 32'h0000_00A5);
     expect_register(REG_CHANNEL0, 32'h0000_0000);
 
@@ -320,13 +325,26 @@
     expect_register(REG_BAD_ACKS, 32'h1);
     traffic_for(1000);
 
-    // clk domain reset with accesses during it and right after it
+    // clk domain reset with accesses during it and right after it. The
+    // unmapped and size rules hold in reset as well.
     ahb_strict = 0;
     clk_reset_on();
     repeat (4) begin
       ahb_access(0, REG_STATUS, 0, 3'd2, value, outcome);
       reset_outcome("read of STATUS", outcome);
     end
+    begin
+      bit [31:0] unused;
+      ahb_access(1, REG_CONTROL, 32'hFF, 3'd2, unused, outcome);
+      reset_outcome("write of CONTROL", outcome);
+    end
+    expect_response(0, 12'h100, 3'd2, 0);
+    expect_response(1, 12'h024, 3'd2, 0);
+    expect_response(0, 12'h7FC, 3'd2, 0);
+    expect_response(0, REG_CONTROL, 3'd1, 1);
+    expect_response(1, REG_CHANNEL0 + 12'd2, 3'd2, 1);
+    expect_response(0, 12'h101, 3'd2, 1);
+    if (!ahb_address_in_reset) fail("bench: the accesses in reset came after its release");
     clk_reset_off(1);
     do begin
       ahb_access(0, REG_TRIGGER, 0, 3'd2, value, outcome);
@@ -410,6 +428,50 @@
   // Windows: extension, merging, continuation
   // ====================================================================
 
+  // Short windows close together on one channel, each run once for every
+  // segment with only that segment qualified. The readout is then idle
+  // for it, so its first word shows the exact edge at which its header
+  // word 1 was written. Patterns give length, gap, length and so on.
+  task automatic close_patterns();
+    int patterns[$][$] = '{'{1, 1, 3, 1, 1},
+                           '{4, 1, 3, 1, 1},
+                           '{1, 1, 1, 1, 1},
+                           '{5, 1, 3, 1, 1},
+                           '{4, 1, 4, 1, 4},
+                           '{3, 1, 3, 1, 2},
+                           '{2, 2, 6, 1, 1},
+                           '{85, 1, 2},
+                           '{9, 2, 1, 1, 6}};
+    int age = settings.age;
+    int ch = 0;
+    stimulus_off();
+    quiet_write(REG_WINDOW, 32'h0);
+    quiet_write(REG_TRIGGER, 32'h0);
+    quiet_write(REG_AGE, 32'd200);
+    foreach (patterns[p]) begin
+      longint starts[$];
+      longint at = cycle + 20;
+      for (int k = 0; k < patterns[p].size(); k += 2) begin
+        for (int offset = 0; offset < patterns[p][k]; offset += SEGMENT_PAIRS) starts.push_back(at + offset);
+        if (k + 1 < patterns[p].size()) at += patterns[p][k] + patterns[p][k + 1];
+      end
+      foreach (starts[target]) begin
+        at = cycle + 20;
+        for (int k = 0, longint from = at; k < patterns[p].size(); k += 2) begin
+          plan_pulse(ch, from, patterns[p][k]);
+          if (k + 1 < patterns[p].size()) from += patterns[p][k] + patterns[p][k + 1];
+        end
+        begin
+          longint first = at + starts[target] - starts[0];
+          planned_accept[first + depth_pairs + 3] = time_at(first);
+        end
+        ch = (ch + 1) % CHANNELS;
+        wait_cycles(patterns[p][0] > SEGMENT_PAIRS ? 250 : 150);
+      end
+    end
+    quiet_write(REG_AGE, 32'(age));
+  endtask
+
   task automatic run_windows();
     int pres[$]  = '{0, 4, 16, 20, 31, 1, 16, 8};
     int posts[$] = '{0, 8, 0, 5, 255, 1, 40, 3};
@@ -460,6 +522,7 @@
       stimulus_off();
       trigger_period = 4;
     end
+    close_patterns();
     audit(1);
   endtask
 
@@ -532,12 +595,97 @@
     at += 100;
     foreach (spacing[i]) begin
       plan_pulse(0, at, 1);
-      planned_accept[at + depth_pairs + 2 + rng.range(0, 3)] = time_at(at);
+      planned_accept[at + depth_pairs + 3 + rng.range(0, 3)] = time_at(at);
       board.expect_bank[zsw_scoreboard::key(0, start_of(at))] = 7;
       at += spacing[i];
     end
     wait_cycles(1200);
+
+    // the whole pool once for each of three lengths
+    quiet_write(REG_AGE, 32'h20);
+    wait_cycles(60);
+    expect_register(REG_STATUS, 32'h0000_0040);
+    quiet_write(REG_AGE, 32'h7000);
+    pool_sweep(1, 0, 0, 0, 40);
+    pool_sweep(28, 6, 40, 0, 70);
+    pool_sweep(82, 40, 10, 1, 120);
+
+    // STATUS shows the banks held. Channel 2 fills bank 0 and goes on in
+    // bank 1 after channel 6 has let it go. Nothing is qualified, so the
+    // free count follows the segments opened.
+    quiet_write(REG_AGE, 32'h20);
+    wait_cycles(60);
+    expect_register(REG_STATUS, 32'h0000_0040);
+    quiet_write(REG_AGE, 32'h7000);
+    trigger_period = 0;
+    at = cycle + 20;
+    plan_pulse(2, at, 900);
+    plan_pulse(6, at + 300, 200);
+    expect_status(at + 150, 8'h01, 61, 62);
+    expect_status(at + 400, 8'h03, 56, 58);
+    expect_status(at + 550, 8'h01, 53, 54);
+    expect_status(at + 620, 8'h03, 52, 53);
+    expect_status(at + 780, 8'h02, 50, 51);
+    expect_status(at + 1000, 8'h00, 50, 50);
+
+    // With every segment delivered and held, each window of one pair is
+    // dropped and counted, until DROPS saturates
+    quiet_write(REG_AGE, 32'h20);
+    wait_cycles(60);
+    quiet_write(REG_AGE, 32'h7000);
+    pool_sweep(1, 0, 0, 0, 40, 1);
+    read_register(REG_DROPS, value);
+    comb_from  = cycle + 10;
+    comb_until = comb_from + 2000;
+    while (cycle < comb_until + depth_pairs + 20) wait_cycles(1);
+    board.model.allow_drops(comb_from, comb_until);
+    expect_register(REG_DROPS, value + 32'd8000);
+    comb_from  = cycle + 10;
+    comb_until = comb_from + 15000;
+    while (cycle < comb_until + depth_pairs + 20) wait_cycles(1);
+    board.model.allow_drops(comb_from, comb_until);
+    expect_register(REG_DROPS, 32'h0000_FFFF);
+    ack_hold = 0;
     audit(1);
+  endtask
+
+  // Sixty-four windows, one at a time, fill the banks in order, each
+  // qualified by its own accept at one end of the trigger window (the
+  // low end, or the high end when at_high is set). Acknowledges are held
+  // until the pool is empty, so every segment is drained once.
+  task automatic pool_sweep(int pairs, int before_count, int after_count, bit at_high, int spacing,
+                            bit keep = 0);
+    bit [31:0] value;
+    longint at;
+    trigger_period = 0;
+    quiet_write(REG_TRIGGER, {16'(after_count), 16'(before_count)});
+    ack_hold = 1;
+    at = cycle + 20;
+    for (int j = 0; j < 64; j++) begin
+      int ch = (3 * j) % CHANNELS;
+      plan_pulse(ch, at, pairs);
+      planned_accept[at + depth_pairs + 3 + rng.range(0, 3)] =
+        at_high ? time_at(at) - 16'(after_count) : time_at(at) + 16'(before_count);
+      board.expect_bank[zsw_scoreboard::key(ch, start_of(at))] = j / 8;
+      at += spacing;
+    end
+    while (cycle < at) wait_cycles(1);
+    expect_register(REG_STATUS, 32'h0000_0000);
+    wait_idle();
+    if (keep) return;
+    ack_hold = 0;
+    wait_cycles(100);
+    expect_register(REG_STATUS, 32'h0000_0040);
+  endtask
+
+  task automatic expect_status(longint at, bit [7:0] banks, int free_low, int free_high);
+    bit [31:0] value;
+    while (cycle < at) wait_cycles(1);
+    read_register(REG_STATUS, value);
+    if (value[31:16] != 0 || value[7] != 0 || value[15:8] != banks ||
+        int'(value[6:0]) < free_low || int'(value[6:0]) > free_high)
+      fail($sformatf("STATUS reads %08h at cycle %0d, banks %02h and %0d to %0d free expected", value,
+                     ahb_address_cycle, banks, free_low, free_high));
   endtask
 
   // ====================================================================
@@ -564,11 +712,15 @@
     ack_delay_max      = 200;
     wait_cycles(3000);
 
-    // held, then one every cycle
-    ack_hold = 1;
+    // held, then one every cycle. Random traffic stops while the
+    // acknowledges are held, because a pool that runs empty may drop any
+    // window.
+    ack_hold      = 1;
+    samples_quiet = 1;
     plan_event(40);
     wait_cycles(1500);
-    ack_hold = 0;
+    ack_hold      = 0;
+    samples_quiet = 0;
     wait_cycles(500);
 
     // with nothing delivered every acknowledge is bad
@@ -698,19 +850,19 @@
       for (int i = 0; i < 16; i++) begin
         int ch = i % CHANNELS;
         case (i % 4)
-          0: probe(ch, at + 40 * i, depth_pairs + 2, 0, 2);
-          1: probe(ch, at + 40 * i, depth_pairs + 1, 0, 0);
+          0: probe(ch, at + 40 * i, depth_pairs + 3, 0, 2);
+          1: probe(ch, at + 40 * i, depth_pairs + 2, 0, 0);
           2: probe(ch, at + 40 * i, depth_pairs + 5, 1, 0);
-          default: probe(ch, at + 40 * i, depth_pairs + 3, 0, 2);
+          default: probe(ch, at + 40 * i, depth_pairs + 4, 0, 2);
         endcase
       end
       // a continuation, and a second window one cycle short
       plan_pulse(0, at + 700, 90 - pre);
-      planned_accept[at + 700 - pre + SEGMENT_PAIRS + depth_pairs + 2] =
+      planned_accept[at + 700 - pre + SEGMENT_PAIRS + depth_pairs + 3] =
         time_at(at + 700 - pre + SEGMENT_PAIRS);
       board.expect_qualified[zsw_scoreboard::key(0, start_of(at + 700 - pre + SEGMENT_PAIRS))] = 2;
       plan_pulse(1, at + 900, 90 - pre);
-      planned_accept[at + 900 - pre + SEGMENT_PAIRS + depth_pairs + 1] =
+      planned_accept[at + 900 - pre + SEGMENT_PAIRS + depth_pairs + 2] =
         time_at(at + 900 - pre + SEGMENT_PAIRS);
       board.expect_qualified[zsw_scoreboard::key(1, start_of(at + 900 - pre + SEGMENT_PAIRS))] = 0;
       wait_cycles(1100);
@@ -748,25 +900,32 @@
       wait_cycles(400);
     end
 
-    // a window covering all of 2^16
-    age_out();
-    quiet_write(REG_TRIGGER, 32'h7FFF_8000);
-    at = cycle + 30;
-    plan_pulse(2, at, 1);
-    planned_accept[at + 40] = time_at(at) + 16'h8000;
-    board.expect_qualified[zsw_scoreboard::key(2, start_of(at))] = 2;
-    plan_pulse(3, at + 5, 1);
-    planned_accept[at + 48] = time_at(at + 5) - 16'h7FFF;
-    board.expect_qualified[zsw_scoreboard::key(3, start_of(at + 5))] = 2;
-    wait_cycles(200);
+    // windows of 65,535 samples or more cover every start time, and one
+    // of 65,534 misses exactly the start time T + AFTER + 1. One segment
+    // and one accept each, because such an accept qualifies everything.
+    begin
+      bit [31:0] wide[$]    = '{32'h7FFF_8000, 32'h7FFF_8000, 32'hFFFF_FFFF, 32'h8000_9000,
+                                32'hFFFE_0001, 32'h7FFF_7FFF, 32'h7FFF_7FFF};
+      bit [15:0] offsets[$] = '{16'h8000, 16'h8001, 16'h1234, 16'hFFFE, 16'h0000, 16'h8000, 16'h0000};
+      foreach (wide[i]) begin
+        age_out();
+        quiet_write(REG_TRIGGER, wide[i]);
+        at = cycle + 30;
+        probe(i % CHANNELS, at, depth_pairs + 13, offsets[i], (i == 5) ? 0 : 2);
+        wait_cycles(150);
+      end
+    end
 
-    // accepts against aging: AGE 120 first holds 61 cycles after the start
+    // accepts against aging: AGE 120 first holds 61 cycles after the
+    // start, and the segment is freed within the aging window after that
     age_out();
     quiet_write(REG_TRIGGER, 32'h0);
     quiet_write(REG_AGE, 32'd120);
     at = cycle + 30;
-    for (int i = 0; i < 16; i++)
-      probe(i % CHANNELS, at + 30 * i, 54 + i, 0, (54 + i <= 61) ? 2 : (54 + i <= 64) ? 1 : 0);
+    for (int i = 0; i < 16; i++) begin
+      int delay = (i < 8) ? 56 + i : 70 + i - 8;
+      probe(i % CHANNELS, at + 30 * i, delay, 0, (delay <= 61) ? 2 : (delay <= 61 + AGING_WINDOW) ? 1 : 0);
+    end
     wait_cycles(600);
     quiet_write(REG_AGE, 32'h1000);
     audit(1);
