@@ -139,6 +139,7 @@ $(XCHECK_DIR)/pass: $(XCHECK_STAMP)
 
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include checks/checks.mk
 .PHONY: place route gds handoff
 place: layout-place
 route: layout-route
@@ -157,9 +158,15 @@ endif
 SIGNOFF_CONFIGS := $(wildcard signoff/zsw.toml signoff/zsw_eco.toml)
 
 .PHONY: signoff
-signoff: gds equiv-finish xcheck
+# The command's verdict first, then the project's own checks of what it
+# does not judge; every one of them runs even when another fails.
+signoff: gds handoff equiv-finish xcheck
 	@test -n "$(SIGNOFF_CONFIGS)" || { echo "no sign-off configuration in signoff/" >&2; exit 1; }
-	@for config in $(SIGNOFF_CONFIGS); do signoff run $$config || exit 1; done
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config || failed=1; done; \
+	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_finish || failed=1; \
+	$(MAKE) --no-print-directory targets CHECK_STAGE=6_finish || failed=1; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------
 # Continuous integration

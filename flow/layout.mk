@@ -22,7 +22,8 @@ VIEWS_DIR    := $(LAYOUT_DIR)/views
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 BANK         := sky130_sram_2kbyte_1rw1r_32x512_8
 
-FLOW_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/lib/*.tcl) $(LAYOUT_ROOT)/flow/zsw/setup.tcl
+FLOW_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/lib/*.tcl) $(LAYOUT_ROOT)/flow/zsw/setup.tcl \
+                $(addprefix $(LAYOUT_ROOT)/,$(PNR_TOOL_FILES))
 BANK_VIEWS   := $(VIEWS_DIR)/$(BANK).lef $(VIEWS_DIR)/$(BANK).lib
 
 export ZSW_NETLIST ZSW_SDC LAYOUT_DIR PLATFORM_DIR VIEWS_DIR PDK_ROOT FLOW_HOME
@@ -72,10 +73,13 @@ $(LAYOUT_DIR)/3_place/zsw.odb: $(LAYOUT_DIR)/2_pdn/zsw.odb $(LAYOUT_ROOT)/flow/z
 $(LAYOUT_DIR)/4_clock/zsw.odb: $(LAYOUT_DIR)/3_place/zsw.odb $(LAYOUT_ROOT)/flow/zsw/clock.tcl
 	$(call run_stage,4_clock,clock)
 
-$(LAYOUT_DIR)/5_route/zsw.odb: $(LAYOUT_DIR)/4_clock/zsw.odb $(LAYOUT_ROOT)/flow/zsw/route.tcl
-	$(call run_stage,5_route,route)
+$(LAYOUT_DIR)/5_1_global/zsw.odb: $(LAYOUT_DIR)/4_clock/zsw.odb $(LAYOUT_ROOT)/flow/zsw/global.tcl
+	$(call run_stage,5_1_global,global)
 
-$(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/5_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl
+$(LAYOUT_DIR)/5_2_route/zsw.odb: $(LAYOUT_DIR)/5_1_global/zsw.odb $(LAYOUT_ROOT)/flow/zsw/route.tcl
+	$(call run_stage,5_2_route,route)
+
+$(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/5_2_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl
 	$(call run_stage,6_finish,finish)
 
 # ----------------------------------------------------------------------
@@ -111,12 +115,13 @@ layout-gds:     $(LAYOUT_DIR)/6_finish/zsw.gds
 layout-picture: $(LAYOUT_ROOT)/build/zsw_layout.png
 layout-handoff: layout-gds $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_finish/zsw_$(corner).lib)
 
-.PHONY: layout-floorplan layout-pdn layout-place layout-clock layout-route layout-finish
+.PHONY: layout-floorplan layout-pdn layout-place layout-clock layout-global layout-route layout-finish
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan/zsw.odb
 layout-pdn:       $(LAYOUT_DIR)/2_pdn/zsw.odb
 layout-place:     $(LAYOUT_DIR)/3_place/zsw.odb
 layout-clock:     $(LAYOUT_DIR)/4_clock/zsw.odb
-layout-route:     $(LAYOUT_DIR)/5_route/zsw.odb
+layout-global:    $(LAYOUT_DIR)/5_1_global/zsw.odb
+layout-route:     $(LAYOUT_DIR)/5_2_route/zsw.odb
 layout-finish:    $(LAYOUT_DIR)/6_finish/zsw.odb
 
 # ----------------------------------------------------------------------

@@ -9,11 +9,11 @@
 # Region of a named instance, or "" for a cell that the flat netlist left
 # without a module path. Configuration registers stand with the unit that
 # reads them: a channel's own (pedestal and threshold, 12 bits a channel,
-# and its enable) in that channel, the trigger window and the age limit
-# in the north, where adders of about 8 ns follow them. Of the timestamp,
-# the count for aging stands in the north and the pair count, which the
-# packers read, at the foot. The ready segments of the banks stand at the
-# foot beside the claim arbiter that reads them in the same cycle.
+# and its enable) in that channel, where the threshold's adder follows
+# them, and the trigger window and the age limit in the north, where
+# adders of about 8 ns follow them. The timestamp's pair count, which the
+# packers read, and the segment pool, which the claim arbiter reads in the
+# same cycle, stand at the foot.
 proc region_of_name {name} {
     set name [string map {\\ ""} $name]
     switch -regexp -matchvar match -- $name {
@@ -22,10 +22,9 @@ proc region_of_name {name} {
         {^u_crossbar\.g_bank\[(\d+)\]\.}                      { return write_[lindex $match 1] }
         {^u_crossbar\.}                                       { return foot }
         {^u_bank_claim\.}                                     { return foot }
-        {^u_timestamp\.now_count}                             { return north }
+        {^u_segment_pool\.}                                   { return foot }
         {^u_timestamp\.}                                      { return foot }
         {^g_bank\[(\d+)\]\.u_bank\.read_data}                 { return read_[lindex $match 1] }
-        {^u_segment_manager\.ready_(?:valid|slot)\[}          { return foot }
         {^u_segment_manager\.}                                { return north }
         {^u_readout\.}                                        { return north }
         {^u_registers\.(?:pedestal|threshold)\[(\d+)\]}       { return channel_[expr {[lindex $match 1] / 12}] }
@@ -40,8 +39,8 @@ proc region_of_name {name} {
 
 # The crossbar's output registers stand beside their banks, and the
 # multiplexers that feed them must stay at the foot with the packers, or
-# the buses would cross the spine eight times over. These registers lend
-# their region to no other cell.
+# the buses would cross the spine eight times over. These registers lend their region to
+# no other cell.
 proc anchor_only {region} {
     return [string match write_* $region]
 }
@@ -52,7 +51,7 @@ proc anchor_only {region} {
 
 proc placeable {inst} {
     set master [$inst getMaster]
-    return [expr {![$master isBlock] && [$master getType] eq "CORE"}]
+    return [expr {![$master isBlock] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}}]
 }
 
 # Clocks, resets, scan enable and constants would pull everything into
@@ -326,6 +325,23 @@ proc make_fence {name boxes insts} {
     return $group
 }
 
+# Area of a rectangle (dbu) that placement blockages withhold, in part
+# where they allow a density.
+proc blocked_area {rect} {
+    lassign $rect x0 y0 x1 y1
+    set area 0.0
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+        set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        if {$dx <= 0 || $dy <= 0} continue
+        set density [$blockage getMaxDensity]
+        set kept [expr {$density > 0 ? $density / 100.0 : 0.0}]
+        set area [expr {$area + double($dx) * $dy * (1.0 - $kept)}]
+    }
+    return $area
+}
+
 # Distance from a point to a rectangle, both in dbu.
 proc rect_distance {x y rect} {
     lassign $rect x0 y0 x1 y1
@@ -346,7 +362,9 @@ proc inst_area {inst} {
 # and the T-shaped regions lost cells over the banks inside that box.
 # After a first placement, each box of a region becomes a region of its
 # own. Its cells go to the nearest box with room, those standing inside
-# a box first, so that a thin box beside a bank is not overfilled.
+# a box first, so that a thin box beside a bank is not overfilled. Slivers
+# left by the register boxes get no cells, and no box is filled beyond
+# split_fill_limit, because taps take a larger share of small boxes.
 proc split_fences {} {
     set split 0
     foreach group [[block] getGroups] {
@@ -371,11 +389,13 @@ proc split_fences {} {
             lassign $rect x0 y0 x1 y1
             set total [expr {$total + double($x1 - $x0) * ($y1 - $y0)}]
         }
-        set fill [expr {min(1.0, $used / $total + 0.05)}]
+        set fill [expr {min($::split_fill_limit, $used / $total + 0.05)}]
+        set smallest [expr {$::split_box_min * [[block] getDbUnitsPerMicron] ** 2}]
         set index 0
         foreach rect $rects {
             lassign $rect x0 y0 x1 y1
-            set room($index) [expr {double($x1 - $x0) * ($y1 - $y0) * $fill}]
+            set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+            set room($index) [expr {$area < $smallest ? 0.0 : ($area - [blocked_area $rect]) * $fill}]
             incr index
         }
 
@@ -421,9 +441,13 @@ proc split_fences {} {
 
 # A cell that repair, scan or the tree puts down joins the nearest fence
 # with room for it, or the legalizer would carry it to the nearest free
-# rows, which can be the spine hundreds of microns away. A cell nearer to
-# free rows than to any such fence stays free, as do repeaters on the
-# buses between regions. A fence counts as full at fence_fill of its rows.
+# rows, which can be the spine hundreds of microns away. A cell that
+# stands on rows outside every fence stays free while those rows have
+# room, as do repeaters on the buses between regions. Repair after global
+# routing once dropped over a thousand buffers on the few free rows of the
+# read gap beside the channel. A cell in the routing channel or a bank's
+# halo, where there are no rows, joins the nearest fence too. A fence counts as full at
+# fence_fill of its rows.
 proc join_regions {{fence_fill 0.9}} {
     set places {}
     set fenced {}
@@ -445,9 +469,14 @@ proc join_regions {{fence_fill 0.9}} {
         lappend fenced [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
+    lappend fenced {*}[channel_boxes]
     set core [[block] getCoreArea]
+    set free_count 0
     foreach rect [subtract_boxes [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] $fenced] {
-        lappend places [concat $rect [list NULL]]
+        lappend places [concat $rect [list free_$free_count]]
+        lassign $rect x0 y0 x1 y1
+        set room(free_$free_count) [expr {double($x1 - $x0) * ($y1 - $y0) * $fence_fill}]
+        incr free_count
     }
 
     # rows already taken by taps and by each fence's cells
@@ -459,7 +488,7 @@ proc join_regions {{fence_fill 0.9}} {
             lassign [$inst getLocation] x y
             foreach place $places {
                 lassign $place x0 y0 x1 y1 group
-                if {$group ne "NULL" && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
                     set room($group) [expr {$room($group) - [inst_area $inst]}]
                     break
                 }
@@ -467,17 +496,33 @@ proc join_regions {{fence_fill 0.9}} {
         }
     }
 
+    set row_spans [row_spans]
     set joined 0
     set passed 0
+    set fed 0
     foreach inst [[block] getInsts] {
         if {![placeable $inst] || [$inst getGroup] ne "NULL"} continue
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set group [write_port_group $inst]
+        if {$group ne "NULL" && $room($group) >= [inst_area $inst]} {
+            $group addInst $inst
+            set room($group) [expr {$room($group) - [inst_area $inst]}]
+            incr fed
+            continue
+        }
         lassign [inst_centre $inst] x y
         set area [inst_area $inst]
         set ranked [lmap place $places {list [rect_distance $x $y [lrange $place 0 3]] [lindex $place 4]}]
+        set on_rows [on_rows $row_spans $x $y]
         foreach choice [lsort -integer -index 0 $ranked] {
             set group [lindex $choice 1]
-            if {$group eq "NULL"} break
+            if {[string match free_* $group]} {
+                if {[lindex $choice 0] == 0 && $on_rows && $room($group) >= $area} {
+                    set room($group) [expr {$room($group) - $area}]
+                    break
+                }
+                continue
+            }
             if {$room($group) >= $area} {
                 $group addInst $inst
                 set room($group) [expr {$room($group) - $area}]
@@ -487,7 +532,79 @@ proc join_regions {{fence_fill 0.9}} {
             incr passed
         }
     }
-    puts "regions  $joined new cells joined the nearest fence with room, $passed full fences passed"
+    puts "regions  $joined new cells joined the nearest fence with room, $passed full fences passed,\
+          $fed joined the registers at port 0"
+}
+
+# Rows by their bottom edge: a dict y -> {x0 x1 ...} in dbu.
+proc row_spans {} {
+    set spans {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        dict lappend spans [$box yMin] [$box xMin] [$box xMax]
+    }
+    return $spans
+}
+
+proc on_rows {spans x y} {
+    dict for {bottom ranges} $spans {
+        if {$y < $bottom || $y >= $bottom + [dbu $::row_height]} continue
+        foreach {x0 x1} $ranges {
+            if {$x >= $x0 && $x < $x1} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Hold repair puts delay cells between the crossbar's output registers and
+# port 0, and the nearest fence to where it drops them can be a read box
+# across the bank. A cell on a chain of one-input cells from a register
+# of a port 0 box to bank pins alone takes that box's group.
+proc write_port_group {inst} {
+    set cell $inst
+    for {set step 0} {$step < 8} {incr step} {
+        set loads [single_input_loads $cell]
+        if {$loads eq "banks"} break
+        if {[llength $loads] != 1} { return NULL }
+        set cell [lindex $loads 0]
+    }
+    if {$loads ne "banks"} { return NULL }
+    set cell $inst
+    for {set step 0} {$step < 8} {incr step} {
+        set inputs [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} { return NULL }
+        set net [[lindex $inputs 0] getNet]
+        if {$net eq "NULL"} { return NULL }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return NULL }
+        set cell [$driver getInst]
+        set group [$cell getGroup]
+        if {$group ne "NULL"} {
+            return [expr {[string match write_* [$group getName]] ? $group : "NULL"}]
+        }
+    }
+    return NULL
+}
+
+# Loads of a cell's output: "banks" when every load is a bank pin, else
+# the load cells with one signal input.
+proc single_input_loads {inst} {
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $outputs] != 1} { return {} }
+    set net [[lindex $outputs 0] getNet]
+    if {$net eq "NULL"} { return {} }
+    set cells {}
+    set banks 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} continue
+        set banks 0
+        set inputs [lmap other [$load getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+        if {[llength $inputs] != 1} { return {} }
+        lappend cells $load
+    }
+    return [expr {$banks ? "banks" : $cells}]
 }
 
 # Fill of each fence: its cells over its rows less taps.

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 set ::clock_tree_built 1
-open_stage 5_route {slow fast}
+open_stage 5_2_route {slow fast}
 set_propagated_clock [all_clocks]
 
 set out $layout_dir/6_finish

@@ -86,6 +86,43 @@ foreach inst $banks {
 }
 
 # ----------------------------------------------------------------------
+# Routing channel
+# ----------------------------------------------------------------------
+
+# Each row that crosses a part of the channel is made again as the two
+# pieces on either side of it.
+set cut_rows 0
+foreach channel [channel_boxes] {
+    lassign $channel channel_x0 channel_y0 channel_x1 channel_y1
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $channel_y1 || [$box yMax] <= $channel_y0} continue
+        if {[$box xMin] >= $channel_x1 || [$box xMax] <= $channel_x0} continue
+        set name    [$row getName]
+        set site    [$row getSite]
+        set orient  [$row getOrient]
+        set spacing [$row getSpacing]
+        set x0      [$box xMin]
+        set x1      [$box xMax]
+        set y       [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($channel_x0 - $x0) / $spacing}]
+        if {$west_sites > 0} {
+            odb::dbRow_create [block] ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $spacing
+        }
+        set east_x [expr {$x0 + (($channel_x1 - $x0 + $spacing - 1) / $spacing) * $spacing}]
+        set east_sites [expr {($x1 - $east_x) / $spacing}]
+        if {$east_sites > 0} {
+            odb::dbRow_create [block] ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+        }
+        incr cut_rows
+    }
+    puts [format "channel  %.2f %.2f %.2f %.2f um" [microns $channel_x0] [microns $channel_y0] \
+        [microns $channel_x1] [microns $channel_y1]]
+}
+puts "channel  $cut_rows rows cut"
+
+# ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------
 
@@ -100,129 +137,6 @@ swap_scan_flops
 
 # ----------------------------------------------------------------------
 # Placement regions
-# ----------------------------------------------------------------------
-
-set core_origin_x [microns $core_x0]
-set core_origin_y [microns $core_y0]
-set cx0 [microns $core_x0]
-set cy0 [microns $core_y0]
-set cx1 [microns $core_x1]
-set cy1 [microns $core_y1]
-
-foreach inst $banks {
-    set box [$inst getBBox]
-    set index [bank_index $inst]
-    set bank($index) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    set bank_inst($index) $inst
-}
-set spine_x0     [lindex [snap_box [list [expr {[lindex $bank(0) 2] + $bank_halo}] 0 0 0] 1] 0]
-set spine_x1     [lindex [snap_box [list 0 0 [expr {[lindex $bank(1) 0] - $bank_halo}] 0] 1] 2]
-set south_top    [lindex [snap_box [list 0 [expr {[lindex $bank(0) 1] - $bank_halo}] 0 0] 1] 1]
-set north_bottom [lindex [snap_box [list 0 0 0 [expr {[lindex $bank(6) 3] + $bank_halo}]] 1] 3]
-
-proc pin_span {inst pattern} {
-    set x0 Inf
-    set y0 Inf
-    set x1 -Inf
-    set y1 -Inf
-    foreach iterm [$inst getITerms] {
-        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        set x0 [expr {min($x0, [microns [$box xMin]])}]
-        set y0 [expr {min($y0, [microns [$box yMin]])}]
-        set x1 [expr {max($x1, [microns [$box xMax]])}]
-        set y1 [expr {max($y1, [microns [$box yMax]])}]
-    }
-    if {$x0 == Inf} { fail "[$inst getName] has no pin $pattern" }
-    return [list $x0 $y0 $x1 $y1]
-}
-
-# Box of the given depth outside the bank's halo, along the span of the
-# pins, on the bank edge that the pins lie on.
-proc beside_pins {index pattern depth} {
-    lassign $::bank($index) bx0 by0 bx1 by1
-    lassign [pin_span $::bank_inst($index) $pattern] px0 py0 px1 py1
-    if {($py0 + $py1) / 2 < ($by0 + $by1) / 2} {
-        set top [expr {$by0 - $::bank_halo}]
-        return [snap_box [list $px0 [expr {$top - $depth}] $px1 $top] 1]
-    }
-    set bottom [expr {$by1 + $::bank_halo}]
-    return [snap_box [list $px0 $bottom $px1 [expr {$bottom + $depth}]] 1]
-}
-
-# Every cell takes the region of the unit it serves. The cell area of each
-# region before placement sizes the channels and the foot's strip.
-set labels [label_cells $label_fanout_limit]
-foreach region [dict keys $labels] {
-    set need($region) [cell_area [dict get $labels $region]]
-}
-set channel_need 0.0
-for {set channel 0} {$channel < 8} {incr channel} {
-    set channel_need [expr {$channel_need + $need(channel_$channel)}]
-}
-
-# crossbar output registers at port 0, capture registers at port 1
-set pin_boxes {}
-for {set index 0} {$index < 8} {incr index} {
-    set boxes(write_$index) [list [beside_pins $index din0* $write_box_depth]]
-    set boxes(read_$index)  [list [beside_pins $index dout1* $read_box_depth]]
-    lappend pin_boxes {*}$boxes(write_$index)
-}
-
-# South band, west to east: the west end (AHB-Lite slave, registers, reset
-# synchronizer), channels 0 and 1, channels 2 to 5 under the foot's strip,
-# channels 6 and 7. Channels and the west end are held to region_density,
-# and the strip, as deep as that leaves, joins the foot's part of the
-# spine beside row 0.
-set height       [expr {$south_top - $cy0}]
-set channel_area [expr {$channel_need / 8 / $region_density}]
-set west_width   [expr {$need(west) / $region_density / $height}]
-set full_width   [expr {$channel_area / $height}]
-set strip_width  [expr {($cx1 - $cx0 - $west_width - 4 * $full_width) / 4}]
-set strip_depth  [expr {$height - $channel_area / $strip_width}]
-set x [expr {$cx0 + $west_width}]
-set boxes(west) [list [snap_box [list $cx0 $cy0 $x $south_top]]]
-for {set channel 0} {$channel < 8} {incr channel} {
-    if {$channel >= 2 && $channel <= 5} {
-        set right [expr {$x + $strip_width}]
-        set top   [expr {$south_top - $strip_depth}]
-    } else {
-        set right [expr {$x + $full_width}]
-        set top   $south_top
-    }
-    set boxes(channel_$channel) [list [snap_box [list $x $cy0 [expr {$channel == 7 ? $cx1 : $right}] $top]]]
-    set x $right
-}
-lassign [lindex $boxes(channel_2) 0] strip_x0 - - strip_y0
-set strip_x1 [lindex $boxes(channel_5) 0 2]
-if {$strip_depth <= 0 || $strip_x0 >= $spine_x0 || $strip_x1 <= $spine_x1} {
-    fail [format "a south band of %.1f um leaves the foot no strip under the spine" $height]
-}
-set foot_spine [snap_box [list $spine_x0 $south_top $spine_x1 [lindex $bank(0) 3]]]
-set foot_strip [snap_box [list $strip_x0 $strip_y0 $strip_x1 $south_top]]
-set boxes(foot) [concat [list $foot_spine] [subtract_boxes [list $foot_strip] $pin_boxes]]
-puts [format "south band %.1f um: west end %.1f um, channels %.1f and %.1f um wide, foot strip %.1f x %.1f um" \
-    $height $west_width $full_width $strip_width [expr {$strip_x1 - $strip_x0}] $strip_depth]
-
-set eco_box [snap_box [list $spine_x0 $south_top $spine_x1 [expr {$south_top + $eco_area_height}]]]
-create_blockage -max_density $eco_area_density -region $eco_box
-
-# north: the spine beside rows 2 and 3, and the north band
-set north_spine [snap_box [list $spine_x0 [lindex $bank(4) 1] $spine_x1 $north_bottom]]
-set north_band  [snap_box [list $cx0 $north_bottom $cx1 $cy1]]
-set boxes(north) [concat [list $north_spine] [subtract_boxes [list $north_band] $pin_boxes]]
-
-foreach region [lsort [dict keys $labels]] {
-    if {![info exists boxes($region)]} { fail "no boxes for region $region" }
-    make_fence $region [lmap box $boxes($region) {box_dbu $box}] [dict get $labels $region]
-    set area [box_area $boxes($region)]
-    puts [format "region %-10s %6d cells %9.0f um2 in %9.0f um2  %5.1f%%  %d boxes" $region \
-        [llength [dict get $labels $region]] $need($region) $area [expr {100 * $need($region) / $area}] \
-        [llength $boxes($region)]]
-}
-
-# ----------------------------------------------------------------------
-# Pins
 # ----------------------------------------------------------------------
 
 proc ports_like {patterns} {
@@ -278,13 +192,145 @@ proc place_edge {edge names start pitch} {
     return $position
 }
 
+
+set core_origin_x [microns $core_x0]
+set core_origin_y [microns $core_y0]
+set cx0 [microns $core_x0]
+set cy0 [microns $core_y0]
+set cx1 [microns $core_x1]
+set cy1 [microns $core_y1]
+
+foreach inst $banks {
+    set box [$inst getBBox]
+    set index [bank_index $inst]
+    set bank($index) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    set bank_inst($index) $inst
+}
+set spine_x0     [lindex [snap_box [list [expr {[lindex $bank(0) 2] + $bank_halo}] 0 0 0] 1] 0]
+set spine_x1     [lindex [snap_box [list 0 0 [expr {[lindex $bank(1) 0] - $bank_halo}] 0] 1] 2]
+set south_top    [lindex [snap_box [list 0 [expr {[lindex $bank(0) 1] - $bank_halo}] 0 0] 1] 1]
+set north_bottom [lindex [snap_box [list 0 0 0 [expr {[lindex $bank(6) 3] + $bank_halo}]] 1] 3]
+
+proc pin_span {inst pattern} {
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    foreach iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set x0 [expr {min($x0, [microns [$box xMin]])}]
+        set y0 [expr {min($y0, [microns [$box yMin]])}]
+        set x1 [expr {max($x1, [microns [$box xMax]])}]
+        set y1 [expr {max($y1, [microns [$box yMax]])}]
+    }
+    if {$x0 == Inf} { fail "[$inst getName] has no pin $pattern" }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Box of the given depth outside the bank's halo, along the span of the
+# pins, on the bank edge that the pins lie on.
+proc beside_pins {index pattern depth} {
+    lassign $::bank($index) bx0 by0 bx1 by1
+    lassign [pin_span $::bank_inst($index) $pattern] px0 py0 px1 py1
+    if {($py0 + $py1) / 2 < ($by0 + $by1) / 2} {
+        set top [expr {$by0 - $::bank_halo}]
+        return [snap_box [list $px0 [expr {$top - $depth}] $px1 $top] 1]
+    }
+    set bottom [expr {$by1 + $::bank_halo}]
+    return [snap_box [list $px0 $bottom $px1 [expr {$bottom + $depth}]] 1]
+}
+
+# Every cell takes the region of the unit it serves. The cell area of each
+# region before placement sizes the channels and the foot's strip.
+set labels [label_cells $label_fanout_limit]
+foreach region [dict keys $labels] {
+    set need($region) [cell_area [dict get $labels $region]]
+}
+# crossbar output registers at port 0, capture registers at port 1
+set pin_boxes {}
+for {set index 0} {$index < 8} {incr index} {
+    set boxes(write_$index) [list [beside_pins $index din0* $write_box_depth]]
+    set boxes(read_$index)  [list [beside_pins $index dout1* $read_box_depth]]
+    lappend pin_boxes {*}$boxes(write_$index)
+}
+
+# South band, west to east: the west end (AHB-Lite slave, registers, reset
+# synchronizer), channels 0 and 1, channels 2 to 5 under the foot's strip,
+# channels 6 and 7. Channels and the west end are held to region_density,
+# and the strip takes the depth that leaves. The foot's packers, crossbar,
+# claim arbiter, segment pool and timestamp stand in the strip, below the
+# channel into the spine.
+set channel_need 0.0
+for {set channel 0} {$channel < 8} {incr channel} {
+    set channel_need [expr {$channel_need + $need(channel_$channel)}]
+}
+set height       [expr {$south_top - $cy0}]
+set channel_area [expr {$channel_need / 8 / $region_density}]
+set west_width   [expr {$need(west) / $region_density / $height}]
+set full_width   [expr {$channel_area / $height}]
+set strip_width  [expr {($cx1 - $cx0 - $west_width - 4 * $full_width) / 4}]
+set strip_depth  [expr {$height - $channel_area / $strip_width}]
+set x [expr {$cx0 + $west_width}]
+set boxes(west) [list [snap_box [list $cx0 $cy0 $x $south_top]]]
+for {set channel 0} {$channel < 8} {incr channel} {
+    if {$channel >= 2 && $channel <= 5} {
+        set right [expr {$x + $strip_width}]
+        set top   [expr {$south_top - $strip_depth}]
+    } else {
+        set right [expr {$x + $full_width}]
+        set top   $south_top
+    }
+    set right [expr {$channel == 7 ? $cx1 : $right}]
+    set slice(channel_$channel) [list $x $right]
+    set boxes(channel_$channel) [list [snap_box [list $x $cy0 $right $top]]]
+    set x $right
+}
+lassign [lindex $boxes(channel_2) 0] strip_x0 - - strip_y0
+set strip_x1 [lindex $boxes(channel_5) 0 2]
+if {$strip_depth <= $eco_area_height + $channel_foot_depth || $strip_x0 >= $spine_x0 || $strip_x1 <= $spine_x1} {
+    fail [format "a south band of %.1f um leaves the foot no strip under the spine" $height]
+}
+set channel_foot [lmap value [lindex [channel_boxes] 0] {microns $value}]
+set foot_strip [snap_box [list $strip_x0 $strip_y0 $strip_x1 $south_top]]
+set boxes(foot) [subtract_boxes [list $foot_strip] [concat $pin_boxes [list $channel_foot]]]
+puts [format "south band %.1f um: west end %.1f um, channels %.1f and %.1f um wide, foot strip %.1f x %.1f um" \
+    $height $west_width $full_width $strip_width [expr {$strip_x1 - $strip_x0}] $strip_depth]
+
+set eco_top [lindex $channel_foot 1]
+set eco_box [snap_box [list [expr {$spine_x0 - $eco_area_reach}] [expr {$eco_top - $eco_area_height}] \
+                            [expr {$spine_x1 + $eco_area_reach}] $eco_top]]
+create_blockage -max_density $eco_area_density -region $eco_box
+
+# north: the spine from the top of the channel, through the write gap and
+# beside rows 2 and 3, and the north band within north_band_reach of the
+# spine. Cells of the north in the gaps beside the spine drew wires
+# straight across the banks.
+set north_spine [snap_box [list $spine_x0 [microns [lindex [channel_boxes] end end]] $spine_x1 $north_bottom] 1]
+set north_band  [snap_box [list [expr {$spine_x0 - $north_band_reach}] $north_bottom \
+                                [expr {$spine_x1 + $north_band_reach}] $cy1]]
+set boxes(north) [concat [list $north_spine] [subtract_boxes [list $north_band] $pin_boxes]]
+
+foreach region [lsort [dict keys $labels]] {
+    if {![info exists boxes($region)]} { fail "no boxes for region $region" }
+    make_fence $region [lmap box $boxes($region) {box_dbu $box}] [dict get $labels $region]
+    set area [box_area $boxes($region)]
+    puts [format "region %-10s %6d cells %9.0f um2 in %9.0f um2  %5.1f%%  %d boxes" $region \
+        [llength [dict get $labels $region]] $need($region) $area [expr {100 * $need($region) / $area}] \
+        [llength $boxes($region)]]
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
 # samples: channel 0 west to 7 east, each under its own slice of the band
 for {set channel 0} {$channel < 8} {incr channel} {
     set names {}
     for {set bit [expr {24 * $channel}]} {$bit < 24 * ($channel + 1)} {incr bit} {
         lappend names "smp_data\[$bit\]"
     }
-    lassign [lindex $boxes(channel_$channel) 0] x0 - x1
+    lassign $slice(channel_$channel) x0 x1
     place_edge south $names [expr {($x0 + $x1) / 2 - 12 * $pin_pitch_ns}] $pin_pitch_ns
 }
 place_edge south [ports_like smp_valid] [expr {$die_margin_x + $core_width / 2}] $pin_pitch_ns

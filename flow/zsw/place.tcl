@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/trees.tcl
 source $flow_dir/lib/regions.tcl
 set_thread_count $threads
 open_stage 2_pdn slow
@@ -13,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # ----------------------------------------------------------------------
-# First placement and scan chains
+# First placement, scan chains and reset tree
 # ----------------------------------------------------------------------
 
 # Left free, the placer's congestion pass raised its target density to
@@ -43,15 +44,20 @@ detailed_placement
 
 file mkdir $layout_dir/3_place
 stitch_scan_chains [list clk $scan_chains_clk hclk $scan_chains_hclk] $layout_dir/3_place/scan_chains.txt
+build_reset_trees $reset_fanout
 connect_supplies
 
 # ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
 
+# Repair keeps a margin on slew and load, because the routes that the
+# channel and the bands force are longer than the placement estimates, and
+# buffers that repair adds after global routing stood wherever free rows
+# were nearest, up to a millimetre from their nets.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 connect_supplies
 join_regions
 report_regions

@@ -1,57 +1,36 @@
 # ----------------------------------------------------------------------
-# route.tcl  Global and detailed routing of the ZSW block
+# route.tcl  Detailed route and fill of the ZSW block
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/lib/regions.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
-open_stage 4_clock {slow fast}
+open_stage 5_1_global {slow fast}
 set_propagated_clock [all_clocks]
 
-set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_cell -left 1 -right 1
-file mkdir $layout_dir/5_route
+set out $layout_dir/5_2_route
+file mkdir $out
 
 # ----------------------------------------------------------------------
-# Global route and repair
+# Detailed route
 # ----------------------------------------------------------------------
 
-# The lower layers lose more capacity than the stock setting, so pin
-# access at the bank edges and in the gaps is left room. These are set
-# here and not before placement, where they inflated the cells.
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $layout_dir/5_route/congestion.rpt
+read_guides $layout_dir/5_1_global/$design.guide
+detailed_route -output_drc $out/drc.rpt -verbose 1
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-join_regions
-detailed_placement
-global_route -end_incremental
+# ----------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------
+
+filler_placement $fill_cells
 connect_supplies
-
-repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-check_cell_placement
+check_antennas
+check_supplies
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# ----------------------------------------------------------------------
-# Detailed route and fill
-# ----------------------------------------------------------------------
-
-detailed_route -output_drc $layout_dir/5_route/drc.rpt -verbose 1
-filler_placement $fill_cells
-connect_supplies
-check_antennas
-check_supplies
-
-save_stage 5_route
+save_stage 5_2_route

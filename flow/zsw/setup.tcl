@@ -44,6 +44,25 @@ set threads       8
 # Floorplan (core coordinates in um, die origin at 0 0)
 # ----------------------------------------------------------------------
 
+# The spine beside bank rows 0 and 1 is a routing channel with no rows and
+# no met4 straps, because every wire between the south and the north
+# passes it and needs all of its met2 and met4 tracks. It reaches
+# channel_foot_depth into the south band, where the wires from the foot
+# gather. The low-density area kept free for the header ECO stands at its
+# foot and eco_area_reach to either side of the spine, because the cells
+# that the foot crowded beside the channel's mouth left detailed routing
+# 5,300 violations there: max density in percent, height and reach.
+set channel_foot_depth  40.8
+set eco_area_density    40
+set eco_area_height     100.0
+set eco_area_reach      150.0
+
+# Nets through the channel are over a millimetre long, and repair buffers
+# them half way. The band of rows across the channel at the read gap
+# between rows 0 and 1 holds those buffers, which otherwise stood in the
+# read gap beside the channel and jammed its mouth.
+set repeater_band_height 80.0
+
 # Set once the outline is frozen from the measured cell area, after which
 # the floorplan check holds utilization to its target.
 set outline_frozen      0
@@ -51,20 +70,19 @@ set target_utilization  0.48
 
 # The core is two banks and the spine wide, in whole sites (0.46 um), and
 # the bank stack keeps its planned height. Each band is as tall as the
-# cells measured at placement in its regions need at region_density, less
-# what the spine beside the bank rows holds. The south band takes the
-# channels, the west end and the foot (with the spine beside row 0), and
-# the north band what the spine beside rows 2 and 3 leaves of the north's
-# cells. The core is then rounded up to whole rows (2.72 um).
-#
-# At the 48% utilization that the requirements ask for, the bands would
-# be 40 um lower. The gaps and the spine beside row 1 are kept nearly
-# empty for the buses, so the regions would be filled to about 75% before
-# the clock tree and repair, and the foot then does not legalize.
-set placed_cell_area    464389.0
-set placed_south_area   282206.0
-set placed_north_area   161030.0
-set region_density      0.67
+# cells measured at placement in its regions need at region_density. The
+# south band holds the channels, the west end and the foot, less the
+# channel's reach into it, and the ECO area in it holds less. The north band holds what the spine beside rows
+# 2 and 3 and the write gap's share of the spine leave of the north's
+# cells, within north_band_reach of the spine on either side, and is
+# never less tall than north_band_min, which the write buses of row 3 and
+# the pins need. The core is then rounded up to whole rows (2.72 um).
+set placed_cell_area    459585.0
+set placed_south_area   291200.0
+set placed_north_area   147400.0
+set region_density      0.60
+set north_band_min      50.0
+set north_band_reach    500.0
 set bank_width          683.1
 set bank_height         416.54
 set spine_width         233.22
@@ -79,8 +97,12 @@ set die_margin_y        10.88
 set core_width        [expr {2 * $bank_width + $spine_width}]
 set stack_height      [expr {4 * $bank_height + 2 * $read_gap_height + $write_gap_height}]
 set spine_rows        [expr {$spine_width - 2 * $bank_halo}]
-set south_band_height [expr {($placed_south_area / $region_density - $spine_rows * $bank_height) / $core_width + $bank_halo}]
-set north_band_height [expr {($placed_north_area / $region_density - $spine_rows * (2 * $bank_height + $read_gap_height + $bank_halo)) / $core_width + $bank_halo}]
+set eco_withheld      [expr {$spine_width * $channel_foot_depth + \
+                               ($spine_width + 2 * $eco_area_reach) * $eco_area_height * (1.0 - $eco_area_density / 100.0)}]
+set south_band_height [expr {($placed_south_area / $region_density + $eco_withheld) / $core_width + $bank_halo}]
+set north_spine_area  [expr {$spine_rows * (2 * $bank_height + $read_gap_height + $write_gap_height)}]
+set north_band_width  [expr {$spine_width + 2 * $north_band_reach}]
+set north_band_height [expr {max($north_band_min, ($placed_north_area / $region_density - $north_spine_area) / $north_band_width + $bank_halo)}]
 set core_height       [expr {ceil(($south_band_height + $stack_height + $north_band_height) / $row_height) * $row_height}]
 set south_band_height [expr {$core_height - $stack_height - $north_band_height}]
 
@@ -100,15 +122,13 @@ set gcell_pitch         6.9
 set bank_top_offset     1.0
 set tap_distance        14
 
-# low-density area at the foot of the spine beside row 0, max density in
-# percent, kept free for the header ECO
-set eco_area_density    35
-set eco_area_height     100.0
-
-# placement regions: largest net that labels, depth of the register boxes
-# beside the bank pins
+# placement regions: largest net that labels, smallest box and highest
+# fill of a split fence (um2, share of its area), depth of the register
+# boxes beside the bank pins
 set label_fanout_limit  32
-set write_box_depth     10.88
+set split_box_min       4000.0
+set split_fill_limit    0.85
+set write_box_depth     13.6
 set read_box_depth      8.16
 
 # pins: layers and spacing
@@ -132,17 +152,22 @@ set strap4_pitch    27.14
 set strap5_width    1.6
 set strap5_pitch    27.2
 set strap_keepout   6.0
+set mouth_depth     60.0
 
 # ----------------------------------------------------------------------
-# Placement and scan
+# Placement, scan and reset tree
 # ----------------------------------------------------------------------
 
-set place_density       0.62
+set place_density       0.55
 set place_max_density   0.70
 set scan_chains_clk     7
 set scan_chains_hclk    1
 set scan_enable_fanout  32
 set scan_strip_height   30.0
+set reset_fanout        32
+set reset_leaf_cell     sky130_fd_sc_hd__buf_4
+set reset_trunk_cell    sky130_fd_sc_hd__buf_8
+set reset_root_cell     sky130_fd_sc_hd__buf_12
 set signal_layers       met1-met5
 set clock_layers        met3-met5
 
@@ -150,6 +175,8 @@ set clock_layers        met3-met5
 # Clock tree and timing repair
 # ----------------------------------------------------------------------
 
+set repair_slew_margin  20
+set repair_cap_margin   20
 set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew      0.15
@@ -160,14 +187,20 @@ set hold_margin         0.15
 # Routing and finishing
 # ----------------------------------------------------------------------
 
-# layer, global-route capacity reduction
+# Global-route capacity reduction by layer. The channel needs nearly all
+# of its met2 and met4 tracks, and the middle of the south band, where
+# the crossbar inputs, the timestamp and the configuration buses meet,
+# nearly all of its met1 and met3. A region adjustment would spare the
+# channel, but the router also cuts the gcells on a region's edge to a
+# tenth, which closed the channel's ends.
 set route_adjustments {
-    met1  0.45
-    met2  0.35
-    met3  0.10
-    met4  0.10
+    met1  0.10
+    met2  0.10
+    met3  0.05
+    met4  0.05
     met5  0.10
 }
+set route_iterations    150
 set antenna_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin      30
 set fill_cells          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# checks.mk  Scan shift simulation and layout targets of one stage
+# ----------------------------------------------------------------------
+
+CHECK_STAGE  ?= 6_finish
+LAYOUT_DIR   ?= $(CURDIR)/build/layout
+CHECK_DIR    ?= $(CURDIR)/build/checks/$(CHECK_STAGE)
+CHECK_DB     := $(LAYOUT_DIR)/$(CHECK_STAGE)/zsw.odb
+CHECK_DEF    := $(LAYOUT_DIR)/$(CHECK_STAGE)/zsw.def
+CHECK_SDC    ?= $(CURDIR)/constraints/zsw_func.sdc
+OPENROAD     ?= openroad
+
+# Chains are stitched at placement and later stages keep them.
+SCAN_CHAINS  ?= $(LAYOUT_DIR)/3_place/scan_chains.txt
+SCAN_BENCH   := tests/scan/zsw_scan_tb.sv
+
+.PHONY: scan-sim targets
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+# SCAN_NETLIST names a netlist to shift instead of the stage's own.
+scan-sim:
+	@for input in $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(CHECK_DB)) $(SCAN_CHAINS); do \
+	    test -f $$input || { echo "scan-sim: $$input is missing" >&2; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_DIR)
+ifeq ($(SCAN_NETLIST),)
+	$(call layout_netlist_recipe,$(CHECK_DB),$(CHECK_DIR)/zsw.v)
+endif
+	@awk '$$1 == "chain" { printf "+scan_length%d=%d\n", $$2, $$4 }' $(SCAN_CHAINS) > $(CHECK_DIR)/scan_lengths.args
+	$(call scan_sim_recipe,$(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(CHECK_DIR)/zsw.v),$(SCAN_BENCH),-f $(CHECK_DIR)/scan_lengths.args,$(CHECK_DIR)/scan_sim.log)
+
+# ----------------------------------------------------------------------
+# Targets outside sign-off
+# ----------------------------------------------------------------------
+
+targets:
+	@test -f $(CHECK_DEF) || { echo "targets: $(CHECK_DEF) is missing" >&2; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) $(OPENROAD) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/targets.log \
+	    $(CURDIR)/checks/targets.tcl 2>&1 | grep -E '^(PASS|FAIL|NOTE|[0-9]+ failed)|ERROR|Error'
