@@ -81,3 +81,4 @@ endef
 LAYOUT_TOOL_OPTIONS := $(CURDIR)/tools/pnr/options.tcl
 export LAYOUT_TOOL_OPTIONS
 PNR_TOOL_FILES := tools/tools.mk tools/pnr/options.tcl
+include $(dir $(lastword $(MAKEFILE_LIST)))scan.mk
