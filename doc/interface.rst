@@ -219,7 +219,10 @@ segment can be had for it. Its pairs are not stored, and DROPS counts
 one. A channel never has more than two segments that are open or have
 close words pending. A window or continuation that would make a third
 is dropped in the same way. A segment counts toward this limit from its
-opening until its header word 1 takes the write slot.
+opening until its header word 1 takes the write slot. A window being
+dropped still counts as pending, so its channel can claim and hold a
+bank until that window ends. The protocol model found this case, and it
+costs one bank for the rest of the dropped window at most.
 
 5.3 Segment states
 ------------------
@@ -258,7 +261,10 @@ A segment is seen by an accept only when the accept is taken at least
 cycle earlier does not qualify it, whatever its time. This is the
 minimum trigger latency.
 
-The qualified bit is set 3 cycles after the edge that takes the accept.
+The qualified bit is set 3 cycles after the edge that takes the accept. An
+accept takes ``BEFORE`` and ``AFTER`` as they stand one cycle after its
+edge, so a TRIGGER write that lands within a cycle of an accept gives
+that accept either setting.
 
 7 Aging
 =======

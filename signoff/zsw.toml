@@ -5,20 +5,25 @@
 include = "signoff/zsw.limits.toml"
 design  = "design.json"
 
+# The build folders, so that a run can judge another build by -D
+[vars]
+synth_dir  = "build/synth"
+layout_dir = "build/layout"
+
 # ----------------------------------------------------------------------
 # Layout results
 # ----------------------------------------------------------------------
 
 [files]
-synth = "build/synth/zsw.v"
-def   = "build/layout/6_finish/zsw.def"
-gds   = "build/layout/6_finish/zsw.gds"
+synth = "$synth_dir/zsw.v"
+def   = "$layout_dir/6_finish/zsw.def"
+gds   = "$layout_dir/6_finish/zsw.gds"
 
 # The run-time LEF adds antenna gate areas to the bank's inputs, which the
 # kit's LEF lacks, so that the router protects the nets into the banks.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$layout_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ----------------------------------------------------------------------
 # Modes
