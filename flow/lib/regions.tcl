@@ -504,7 +504,8 @@ proc join_regions {{fence_fill 0.9}} {
         if {![placeable $inst] || [$inst getGroup] ne "NULL"} continue
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set group [write_port_group $inst]
-        if {$group ne "NULL" && $room($group) >= [inst_area $inst]} {
+        if {$group ne "NULL" && $room($group) >= [inst_area $inst] &&
+            [group_distance $group {*}[inst_centre $inst]] <= [dbu $::write_box_reach]} {
             $group addInst $inst
             set room($group) [expr {$room($group) - [inst_area $inst]}]
             incr fed
@@ -536,6 +537,15 @@ proc join_regions {{fence_fill 0.9}} {
           $fed joined the registers at port 0"
 }
 
+proc group_distance {group x y} {
+    set nearest Inf
+    foreach box [[$group getRegion] getBoundaries] {
+        set distance [rect_distance $x $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        set nearest [expr {min($nearest, $distance)}]
+    }
+    return $nearest
+}
+
 # Rows by their bottom edge: a dict y -> {x0 x1 ...} in dbu.
 proc row_spans {} {
     set spans {}
@@ -559,7 +569,8 @@ proc on_rows {spans x y} {
 # Hold repair puts delay cells between the crossbar's output registers and
 # port 0, and the nearest fence to where it drops them can be a read box
 # across the bank. A cell on a chain of one-input cells from a register
-# of a port 0 box to bank pins alone takes that box's group.
+# of a port 0 box to bank pins alone takes that box's group, if it stands
+# within write_box_reach of the box.
 proc write_port_group {inst} {
     set cell $inst
     for {set step 0} {$step < 8} {incr step} {

@@ -31,9 +31,11 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_iterations $route_iterations -congestion_report_file $out/congestion.rpt
 
+# Slew and load were repaired with margin at placement. Repair of them
+# here put some 800 buffers in the repeater band and the read gap beside
+# it, which jammed the channel's middle, so only timing is repaired.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions

@@ -52,9 +52,8 @@ connect_supplies
 # ----------------------------------------------------------------------
 
 # Repair keeps a margin on slew and load, because the routes that the
-# channel and the bands force are longer than the placement estimates, and
-# buffers that repair adds after global routing stood wherever free rows
-# were nearest, up to a millimetre from their nets.
+# channel and the bands force are longer than the placement estimates and
+# slew is not repaired again after global routing.
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -19,14 +19,23 @@ file mkdir $out
 read_guides $layout_dir/5_1_global/$design.guide
 detailed_route -output_drc $out/drc.rpt -verbose 1
 
+# Nets that detailed routing left over an antenna ratio get diodes and
+# are routed again.
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+    check_cell_placement
+    detailed_route -output_drc $out/drc.rpt -verbose 1
+}
+
 # ----------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------
 
 filler_placement $fill_cells
 connect_supplies
-check_antennas
+set antenna_nets [check_antennas]
 check_supplies
+puts "route  antenna nets $antenna_nets"
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -129,6 +129,7 @@ set label_fanout_limit  32
 set split_box_min       4000.0
 set split_fill_limit    0.85
 set write_box_depth     13.6
+set write_box_reach     60.0
 set read_box_depth      8.16
 
 # pins: layers and spacing
@@ -203,5 +204,6 @@ set route_adjustments {
 set route_iterations    150
 set antenna_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin      30
+set antenna_rounds      3
 set fill_cells          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells         {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
