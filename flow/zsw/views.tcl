@@ -12,7 +12,7 @@ foreach {role lib} $corner_libs {
 if {$corner eq ""} { fail "no Liberty for corner $corner_name" }
 
 # A view with several corners loaded takes the slow corner's clock to
-# output, so each corner is written in a session of its own. The SDC's
+# output, so each corner is written in a run of its own. The SDC's
 # driving cells name the slow library and would count into every arc,
 # so a copy without them is read.
 read_physical_views
