@@ -23,12 +23,11 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 3    Reduced netlist and pool, outline grown  detailed route  -1.451    n/a       +0.064     0 edges     5,326  42.4%
 4    D = 40, the CI build                     global route    +0.341    0.0       +0.150     n/a         n/a    43.2%
 5a   Foot spread, D = 32                      detailed route  +0.185    n/a       +0.077     0 edges     0      37%
-5b   Foot spread, D = 40                      detailed route  -7.061    n/a       +0.150     0 edges     2,384  40.8%
+5b   Foot spread, D = 40                      detailed route  -6.835    n/a       +0.150     0 edges     1,478  40.8%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r03_routing.rst``, ``r04_depth_40.rst`` and ``r05_detailed_route.rst``.
 Run 4's WNS and hold are after the clock tree; its placed WNS is
--0.823 ns. Run 5b's WNS is after the repair at global routing, and its
-detailed route had not ended. No run has reached GDS or a whole
-sign-off run yet.
+-0.823 ns. Run 5b's WNS is after detailed routing. No run has reached
+GDS or a whole sign-off run yet.

@@ -21,14 +21,19 @@ to those of ``1a46ff1``. Its detailed route converged::
 Run 5b used the D = 40 netlist of commit ``102b7a6`` and the scripts of
 ``1a46ff1``. Global routing closed with no gcell edge short of tracks,
 but the repair after it left a large setup miss, and the detailed route
-had not converged when the session ended::
+did not converge in five rounds::
 
     [WARNING GRT-9012] 14% of the die asks for more than detailed routing
     can fill, up to 150% near (483.0, 289.8) um. With 8526 tracks over
     115% and 0 gcell edges short of free tracks
     worst slack max -7.061
-    [INFO DRT-9983] At work: pass 66 of this start (iteration 5), 2384
-    violations before it
+    [WARNING DRT-9910] 1478 violations are left after 5 rounds; this
+    layout does not close.
+    [INFO ANT-0002] Found 247 net violations.
+
+The finishing stage then stopped at extraction::
+
+    [ERROR RCX-0577] 999 faults of the layout; no parasitics are kept.
 
 The figures are given in the next table.
 
@@ -40,10 +45,10 @@ Clock tree, setup (ns)   n/a           +0.233
 Clock tree, hold (ns)    n/a           +0.150
 Utilization, tree        n/a           40.8%
 Global route, setup      n/a           -7.061
-Router violations        0             2,384, open
-Antenna nets             7             not reached
-Setup WNS, routed (ns)   +0.185        not reached
-Hold WNS, routed (ns)    +0.077        not reached
+Router violations        0             1,478
+Antenna nets             7             247
+Setup WNS, routed (ns)   +0.185        -6.835
+Hold WNS, routed (ns)    +0.077        +0.101
 =======================  ============  ============
 
 Run 5a shows that the floorplan at this outline can be routed clean;
