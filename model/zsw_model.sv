@@ -539,6 +539,11 @@ package zsw_model_pkg;
     function void qualify(zsw_segment s);
       bit maybe = 0;
       longint cycle;
+      int seen_from = first_accept(s.first_pair + depth_pairs + 3);
+
+      // no accept can reach it, so its aging does not matter
+      s.ready_edge = s.closed_edge;
+      if (seen_from >= accepts.size()) return;
 
       cycle = s.closed_edge;
       if (aging_floor(s) > cycle) cycle = aging_floor(s);
@@ -551,7 +556,7 @@ package zsw_model_pkg;
 
       // an accept sees the segment from S + 3 cycles after its first pair
       // until aging frees it, at most AGING_WINDOW cycles after it holds
-      for (int i = first_accept(s.first_pair + depth_pairs + 3); i < accepts.size(); i++) begin
+      for (int i = seen_from; i < accepts.size(); i++) begin
         zsw_accept_t a;
         zsw_config_t early, late;
         bit match_early, match_late;

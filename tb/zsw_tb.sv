@@ -136,7 +136,7 @@ module zsw_tb;
   int             double_ack_percent;
   zsw_received    ack_queue[$];
   longint         ack_due[$];
-  int             planned_bad_ack[longint];
+  int             planned_ack[longint];      // bad, or good ones taken off the queue
   int             bad_acks_expected;
 
   // rd_ready knobs
@@ -332,10 +332,10 @@ module zsw_tb;
     // acknowledge for the next edge
     ack_valid   = 0;
     ack_segment = 6'(rng.next());
-    if (planned_bad_ack.exists(next)) begin
+    if (planned_ack.exists(next)) begin
       ack_valid   = 1;
-      ack_segment = 6'(planned_bad_ack[next]);
-      planned_bad_ack.delete(next);
+      ack_segment = 6'(planned_ack[next]);
+      planned_ack.delete(next);
     end else if (!ack_hold && ack_queue.size() > 0) begin
       int pick = -1;
       foreach (ack_queue[i])
@@ -344,8 +344,8 @@ module zsw_tb;
         ack_valid   = 1;
         ack_segment = 6'(ack_queue[pick].number);
         ack_queue[pick].ack_edge = next;
-        if (rng.chance(double_ack_percent) && !planned_bad_ack.exists(next + 1)) begin
-          planned_bad_ack[next + 1] = ack_queue[pick].number;
+        if (rng.chance(double_ack_percent) && !planned_ack.exists(next + 1)) begin
+          planned_ack[next + 1] = ack_queue[pick].number;
           bad_acks_expected++;
         end
         ack_queue.delete(pick);
@@ -410,7 +410,7 @@ module zsw_tb;
     assembling = null;
     ack_queue.delete();
     ack_due.delete();
-    planned_bad_ack.delete();
+    planned_ack.delete();
     bad_acks_expected = 0;
     settings = reset_config();
   endtask
@@ -422,7 +422,7 @@ module zsw_tb;
     @(posedge clk);
     #0.5;
     if (acks_at_release) begin
-      for (longint at = cycle + 1; at <= cycle + 3; at++) planned_bad_ack[at] = 9;
+      for (longint at = cycle + 1; at <= cycle + 3; at++) planned_ack[at] = 9;
       planned_accept[cycle + 3] = 16'h0000;
       plan_pulse(0, cycle + 3, 2);
       bad_acks_expected = 1;
@@ -707,7 +707,7 @@ module zsw_tb;
     wait_cycles(int'(settings.post) + depth_pairs + 40);
     while (idle < 150) begin
       wait_cycles(1);
-      idle = (rd_valid === 1'b1 || ack_queue.size() > 0 || planned_bad_ack.size() > 0) ? 0 : idle + 1;
+      idle = (rd_valid === 1'b1 || ack_queue.size() > 0 || planned_ack.size() > 0) ? 0 : idle + 1;
     end
   endtask
 

@@ -355,6 +355,27 @@
     wait_registers();
     expect_register(REG_BAD_ACKS, 32'h1);
     expect_register(REG_STATUS, 32'h0000_0040);
+
+    // Writes whose address phase comes 1 to 3 hclk edges after rst_n
+    // falls, before the slave can know of it. Either answer is allowed,
+    // and a write served after the reset may stand.
+    for (int gap = 0; gap < 3; gap++) begin
+      bit [31:0] unused;
+      ahb_strict = 0;
+      @(negedge hclk);
+      clk_reset_on(1);
+      repeat (gap) @(negedge hclk);
+      ahb_access(1, REG_CONTROL, 32'h0000_000F, 3'd2, unused, outcome, 1);
+      reset_outcome("write of CONTROL as rst_n falls", outcome);
+      wait_cycles(10);
+      clk_reset_off();
+      wait_registers();
+      ahb_strict = 1;
+      read_register(REG_CONTROL, value);
+      if (value != 32'h0 && value != 32'h0000_000F)
+        fail($sformatf("CONTROL reads %08h after a write as rst_n fell", value));
+      write_register(REG_CONTROL, 32'h0);
+    end
     traffic_for(1500);
 
     // hclk domain reset with a write in flight, channel 7 off so that
@@ -634,6 +655,22 @@
     wait_cycles(60);
     quiet_write(REG_AGE, 32'h7000);
     pool_sweep(1, 0, 0, 0, 40, 1);
+
+    // Each segment in turn is the only free one. It is drained, freed and
+    // opened again at once, so that the readout's last segment number is
+    // its own when it closes the second time. That time it is qualified
+    // only after it has closed.
+    for (int number = 0; number < 64; number++) begin
+      for (int round = 0; round < 2; round++) begin
+        at = cycle + 10;
+        acknowledge(number, at);
+        at += 6;
+        plan_pulse(number % CHANNELS, at, 1);
+        planned_accept[at + depth_pairs + (round == 0 ? 3 : 24)] = time_at(at);
+        board.expect_bank[zsw_scoreboard::key(number % CHANNELS, start_of(at))] = number / 8;
+        while (!delivered(number) && cycle < at + 200) wait_cycles(1);
+      end
+    end
     read_register(REG_DROPS, value);
     comb_from  = cycle + 10;
     comb_until = comb_from + 2000;
@@ -641,7 +678,7 @@
     board.model.allow_drops(comb_from, comb_until);
     expect_register(REG_DROPS, value + 32'd8000);
     comb_from  = cycle + 10;
-    comb_until = comb_from + 15000;
+    comb_until = comb_from + 14500;
     while (cycle < comb_until + depth_pairs + 20) wait_cycles(1);
     board.model.allow_drops(comb_from, comb_until);
     expect_register(REG_DROPS, 32'h0000_FFFF);
@@ -676,6 +713,25 @@
     ack_hold = 0;
     wait_cycles(100);
     expect_register(REG_STATUS, 32'h0000_0040);
+  endtask
+
+  function automatic bit delivered(int number);
+    foreach (ack_queue[i]) if (ack_queue[i].number == number) return 1;
+    return 0;
+  endfunction
+
+  // acknowledge one delivered segment at an edge, with the others held
+  task automatic acknowledge(int number, longint at);
+    int found = -1;
+    foreach (ack_queue[i]) if (found < 0 && ack_queue[i].number == number) found = i;
+    if (found < 0) begin
+      fail($sformatf("bench: segment %0d is not waiting for its acknowledge", number));
+      return;
+    end
+    ack_queue[found].ack_edge = at;
+    planned_ack[at] = number;
+    ack_queue.delete(found);
+    ack_due.delete(found);
   endtask
 
   task automatic expect_status(longint at, bit [7:0] banks, int free_low, int free_high);
@@ -725,7 +781,7 @@
 
     // with nothing delivered every acknowledge is bad
     drain();
-    for (int i = 0; i < 24; i++) planned_bad_ack[cycle + 5 + i] = (i < 12) ? i % 3 : rng.range(0, 63);
+    for (int i = 0; i < 24; i++) planned_ack[cycle + 5 + i] = (i < 12) ? i % 3 : rng.range(0, 63);
     bad_acks_expected += 24;
     wait_cycles(40);
 
