@@ -504,8 +504,7 @@ proc join_regions {{fence_fill 0.9}} {
         if {![placeable $inst] || [$inst getGroup] ne "NULL"} continue
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set group [write_port_group $inst]
-        if {$group ne "NULL" && $room($group) >= [inst_area $inst] &&
-            [group_distance $group {*}[inst_centre $inst]] <= [dbu $::write_box_reach]} {
+        if {$group ne "NULL" && $room($group) >= [inst_area $inst]} {
             $group addInst $inst
             set room($group) [expr {$room($group) - [inst_area $inst]}]
             incr fed
@@ -537,15 +536,6 @@ proc join_regions {{fence_fill 0.9}} {
           $fed joined the registers at port 0"
 }
 
-proc group_distance {group x y} {
-    set nearest Inf
-    foreach box [[$group getRegion] getBoundaries] {
-        set distance [rect_distance $x $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-        set nearest [expr {min($nearest, $distance)}]
-    }
-    return $nearest
-}
-
 # Rows by their bottom edge: a dict y -> {x0 x1 ...} in dbu.
 proc row_spans {} {
     set spans {}
@@ -568,9 +558,9 @@ proc on_rows {spans x y} {
 
 # Hold repair puts delay cells between the crossbar's output registers and
 # port 0, and the nearest fence to where it drops them can be a read box
-# across the bank. A cell on a chain of one-input cells from a register
-# of a port 0 box to bank pins alone takes that box's group, if it stands
-# within write_box_reach of the box.
+# across the bank, and with no free row near the bank's lower edge, a read
+# gap 400 um away. A cell on a chain of one-input cells from a register of
+# a port 0 box to port 0 pins alone takes that box's group.
 proc write_port_group {inst} {
     set cell $inst
     for {set step 0} {$step < 8} {incr step} {
@@ -597,8 +587,8 @@ proc write_port_group {inst} {
     return NULL
 }
 
-# Loads of a cell's output: "banks" when every load is a bank pin, else
-# the load cells with one signal input.
+# Loads of a cell's output: "banks" when every load is a pin of a bank's
+# port 0, else the load cells with one signal input.
 proc single_input_loads {inst} {
     set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
     if {[llength $outputs] != 1} { return {} }
@@ -609,7 +599,10 @@ proc single_input_loads {inst} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[[$load getMaster] isBlock]} continue
+        if {[[$load getMaster] isBlock]} {
+            if {![regexp {0(\[|$)} [[$iterm getMTerm] getName]]} { return {} }
+            continue
+        }
         set banks 0
         set inputs [lmap other [$load getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
         if {[llength $inputs] != 1} { return {} }

@@ -31,9 +31,10 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_iterations $route_iterations -congestion_report_file $out/congestion.rpt
 
-# Slew and load were repaired with margin at placement. Repair of them
-# here put some 800 buffers in the repeater band and the read gap beside
-# it, which jammed the channel's middle, so only timing is repaired.
+# Slew and load were repaired with margin at placement. Repairing them
+# again on the global routes added 1,300 to 4,100 buffers, most of them in
+# the repeater band and the read gap beside it, and the route after it
+# failed every time, so only timing is repaired here.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin

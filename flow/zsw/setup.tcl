@@ -72,14 +72,19 @@ set target_utilization  0.48
 # the bank stack keeps its planned height. Each band is as tall as the
 # cells measured at placement in its regions need at region_density. The
 # south band holds the channels, the west end and the foot, less the
-# channel's reach into it, and the ECO area in it holds less. The north band holds what the spine beside rows
-# 2 and 3 and the write gap's share of the spine leave of the north's
-# cells, within north_band_reach of the spine on either side, and is
-# never less tall than north_band_min, which the write buses of row 3 and
-# the pins need. The core is then rounded up to whole rows (2.72 um).
-set placed_cell_area    459585.0
-set placed_south_area   291200.0
-set placed_north_area   147400.0
+# channel's reach into it, and the ECO area in it holds less. The north
+# band holds what the spine beside rows 2 and 3 and the write gap's share
+# of the spine leave of the north's cells, within north_band_reach of the
+# spine on either side, and is never less tall than north_band_min, which
+# the write buses of row 3 and the pins need. The core is then rounded up
+# to whole rows (2.72 um).
+#
+# At the target utilization the bands would total 188 um, and the south
+# band could not hold its cells at any density that routes. A region
+# density of 0.60, the highest that routed, gives 37.3%.
+set placed_cell_area    486971.0
+set placed_south_area   318100.0
+set placed_north_area   149400.0
 set region_density      0.60
 set north_band_min      50.0
 set north_band_reach    500.0
@@ -128,8 +133,7 @@ set tap_distance        14
 set label_fanout_limit  32
 set split_box_min       4000.0
 set split_fill_limit    0.85
-set write_box_depth     13.6
-set write_box_reach     60.0
+set write_box_depth     19.04
 set read_box_depth      8.16
 
 # pins: layers and spacing
@@ -204,6 +208,6 @@ set route_adjustments {
 set route_iterations    150
 set antenna_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin      30
-set antenna_rounds      3
+set antenna_buffer      sky130_fd_sc_hd__buf_8
 set fill_cells          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells         {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
