@@ -160,7 +160,7 @@ SIGNOFF_CONFIGS := $(wildcard signoff/zsw.toml signoff/zsw_eco.toml)
 .PHONY: signoff
 # The command's verdict first, then the project's own checks of what it
 # does not judge; every one of them runs even when another fails.
-signoff: gds handoff equiv-finish xcheck
+signoff: gds handoff layout-power-sources equiv-finish xcheck
 	@test -n "$(SIGNOFF_CONFIGS)" || { echo "no sign-off configuration in signoff/" >&2; exit 1; }
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config || failed=1; done; \

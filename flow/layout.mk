@@ -110,6 +110,20 @@ $(LAYOUT_ROOT)/build/zsw_layout.png: $(LAYOUT_DIR)/$(PICTURE_STAGE)/zsw.odb $(LA
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/zsw/picture.tcl \
 	    > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# The supply feed points that sign-off reads, from the final straps. The
+# file is committed, and rewritten only when its content changes.
+POWER_TOML := $(LAYOUT_ROOT)/signoff/zsw.power.toml
+$(POWER_TOML): $(LAYOUT_DIR)/6_finish/zsw.odb $(LAYOUT_ROOT)/flow/zsw/power_sources.tcl
+	POWER_DB=$(LAYOUT_DIR)/6_finish/zsw.odb POWER_TOML=$(LAYOUT_DIR)/6_finish/zsw.power.toml \
+	$(PNR) -no_init -no_splash -exit -log $(LAYOUT_DIR)/6_finish/power_sources.log \
+	    $(LAYOUT_ROOT)/flow/zsw/power_sources.tcl > /dev/null \
+	    || { tail -20 $(LAYOUT_DIR)/6_finish/power_sources.log; exit 1; }
+	cmp -s $(LAYOUT_DIR)/6_finish/zsw.power.toml $@ || cp $(LAYOUT_DIR)/6_finish/zsw.power.toml $@
+	@touch $@
+
+.PHONY: layout-power-sources
+layout-power-sources: $(POWER_TOML)
+
 .PHONY: layout-handoff layout-gds layout-picture
 layout-gds:     $(LAYOUT_DIR)/6_finish/zsw.gds
 layout-picture: $(LAYOUT_ROOT)/build/zsw_layout.png
