@@ -2,6 +2,8 @@
 # merge_gds.py  Routed DEF and cell layouts merged into one GDS
 # ----------------------------------------------------------------------
 
+import sys
+
 import pya
 
 # arguments from klayout -rd
@@ -11,6 +13,12 @@ layout_files = globals()["gds_files"].split()
 top_name = globals()["top"]
 output = globals()["out"]
 
+# The viewer ends a script that raises SystemExit with status 0.
+def fail(message):
+    sys.stderr.write(f"merge_gds: {message}\n")
+    sys.exit(1)
+
+
 technology = pya.Technology()
 technology.load(technology_file)
 
@@ -18,7 +26,7 @@ layout = pya.Layout()
 layout.read(design_def, technology.load_layout_options)
 top = layout.cell(top_name)
 if top is None:
-    raise SystemExit(f"merge_gds: no cell {top_name} in {design_def}")
+    fail(f"no cell {top_name} in {design_def}")
 
 # The cells read from LEF are replaced by their drawn layouts.
 options = pya.LoadLayoutOptions()
@@ -32,11 +40,15 @@ for cell in top.each_child_cell():
     if child.is_empty() or child.is_ghost_cell():
         missing.append(child.name)
 if missing:
-    raise SystemExit(f"merge_gds: no layout for {len(missing)} cells, first {missing[:5]}")
+    fail(f"no layout for {len(missing)} cells, first {missing[:5]}")
+placed = top.child_instances()
 
+# Library cells that the design does not use are dropped. Some of them
+# hold cells that the design places, so each goes with only the children
+# that nothing else uses.
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
 
 # Pins are written on datatype 16 only. The DRC deck reads the drawing
 # layer, so each pin shape is copied to datatype 20.
@@ -47,5 +59,8 @@ for metal in range(67, 73):
     drawing = layout.layer(metal, 20)
     top.shapes(drawing).insert(top.shapes(pin))
 
+if top.child_instances() != placed:
+    fail(f"{placed - top.child_instances()} of {placed} instances lost")
+
 layout.write(output)
-print(f"merge_gds: {output} with {layout.cells()} cells")
+print(f"merge_gds: {output} with {placed} instances")

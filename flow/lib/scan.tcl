@@ -122,13 +122,16 @@ proc serpentine_order {insts strip_height} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Nets and cells share one name space in the netlist that is written out.
 proc new_net {name} {
+    if {[[block] findInst $name] ne "NULL"} { fail "a cell is named $name" }
     set net [odb::dbNet_create [block] $name]
     if {$net eq "NULL"} { fail "net $name exists" }
     return $net
 }
 
 proc new_cell {master name location} {
+    if {[[block] findNet $name] ne "NULL"} { fail "a net is named $name" }
     set inst [odb::dbInst_create [block] [find_master $master] $name]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
@@ -221,7 +224,7 @@ proc build_scan_enable_tree {groups fanout} {
             set members [lrange $loads $start [expr {$start + $fanout - 1}]]
             set insts [lmap iterm $members {$iterm getInst}]
             set leaf [new_cell sky130_fd_sc_hd__buf_4 "scan_enable_leaf_$leaf_count" [central_location $insts]]
-            set net [new_net "scan_enable_leaf_$leaf_count"]
+            set net [new_net "scan_enable_leaf_${leaf_count}_net"]
             [iterm_of $leaf X] connect $net
             foreach iterm $members {
                 $iterm disconnect
@@ -232,7 +235,7 @@ proc build_scan_enable_tree {groups fanout} {
         }
         set trunk [new_cell sky130_fd_sc_hd__buf_8 "scan_enable_trunk_$group" [central_location $leaves]]
         [iterm_of $trunk A] connect $port
-        set net [new_net "scan_enable_trunk_$group"]
+        set net [new_net "scan_enable_trunk_${group}_net"]
         [iterm_of $trunk X] connect $net
         foreach leaf $leaves {
             [iterm_of $leaf A] connect $net

@@ -50,7 +50,7 @@ proc build_reset_tree {source iterms fanout prefix} {
         for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
             set insts [lrange $ordered $start [expr {$start + $fanout - 1}]]
             set leaf [new_cell $::reset_leaf_cell ${prefix}_leaf_$leaf_count [central_location $insts]]
-            set net [new_net ${prefix}_leaf_$leaf_count]
+            set net [new_net ${prefix}_leaf_${leaf_count}_net]
             [iterm_of $leaf X] connect $net
             foreach inst $insts {
                 set iterm [dict get $pin_of $inst]
@@ -61,7 +61,7 @@ proc build_reset_tree {source iterms fanout prefix} {
             incr leaf_count
         }
         set trunk [new_cell $::reset_trunk_cell ${prefix}_trunk_[llength $trunks] [central_location $leaves]]
-        set net [new_net ${prefix}_trunk_[llength $trunks]]
+        set net [new_net ${prefix}_trunk_[llength $trunks]_net]
         [iterm_of $trunk X] connect $net
         foreach leaf $leaves {
             [iterm_of $leaf A] connect $net
@@ -86,7 +86,7 @@ proc build_reset_tree {source iterms fanout prefix} {
     set root_count 0
     dict for {zone members} $zones {
         set root [new_cell $::reset_root_cell ${prefix}_root_$zone [central_location $members]]
-        set net [new_net ${prefix}_root_$zone]
+        set net [new_net ${prefix}_root_${zone}_net]
         [iterm_of $root X] connect $net
         [iterm_of $root A] connect $source
         foreach trunk $members {
