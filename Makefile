@@ -188,7 +188,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/zsw.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/zsw.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-synth: synth sdc-check equiv xcheck
 

@@ -96,12 +96,6 @@ modes  = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["scan_shift"]
-reason = "test_mode holds every asynchronous reset released in shift mode"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.request", "u_registers.acknowledge", "u_registers.clk_ready"]
 reason = "request and acknowledge of the register handshake, and the clk domain's ready flag, each through a two-flop synchronizer"
