@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/3_place/scan_chains.txt
 SCAN_BENCH   := tests/scan/zsw_scan_tb.sv
 
-.PHONY: scan-sim targets
+.PHONY: scan-sim targets placement-check placement-check-bad
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -41,3 +41,26 @@ targets:
 	@mkdir -p $(CHECK_DIR)
 	@set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) $(OPENROAD) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/targets.log \
 	    $(CURDIR)/checks/targets.tcl 2>&1 | grep -E '^(PASS|FAIL|NOTE|[0-9]+ failed)|ERROR|Error'
+
+# ----------------------------------------------------------------------
+# Placement legality
+# ----------------------------------------------------------------------
+
+# Sign-off's own legality check stops on this floorplan (see the README),
+# so the router's legality check of the final database stands in. The
+# second target shows it failing on a copy with one cell off its site.
+placement-check:
+	@test -f $(CHECK_DB) || { echo "placement-check: $(CHECK_DB) is missing" >&2; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(CHECK_DB) $(PNR) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/placement_check.log \
+	    $(CURDIR)/checks/placement_check.tcl > /dev/null; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/placement_check.log || { echo "FAIL  placement: no verdict"; status=1; }; \
+	exit $$status
+
+placement-check-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@CHECK_DB=$(CHECK_DB) BAD_DB=$(CHECK_DIR)/bad/zsw.odb $(PNR) -no_init -no_splash -exit -log $(CHECK_DIR)/bad/shift_cell.log \
+	    $(CURDIR)/tests/cases/shift_cell.tcl > /dev/null
+	@if $(MAKE) --no-print-directory placement-check CHECK_DB=$(CHECK_DIR)/bad/zsw.odb CHECK_DIR=$(CHECK_DIR)/bad; then \
+	    echo "placement-check-bad: the shifted cell was not found" >&2; exit 1; \
+	else echo "placement-check-bad: failed as it must"; fi
