@@ -74,6 +74,9 @@ $(SYNTH_DIR)/synth.done: $(SYNTH_STAMP)
 
 $(SYNTH_DIR)/zsw.v: $(SYNTH_DIR)/synth.done ;
 
+# The layout rules name the netlist by its full path.
+$(ZSW_NETLIST): $(SYNTH_DIR)/synth.done ;
+
 # ----------------------------------------------------------------------
 # Constraints read on the synthesized netlist
 # ----------------------------------------------------------------------
