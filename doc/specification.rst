@@ -154,6 +154,14 @@ the holding channel opens segments there and two of its windows are
 separated by at least one pair. A refresh in one cycle therefore serves
 every spacing of windows that the interface allows.
 
+The arbiter also keeps each channel's list of held banks, at most two,
+and decides there the channel's claims, openings and releases. A window
+builder sends only whether a window is pending, a claim is wanted and a
+segment is needed, and it takes the opening back. Every decision that
+reads the ready segments is thus made at the foot, because a ready
+segment that went out to a channel and came back as a claim or an
+opening would cross the south band twice in one cycle.
+
 A segment opens at its window's first pair, when the pair reaches the
 packing stage, and takes that pair's time as its start time. The bank
 is claimed in the cycle after the crossing flag is registered, which is
@@ -460,9 +468,9 @@ Ports                                          Clock  Budget outside      Inside
 ``smp_valid``, ``smp_data``                    clk    input 4.4 ns        6.38 ns                  Pin to input register
 ``trg_valid``, ``trg_time``                    clk    input 5.5 ns        5.28 ns                  Pin to input register
 ``ack_valid``, ``ack_segment``                 clk    input 5.0 ns        5.78 ns                  Pin to input register
-``rd_ready``                                   clk    input 5.0 ns        5.78 ns                  Pin through the load
-                                                                                                   enable gates to the
-                                                                                                   stream's output register
+``rd_ready``                                   clk    input 5.0 ns        5.78 ns                  Pin through one select to
+                                                                                                   the stream's output
+                                                                                                   register
 ``rd_valid``, ``rd_data``, ``rd_segment``,     clk    output 5.0 ns       5.78 ns                  Output register to pin
 ``rd_last``
 AHB-Lite inputs and ``hresetn``                hclk   input 10 ns         9.4 ns                   Pin to register, or to
@@ -481,8 +489,11 @@ used.
 ``rd_ready`` is not registered at the pin. A registered ready would make
 the output register's next value independent of whether the current word
 was taken, and a word would be lost or repeated at every change of
-ready. Its 5.78 ns must cover the pin, a few gates and the buffer tree
-to the enables of the 40 output bits.
+ready. Its 5.78 ns must cover the wire from the north edge and the
+buffer tree to the 48 registers that it steers: the 40 output bits, the
+skid buffer's read pointer and count, and the count of reads in flight.
+Both next values of each of them are made from registers alone, so
+``rd_ready`` passes only the final select in front of the register.
 
 8.2 Internal paths
 ------------------

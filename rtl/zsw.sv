@@ -165,16 +165,16 @@ module zsw
   // Channels
   // ----------------------------------------------------------------------
 
-  logic [CHANNELS-1:0]             claim_request;
-  logic [CHANNELS-1:0]             grant;
-  bank_t [CHANNELS-1:0]            grant_bank;
-  logic [CHANNELS-1:0]             release_valid;
-  bank_t [CHANNELS-1:0]            release_bank;
+  logic [CHANNELS-1:0]             pending;
+  logic [CHANNELS-1:0]             claim_wanted;
+  logic [CHANNELS-1:0]             open_wanted;
+  logic [CHANNELS-1:0][1:0]        entry_busy;
+  bank_t [CHANNELS-1:0][1:0]       entry_bank;
 
   logic [BANKS-1:0]                ready_valid;
-  slot_t [BANKS-1:0]               ready_slot;
   logic [CHANNELS-1:0]             open_segment;
   bank_t [CHANNELS-1:0]            open_bank;
+  slot_t [CHANNELS-1:0]            open_slot;
   logic [CHANNELS-1:0]             close;
   segment_t [CHANNELS-1:0]         close_segment;
   logic [CHANNELS-1:0][5:0]        close_words;
@@ -190,11 +190,8 @@ module zsw
     logic              crossing;
     logic [STAGES-1:0] history_valid;
     pair_t             history_data;
-    slot_t             open_slot;
     logic              append;
     logic              segment_end;
-    logic [1:0]        entry_busy;
-    bank_t [1:0]       entry_bank;
     logic              segment_full;
 
     zsw_frontend u_frontend (
@@ -227,19 +224,12 @@ module zsw
       .history_valid (history_valid),
       .pre_pairs     (pre_pairs),
       .post_pairs    (post_pairs),
-      .claim_request (claim_request[c]),
-      .grant         (grant[c]),
-      .grant_bank    (grant_bank[c]),
-      .release_valid (release_valid[c]),
-      .release_bank  (release_bank[c]),
-      .ready_valid   (ready_valid),
-      .ready_slot    (ready_slot),
+      .pending       (pending[c]),
+      .claim_wanted  (claim_wanted[c]),
+      .open_wanted   (open_wanted[c]),
       .open_segment  (open_segment[c]),
-      .open_bank     (open_bank[c]),
-      .open_slot     (open_slot),
       .drop          (drop[c]),
-      .entry_busy    (entry_busy),
-      .entry_bank    (entry_bank),
+      .entry_busy    (entry_busy[c]),
       .segment_full  (segment_full),
       .append        (append),
       .segment_end   (segment_end)
@@ -257,10 +247,10 @@ module zsw
       .open_segment  (open_segment[c]),
       .append        (append),
       .open_bank     (open_bank[c]),
-      .open_slot     (open_slot),
+      .open_slot     (open_slot[c]),
       .segment_end   (segment_end),
-      .entry_busy    (entry_busy),
-      .entry_bank    (entry_bank),
+      .entry_busy    (entry_busy[c]),
+      .entry_bank    (entry_bank[c]),
       .segment_full  (segment_full),
       .slot_valid    (slot_valid[c]),
       .slot_bank     (slot_bank[c]),
@@ -287,15 +277,17 @@ module zsw
   segment_t               deliver_segment;
 
   zsw_bank_claim u_bank_claim (
-    .clk           (clk),
-    .rst_n         (clk_rst_n),
-    .claim_request (claim_request),
-    .bank_free     (ready_valid),
-    .release_valid (release_valid),
-    .release_bank  (release_bank),
-    .grant         (grant),
-    .grant_bank    (grant_bank),
-    .held          (held)
+    .clk          (clk),
+    .rst_n        (clk_rst_n),
+    .pending      (pending),
+    .claim_wanted (claim_wanted),
+    .open_wanted  (open_wanted),
+    .entry_busy   (entry_busy),
+    .entry_bank   (entry_bank),
+    .bank_free    (ready_valid),
+    .open         (open_segment),
+    .open_bank    (open_bank),
+    .held         (held)
   );
 
   zsw_segment_pool u_segment_pool (
@@ -304,7 +296,7 @@ module zsw
     .open        (open_segment),
     .open_bank   (open_bank),
     .ready_valid (ready_valid),
-    .ready_slot  (ready_slot),
+    .open_slot   (open_slot),
     .opened      (opened),
     .opened_slot (opened_slot),
     .freed       (freed),

@@ -6,15 +6,22 @@ module zsw_bank_claim
 #(
   localparam int BANK_BITS = $clog2(BANKS)
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic [CHANNELS-1:0]                 claim_request,
-  input  logic [BANKS-1:0]                    bank_free,
-  input  logic [CHANNELS-1:0]                 release_valid,
-  input  logic [CHANNELS-1:0][BANK_BITS-1:0]  release_bank,
-  output logic [CHANNELS-1:0]                 grant,
-  output logic [CHANNELS-1:0][BANK_BITS-1:0]  grant_bank,
-  output logic [BANKS-1:0]                    held
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+
+  // Windows and packers
+  input  logic [CHANNELS-1:0]                      pending,
+  input  logic [CHANNELS-1:0]                      claim_wanted,
+  input  logic [CHANNELS-1:0]                      open_wanted,
+  input  logic [CHANNELS-1:0][1:0]                 entry_busy,
+  input  logic [CHANNELS-1:0][1:0][BANK_BITS-1:0]  entry_bank,
+
+  // Segment pool
+  input  logic [BANKS-1:0]                         bank_free,
+  output logic [CHANNELS-1:0]                      open,
+  output logic [CHANNELS-1:0][BANK_BITS-1:0]       open_bank,
+
+  output logic [BANKS-1:0]                         held
 );
 
   // The k-th requesting channel in channel order takes the k-th available
@@ -32,20 +39,128 @@ module zsw_bank_claim
     return {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
   endfunction
 
-  logic [CHANNELS-1:0]                 request;
-  logic [BANKS-1:0]                    available;
-  logic [CHANNELS-1:0][3:0]            request_rank;
-  logic [BANKS-1:0][3:0]               bank_rank;
-  logic [CHANNELS-1:0][BANKS-1:0]      match;
-  logic [CHANNELS-1:0]                 grant_next;
-  logic [CHANNELS-1:0][BANK_BITS-1:0]  grant_bank_next;
-  logic [BANKS-1:0]                    granted;
-  logic [BANKS-1:0]                    released;
+  logic [CHANNELS-1:0]                     grant;
+  logic [CHANNELS-1:0][BANK_BITS-1:0]      grant_bank;
+  logic [CHANNELS-1:0][1:0]                hold_valid;
+  logic [CHANNELS-1:0][1:0][BANK_BITS-1:0] hold_bank;
+  logic [CHANNELS-1:0][1:0]                hold_ready;
+  logic [CHANNELS-1:0][1:0]                hold_unused;
+  logic [CHANNELS-1:0][1:0]                hold_valid_next;
+  logic [CHANNELS-1:0][1:0][BANK_BITS-1:0] hold_bank_next;
+  logic [CHANNELS-1:0]                     release_valid;
+  logic [CHANNELS-1:0][BANK_BITS-1:0]      release_bank;
+  logic [CHANNELS-1:0]                     bank_ready;
+  logic [CHANNELS-1:0]                     hold_full;
+  logic [CHANNELS-1:0]                     request;
+  logic [BANKS-1:0]                        available;
+  logic [CHANNELS-1:0][3:0]                request_rank;
+  logic [BANKS-1:0][3:0]                   bank_rank;
+  logic [CHANNELS-1:0][BANKS-1:0]          match;
+  logic [CHANNELS-1:0]                     grant_next;
+  logic [CHANNELS-1:0][BANK_BITS-1:0]      grant_bank_next;
+  logic [BANKS-1:0]                        granted;
+  logic [BANKS-1:0]                        released;
 
-  // Candidates
-  // A channel sees its own grant one cycle late, so its request in the
-  // grant cycle is ignored to avoid a second bank.
-  assign request   = claim_request & ~grant;
+  // ======================================================================
+  // Banks held by each channel
+  // ======================================================================
+  // A channel's list sits here beside the ready segments and the grants,
+  // so that its claims and openings take no round trip through the
+  // channels. Entry 0 is the longer-held bank. A bank granted in this
+  // cycle is not in the list yet, but its ready segment is valid, so the
+  // channel can open in it now.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 2; i++) begin
+        hold_ready[c][i] = hold_valid[c][i] & bank_free[hold_bank[c][i]];
+      end
+      bank_ready[c] = (|hold_ready[c]) | grant[c];
+    end
+  end
+
+  // Openings
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      open[c] = open_wanted[c] & bank_ready[c];
+      if (hold_ready[c][0]) begin
+        open_bank[c] = hold_bank[c][0];
+      end else if (hold_ready[c][1]) begin
+        open_bank[c] = hold_bank[c][1];
+      end else begin
+        open_bank[c] = grant_bank[c];
+      end
+    end
+  end
+
+  // Releases by channel
+  // A bank goes back once none of the channel's open segments or pending
+  // close words are in it, and either no window is pending or it has no
+  // ready segment. The list drops it at the edge that registers the
+  // release, one edge before held clears.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 2; i++) begin
+        hold_unused[c][i] = hold_valid[c][i]
+                         & ~(entry_busy[c][0] & (entry_bank[c][0] == hold_bank[c][i]))
+                         & ~(entry_busy[c][1] & (entry_bank[c][1] == hold_bank[c][i]))
+                         & (~pending[c] | ~bank_free[hold_bank[c][i]]);
+      end
+    end
+  end
+
+  // List update
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      hold_valid_next[c] = hold_valid[c];
+      hold_bank_next[c]  = hold_bank[c];
+      if (hold_unused[c][0]) begin
+        hold_valid_next[c]   = {1'b0, hold_valid[c][1]};
+        hold_bank_next[c][0] = hold_bank[c][1];
+      end else if (hold_unused[c][1]) begin
+        hold_valid_next[c][1] = 1'b0;
+      end
+      if (grant[c]) begin
+        if (!hold_valid_next[c][0]) begin
+          hold_valid_next[c][0] = 1'b1;
+          hold_bank_next[c][0]  = grant_bank[c];
+        end else begin
+          hold_valid_next[c][1] = 1'b1;
+          hold_bank_next[c][1]  = grant_bank[c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid    <= '0;
+      hold_bank     <= '0;
+      release_valid <= '0;
+      release_bank  <= '0;
+    end else begin
+      hold_valid <= hold_valid_next;
+      hold_bank  <= hold_bank_next;
+      for (int c = 0; c < CHANNELS; c++) begin
+        release_valid[c] <= |hold_unused[c];
+        release_bank[c]  <= hold_unused[c][0] ? hold_bank[c][0] : hold_bank[c][1];
+      end
+    end
+  end
+
+  // ======================================================================
+  // Claim arbiter
+  // ======================================================================
+  // A channel claims while a window is pending, it holds fewer than two
+  // banks and none of them has a ready segment. A granted bank joins the
+  // list one edge later, so the grant counts as a ready bank in its own
+  // cycle to avoid a second claim.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      hold_full[c] = (&hold_valid[c]) | (grant[c] & (|hold_valid[c]));
+      request[c]   = claim_wanted[c] & ~hold_full[c] & ~bank_ready[c];
+    end
+  end
+
   assign available = bank_free & ~held;
 
   // Ranks
@@ -98,6 +213,11 @@ module zsw_bank_claim
   // Invariants
   // The reset only disables these checks, so its synchronous use is waived.
   /* verilator lint_off SYNCASYNCNET */
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n) !grant[c] || !(&hold_valid[c]));
+    assert property (@(posedge clk) disable iff (!rst_n) !open[c] || bank_free[open_bank[c]]);
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n) (granted & held) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) (released & ~held) == '0);
   /* verilator lint_on SYNCASYNCNET */

@@ -220,9 +220,17 @@ module zsw_readout
   logic [31:0]                              head_data;
   logic [SEGMENT_BITS-1:0]                  head_segment;
   logic                                     head_last;
-  logic                                     load;
-  logic                                     take;
-  logic                                     transfer;
+  logic                                     take_stall;
+  logic [1:0]                               read_pointer_ready;
+  logic [1:0]                               read_pointer_stall;
+  logic [2:0]                               buffer_count_ready;
+  logic [2:0]                               buffer_count_stall;
+  logic [2:0]                               outstanding_ready;
+  logic [2:0]                               outstanding_stall;
+  logic [SEGMENT_BITS+32:0]                 offer_head;
+  logic [SEGMENT_BITS+32:0]                 offer_kept;
+  logic [SEGMENT_BITS+32:0]                 offer_ready;
+  logic [SEGMENT_BITS+32:0]                 offer_stall;
 
   // Second level of the read return, one input per read gap. Only the
   // bank that was read holds a nonzero capture register.
@@ -245,10 +253,23 @@ module zsw_readout
   assign head_segment = buffer_empty ? capture_segment : buffer_segment[read_pointer];
   assign head_last    = buffer_empty ? capture_last : buffer_last[read_pointer];
 
-  // Output load enable, the only logic behind rd_ready
-  assign load     = ~rd_valid | rd_ready;
-  assign take     = load & head_valid;
-  assign transfer = rd_valid & rd_ready;
+  // Next state with and without rd_ready
+  // rd_ready arrives 5.0 ns into the cycle from the north edge, so every
+  // register that it reaches has both next values made from registers
+  // alone, and rd_ready drives only the final select.
+  assign take_stall = ~rd_valid & head_valid;
+
+  assign read_pointer_ready = read_pointer + 2'(head_valid);
+  assign read_pointer_stall = read_pointer + 2'(take_stall);
+  assign buffer_count_ready = buffer_count + 3'(capture_valid) - 3'(head_valid);
+  assign buffer_count_stall = buffer_count + 3'(capture_valid) - 3'(take_stall);
+  assign outstanding_ready  = outstanding + 3'(issue) - 3'(rd_valid);
+  assign outstanding_stall  = outstanding + 3'(issue);
+
+  assign offer_head  = {head_data, head_segment, head_last};
+  assign offer_kept  = {rd_data, rd_segment, rd_last};
+  assign offer_ready = head_valid ? offer_head : offer_kept;
+  assign offer_stall = take_stall ? offer_head : offer_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,27 +279,20 @@ module zsw_readout
       outstanding   <= '0;
     end else begin
       write_pointer <= write_pointer + 2'(capture_valid);
-      read_pointer  <= read_pointer + 2'(take);
-      buffer_count  <= buffer_count + 3'(capture_valid) - 3'(take);
-      outstanding   <= outstanding + 3'(issue) - 3'(transfer);
+      read_pointer  <= rd_ready ? read_pointer_ready : read_pointer_stall;
+      buffer_count  <= rd_ready ? buffer_count_ready : buffer_count_stall;
+      outstanding   <= rd_ready ? outstanding_ready : outstanding_stall;
     end
   end
 
+  // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid   <= 1'b0;
-      rd_data    <= '0;
-      rd_segment <= '0;
-      rd_last    <= 1'b0;
+      rd_valid                       <= 1'b0;
+      {rd_data, rd_segment, rd_last} <= '0;
     end else begin
-      if (load) begin
-        rd_valid <= head_valid;
-      end
-      if (take) begin
-        rd_data    <= head_data;
-        rd_segment <= head_segment;
-        rd_last    <= head_last;
-      end
+      rd_valid                       <= rd_ready ? head_valid : rd_valid | head_valid;
+      {rd_data, rd_segment, rd_last} <= rd_ready ? offer_ready : offer_stall;
     end
   end
 

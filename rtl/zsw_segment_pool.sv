@@ -15,7 +15,7 @@ module zsw_segment_pool
   input  logic [CHANNELS-1:0]                 open,
   input  logic [CHANNELS-1:0][BANK_BITS-1:0]  open_bank,
   output logic [BANKS-1:0]                    ready_valid,
-  output logic [BANKS-1:0][SLOT_BITS-1:0]     ready_slot,
+  output logic [CHANNELS-1:0][SLOT_BITS-1:0]  open_slot,
 
   // Descriptors
   output logic [BANKS-1:0]                    opened,
@@ -26,6 +26,7 @@ module zsw_segment_pool
 );
 
   logic [SEGMENTS-1:0]                  free_map;
+  logic [BANKS-1:0][SLOT_BITS-1:0]      ready_slot;
   logic [BANKS-1:0][CHANNELS-1:0]       bank_openers;
   logic [BANKS-1:0]                     bank_open;
   logic [SEGMENTS-1:0]                  taken;
@@ -50,6 +51,13 @@ module zsw_segment_pool
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
       taken[s] = bank_open[s / SLOTS] & (ready_slot[s / SLOTS] == SLOT_BITS'(s % SLOTS));
+    end
+  end
+
+  // Slots of the openings, to the packers
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      open_slot[c] = ready_slot[open_bank[c]];
     end
   end
 

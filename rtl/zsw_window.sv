@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// zsw_window.sv  Window decision, bank holding and segment opening
+// zsw_window.sv  Window decision and segment needs of one channel
 // ----------------------------------------------------------------------
 module zsw_window
   import zsw_pkg::*;
@@ -16,23 +16,14 @@ module zsw_window
   input  logic [7:0]             post_pairs,
 
   // Bank claims
-  output logic                   claim_request,
-  input  logic                   grant,
-  input  bank_t                  grant_bank,
-  output logic                   release_valid,
-  output bank_t                  release_bank,
-
-  // Segment pool
-  input  logic [BANKS-1:0]       ready_valid,
-  input  slot_t [BANKS-1:0]      ready_slot,
-  output logic                   open_segment,
-  output bank_t                  open_bank,
-  output slot_t                  open_slot,
+  output logic                   pending,
+  output logic                   claim_wanted,
+  output logic                   open_wanted,
+  input  logic                   open_segment,
   output logic                   drop,
 
   // Packer
   input  logic [1:0]             entry_busy,
-  input  bank_t [1:0]            entry_bank,
   input  logic                   segment_full,
   output logic                   append,
   output logic                   segment_end
@@ -103,7 +94,6 @@ module zsw_window
   logic need;
   logic store;
   logic entry_free;
-  logic bank_ready;
   logic drop_now;
 
   assign start        = window && !last_window;
@@ -111,8 +101,8 @@ module zsw_window
   assign fill         = going_on && segment_full;
   assign need         = start || fill;
   assign entry_free   = !(&entry_busy);
-  assign open_segment = need && entry_free && bank_ready;
-  assign drop_now     = need && !(entry_free && bank_ready);
+  assign open_wanted  = need && entry_free;
+  assign drop_now     = need && !open_segment;
   assign append       = going_on && !segment_full;
   assign store        = open_segment || append;
   assign segment_end  = last_stored && (!window || segment_full);
@@ -129,106 +119,20 @@ module zsw_window
     end
   end
 
-  // Held banks
-  // Entry 0 is the longer-held bank. A bank granted in this cycle is not
-  // in the list yet, but its ready segment is valid, so it can open now.
-  logic [1:0]  held_valid;
-  bank_t [1:0] held_bank;
-  logic [1:0]  held_ready;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      held_ready[i] = held_valid[i] && ready_valid[held_bank[i]];
-    end
-  end
-
-  assign bank_ready = (|held_ready) || grant;
-
-  always_comb begin
-    if (held_ready[0]) begin
-      open_bank = held_bank[0];
-      open_slot = ready_slot[held_bank[0]];
-    end else if (held_ready[1]) begin
-      open_bank = held_bank[1];
-      open_slot = ready_slot[held_bank[1]];
-    end else begin
-      open_bank = grant_bank;
-      open_slot = ready_slot[grant_bank];
-    end
-  end
-
-  // Claim request
-  // The pool refreshes a bank's ready segment one cycle after an
-  // opening, so the cycle after an opening asks for nothing.
-  logic pending;
+  // Claims
+  // The claim arbiter keeps the channel's held banks and decides the
+  // claim and the opening. The pool refreshes a bank's ready segment one
+  // cycle after an opening, so the cycle after an opening asks for nothing.
   logic opened;
-  logic held_full;
 
-  assign pending       = crossing || (|mark) || window;
-  assign held_full     = (&held_valid) || (grant && (|held_valid));
-  assign claim_request = pending && !held_full && !bank_ready && !opened;
+  assign pending      = crossing || (|mark) || window;
+  assign claim_wanted = pending && !opened;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       opened <= 1'b0;
     end else begin
       opened <= open_segment;
-    end
-  end
-
-  // Release
-  logic [1:0] unused_bank;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      unused_bank[i] = held_valid[i]
-                    && !(entry_busy[0] && entry_bank[0] == held_bank[i])
-                    && !(entry_busy[1] && entry_bank[1] == held_bank[i])
-                    && (!pending || !ready_valid[held_bank[i]]);
-    end
-  end
-
-  // Held list update
-  logic [1:0]  held_valid_next;
-  bank_t [1:0] held_bank_next;
-
-  always_comb begin
-    held_valid_next = held_valid;
-    held_bank_next  = held_bank;
-    if (unused_bank[0]) begin
-      held_valid_next   = {1'b0, held_valid[1]};
-      held_bank_next[0] = held_bank[1];
-    end else if (unused_bank[1]) begin
-      held_valid_next[1] = 1'b0;
-    end
-    if (grant) begin
-      if (!held_valid_next[0]) begin
-        held_valid_next[0] = 1'b1;
-        held_bank_next[0]  = grant_bank;
-      end else begin
-        held_valid_next[1] = 1'b1;
-        held_bank_next[1]  = grant_bank;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid    <= '0;
-      held_bank     <= '0;
-      release_valid <= 1'b0;
-      release_bank  <= '0;
-    end else begin
-      held_valid    <= held_valid_next;
-      held_bank     <= held_bank_next;
-      release_valid <= |unused_bank;
-      release_bank  <= unused_bank[0] ? held_bank[0] : held_bank[1];
-
-      // A grant never finds both entries held
-      assert (!grant || !(&held_valid));
-
-      // A segment opens only where one is ready
-      assert (!open_segment || ready_valid[open_bank]);
     end
   end
 
