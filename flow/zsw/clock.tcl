@@ -10,7 +10,7 @@ open_stage 3_place {slow fast}
 
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------
 # Trees

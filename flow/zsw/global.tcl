@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 set out $layout_dir/5_1_global
 file mkdir $out
 

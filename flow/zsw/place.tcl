@@ -11,7 +11,7 @@ open_stage 2_pdn slow
 
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------
 # First placement, scan chains and reset tree

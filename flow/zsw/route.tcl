@@ -97,6 +97,7 @@ foreach name [antenna_pins] {
 }
 if {$antenna_fixes} {
     connect_supplies
+    set_placement_padding -masters $padded_cells -left 1 -right 1
     detailed_placement
     check_cell_placement
     detailed_route -output_drc $out/drc.rpt -verbose 1

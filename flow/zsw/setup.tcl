@@ -34,6 +34,9 @@ set site          unithd
 set cell_prefix   sky130_fd_sc_hd__
 set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell      sky130_fd_sc_hd__conb_1
+# conb_1 and and2_0 break npc.2 beside some neighbours (two markers on
+# and2_0 in the first GDS), so they are placed a site apart.
+set padded_cells  {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set dont_use {
     sky130_fd_sc_hd__probe_p_*  sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*   sky130_fd_sc_hd__clkdlybuf4s*
