@@ -79,7 +79,10 @@ $(LAYOUT_DIR)/5_1_global/zsw.odb: $(LAYOUT_DIR)/4_clock/zsw.odb $(LAYOUT_ROOT)/f
 $(LAYOUT_DIR)/5_2_route/zsw.odb: $(LAYOUT_DIR)/5_1_global/zsw.odb $(LAYOUT_ROOT)/flow/zsw/route.tcl
 	$(call run_stage,5_2_route,route)
 
-$(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/5_2_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl
+$(LAYOUT_DIR)/5_3_repair/zsw.odb: $(LAYOUT_DIR)/5_2_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/repair.tcl
+	$(call run_stage,5_3_repair,repair)
+
+$(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/5_3_repair/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl
 	$(call run_stage,6_finish,finish)
 
 # ----------------------------------------------------------------------
@@ -129,13 +132,14 @@ layout-gds:     $(LAYOUT_DIR)/6_finish/zsw.gds
 layout-picture: $(LAYOUT_ROOT)/build/zsw_layout.png
 layout-handoff: layout-gds $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_finish/zsw_$(corner).lib)
 
-.PHONY: layout-floorplan layout-pdn layout-place layout-clock layout-global layout-route layout-finish
+.PHONY: layout-floorplan layout-pdn layout-place layout-clock layout-global layout-route layout-repair layout-finish
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan/zsw.odb
 layout-pdn:       $(LAYOUT_DIR)/2_pdn/zsw.odb
 layout-place:     $(LAYOUT_DIR)/3_place/zsw.odb
 layout-clock:     $(LAYOUT_DIR)/4_clock/zsw.odb
 layout-global:    $(LAYOUT_DIR)/5_1_global/zsw.odb
 layout-route:     $(LAYOUT_DIR)/5_2_route/zsw.odb
+layout-repair:    $(LAYOUT_DIR)/5_3_repair/zsw.odb
 layout-finish:    $(LAYOUT_DIR)/6_finish/zsw.odb
 
 # ----------------------------------------------------------------------

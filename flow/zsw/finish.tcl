@@ -5,18 +5,28 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 set ::clock_tree_built 1
-open_stage 5_2_route {slow fast}
+open_stage 5_3_repair {slow fast}
 set_propagated_clock [all_clocks]
 
 set out $layout_dir/6_finish
 file mkdir $out
 
 # ----------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written before it.
+save_stage 6_finish
+
+# ----------------------------------------------------------------------
 # Parasitics and timing
 # ----------------------------------------------------------------------
 
+# The timer sees the extracted wires only once the SPEF is read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$design.spef
+read_spef $out/$design.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -29,5 +39,3 @@ report_utilization
 write_verilog -remove_cells [concat $fill_cells $decap_cells [list $tap_cell]] $out/$design.v
 write_sdc $out/$design.sdc
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
-
-save_stage 6_finish

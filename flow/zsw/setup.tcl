@@ -214,3 +214,44 @@ set antenna_margin      30
 set antenna_buffer      sky130_fd_sc_hd__buf_8
 set fill_cells          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells         {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
+
+# ----------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------
+
+# Extraction rules of the sign-off corners: maximum RC at the slow corner
+# and minimum RC at the fast one.
+set rcx_dir             $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules [list \
+    slow  $rcx_dir/rules.openrcx.sky130A.max.calibre \
+    fast  $rcx_dir/rules.openrcx.sky130A.min.calibre \
+]
+
+# Slew and load are repaired with 10% in hand, because the new nets are
+# judged on estimates until they are routed and extracted. Setup and hold
+# keep 50 ps. On the same layout this stage read setup 0.09 ns and hold
+# 0.02 ns below sign-off.
+set eco_slew_margin     10
+set eco_cap_margin      10
+set eco_setup_margin    0.05
+set eco_hold_margin     0.05
+
+# With the small buffers, repair strung chains of up to 14 of them along
+# the long nets and took functional setup from -0.07 to -1.50 ns, so it
+# may use only the larger ones.
+set eco_small_buffers {
+    sky130_fd_sc_hd__buf_1     sky130_fd_sc_hd__buf_2     sky130_fd_sc_hd__buf_4
+    sky130_fd_sc_hd__clkbuf_1  sky130_fd_sc_hd__clkbuf_2  sky130_fd_sc_hd__clkbuf_4
+}
+
+# A buffer or delay cell that stands further than this (um) from every
+# pin of its nets goes back among them. Hold repair left the delay cells
+# of bank 1's port 0 in the read gap above the bank, 430 um from both
+# their register and their pin.
+set stranded_distance   200.0
+set eco_antenna_rounds  3
+
+# detailed routing: seconds for the first round and for each reroute
+set eco_route_time      480
+set eco_reroute_time    240
+set eco_reroute_rounds  3
