@@ -18,7 +18,8 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # The tree builder gives macros a tree of their own, which clocked the
 # banks far ahead of their registers. The bank clock pins are taken off
-# before the tree and hung on the leaf of their nearest register after.
+# before the tree and joined to it beside the leaf of their nearest
+# register after.
 set bank_clock_pins {}
 foreach inst [bank_instances] {
     foreach pin {clk0 clk1} {
@@ -29,7 +30,7 @@ foreach inst [bank_instances] {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -balance_levels
+    -sink_clustering_enable -balance_levels {*}$clock_tree_options
 
 # Leaf nets of the tree: driven by a clock buffer with no clock gate
 # between it and the port.
@@ -54,11 +55,27 @@ proc nearest_leaf {iterm source} {
     return $leaf
 }
 
+# Port 1's clock pin lies on the bank's outer side, up to 350 um from the
+# read gap, and that wire on a capture register's leaf slowed its edges to
+# 200 ps. Each bank pin therefore gets a copy of its leaf's buffer, beside
+# it and driven from the same net, so that it stays level with the leaf.
+# The copy joins the leaf's fence. Left outside, it was legalized out of
+# the fenced gaps, up to 1.2 mm away.
 foreach {iterm root} $bank_clock_pins {
     set source [[lindex [$root getBTerms] 0] getName]
     set leaf [nearest_leaf $iterm $source]
-    $iterm connect $leaf
-    puts "bank clock  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set name bank_clock_[bank_index [$iterm getInst]]_[[$iterm getMTerm] getName]
+    set buffer [new_cell [[$leaf_buffer getMaster] getName] $name [$leaf_buffer getLocation]]
+    if {[$leaf_buffer getGroup] ne "NULL"} {
+        [$leaf_buffer getGroup] addInst $buffer
+    }
+    set net [new_net ${name}_net]
+    $net setSigType CLOCK
+    [iterm_of $buffer A] connect [[iterm_of $leaf_buffer A] getNet]
+    [iterm_of $buffer X] connect $net
+    $iterm connect $net
+    puts "bank clock  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf_buffer getName]"
 }
 
 # ----------------------------------------------------------------------

@@ -191,6 +191,10 @@ set clock_max_skew      0.15
 set setup_margin        0.05
 set hold_margin         0.15
 
+# Further options of the tree builder. Those that only the place-and-route
+# tool has are added with that tool's own files.
+set clock_tree_options  {}
+
 # ----------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------
