@@ -15,7 +15,9 @@ three readings, one each for ordinary operation (OP), limits, errors and
 mode changes (LM), and budgets (BU), and reported only faults that it
 could show with a failing case. The plan was then fixed. The finding
 on the latency count is LT-1. CP-1 records a later change of plan, with
-its reasoning.
+its reasoning. OP-6, OP-7, LM-6 and LM-7 came from a later reading of
+the plan and were each checked against the design with a directed test
+or an assertion.
 
 Every finding is given in the next table. Sections named in it are those
 of *ZSW segment writer: specification*, and the interface document is
@@ -51,6 +53,20 @@ OP-5  A trigger whose window reaches forward past     Minor     A segment opens 
       segment that opens later.                                 minimum trigger latency of D/2 + 3 cycles is    one cycle earlier does not)
                                                                 stated in the interface document, section 6.
 
+OP-6  The plan counted the minimum trigger latency    Minor     The latency is counted from each segment's own  closed: bench run trigger
+      from a crossing, but a continuation has none              first pair, continuations included, which the   (continuation at S + 3 and one
+      and opens only when the previous segment                  design already met. The interface document      cycle earlier; an accept
+      fills, so an accept compared before it opens              states in section 6 that the experiment's       AFTER/2 + S + 3 cycles after T
+      never qualifies it.                                       latency from T must be at least AFTER/2 + S +   reaches a continuation at T +
+                                                                3 cycles.                                       AFTER, one cycle earlier only
+                                                                                                                the first segment)
+
+OP-7  A comparison made against a free descriptor's   Minor     The match register takes only descriptors that  closed: assertion in the
+      old start time is applied after that                      are open or closed while compared, the update   segment manager in every bench
+      descriptor has been opened again, so the new              applies it only if they still are, and opening  run, which fires in runs
+      segment is qualified by a time it does not                clears the qualified bit (section 3.2).         windows, gaps and banks when
+      have.                                                                                                     both masks are removed
+
 CP-1  Change of plan. The plan opened a segment at    Change    The claim happens at the crossing, but the      closed: bench run trigger and
       its bank claim. The design opens it at the                start time and the segment are taken when the   the message model
       window's first pair.                                      window opens, so that continuations and later
@@ -81,6 +97,20 @@ LM-5  A second window two clocks after a short one    Minor     The ready segmen
       finds its bank's next segment not yet                     after each opening. Openings in one bank are    to-back windows with the other
       refreshed while every other bank is held.                 at least two cycles apart, so every spacing of  banks held)
                                                                 windows is served (section 3.1).
+
+LM-6  A reset of hclk alone clears the held address   Serious   The held address, write flag and data have no   closed: bench run resets
+      and write flag while the clk side may be                  reset and are loaded only at the edge that      (hresetn at 50 points of a
+      taking them, so a write cut by hresetn can                raises a request. The slave waits four hclk     write's request, first read
+      land a mixed value in any register, and a                 edges after release, not two, so a cut          after release, read-back);
+      transfer right after release can complete on              request's acknowledge has returned before the   assertion on the held fields
+      the cut request's acknowledge.                            next request (section 6, interface section      in the registers
+                                                                9.4).
+
+LM-7  rst_n released through the synchronizer at any  Minor     rst_n must be released in step with clk within  closed: bench run resets
+      time can move the first edge out of reset, and            5.5 ns of an edge, and its recovery and         (three release points, each
+      with it time 0, by one cycle against the                  removal are timed. Time 0 is the pair taken at  followed by a window whose
+      trigger source's count.                                   edge k + 2 (interface, sections 3.2 and 4.1).   start time counts from edge k
+                                                                                                                + 2); constraints check
 
 BU-1  With the packers in the south band that band    Serious   The floorplan is solved again with the packers  open: runs 1 to 4; 48% not yet
       ran at 80% density, and shrinking the core to             and header muxes at the foot of the spine, a    routed (runs/index.rst)

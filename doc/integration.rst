@@ -83,8 +83,9 @@ what that reset alone does, and what a transfer that meets it returns.
 =======  ====================  ===================================  ===================
 Reset    Assertion             Release                              Alone
 =======  ====================  ===================================  ===================
-rst_n    Asynchronous, at any  At any time. The block synchronizes  Interface, sections
-         time                  it to clk in two stages.             3.2 and 9.4
+rst_n    Asynchronous, at any  In step with clk, from a register    Interface, sections
+         time                  of the chip's clk domain, within     3.2 and 9.4
+                               the 5.5 ns input budget
 
 hresetn  Asynchronous, at any  In step with hclk, from a register   Interface, sections
          time                  of the chip's hclk domain, within    3.3 and 9.4
@@ -93,8 +94,11 @@ hresetn  Asynchronous, at any  In step with hclk, from a register   Interface, s
 
 ``hresetn`` has no synchronizer in the block, because one would lose the
 first AHB-Lite transfer after release. Its recovery and removal are
-timed against hclk like any other AHB-Lite input. ``test_mode`` holds
-both resets released, so it must be low in use, as must ``scan_en``.
+timed against hclk like any other AHB-Lite input. ``rst_n`` still passes
+a two-stage synchronizer, but its release is timed against clk in the
+same way, so that time 0 falls on a known edge (interface, section 3.2).
+``test_mode`` holds both resets released, so it must be low in use, as
+must ``scan_en``.
 
 5 Port budgets
 ==============
@@ -110,6 +114,7 @@ Ports                                        Clock         Input delay         O
 ===========================================  ============  ==================  ==================
 smp_valid, smp_data                          clk           4.4 ns
 trg_valid, trg_time                          clk           5.5 ns
+rst_n                                        clk           5.5 ns
 rd_ready, ack_valid, ack_segment             clk           5.0 ns
 rd_valid, rd_data, rd_segment, rd_last       clk                               5.0 ns
 hsel, haddr, htrans, hwrite, hsize, hwdata,  hclk          10 ns

@@ -34,7 +34,7 @@ launched on the rising edge of the named clock.
 Port             Dir    Width  Clock  Function
 ===============  =====  =====  =====  ==============================================================
 clk              in     1             Sample clock, 90 MHz
-rst_n            in     1             Reset of the clk domain, asynchronous, active low
+rst_n            in     1      clk    Reset of the clk domain, active low, released in step with clk
 smp_valid        in     1      clk    The pair on ``smp_data`` is valid
 smp_data         in     192    clk    Channel c in bits 24c+23..24c, earlier sample in the low 12 bits
 trg_valid        in     1      clk    Trigger accept
@@ -82,11 +82,16 @@ them is a synchronized request with held data.
 3.2 Reset of the clk domain
 ---------------------------
 
-``rst_n`` low resets the clk domain at once. The domain leaves reset
-through a two-stage synchronizer. Let edge ``k`` be the first rising
-edge of ``clk`` at which ``rst_n`` is high. The first edge at which clk
-registers take new values is ``k + 2``, called the first edge out of
-reset.
+``rst_n`` low resets the clk domain at once. It may fall at any time,
+but it must rise in step with ``clk``, driven from a register of the
+chip's clk domain and settled within 5.5 ns after a rising edge of
+``clk``. The domain then leaves reset through a two-stage synchronizer.
+Let edge ``k`` be the first rising edge of ``clk`` at which ``rst_n`` is
+high. The first edge at which clk registers take new values is
+``k + 2``, called the first edge out of reset, and the pair taken at
+that edge has time 0 (section 4.1). A release outside its 5.5 ns can
+move ``k``, and with it time 0, by one cycle against a trigger source
+that counts from the same release.
 
 In reset and until the first edge out of reset:
 
@@ -124,9 +129,10 @@ and shifts the scan chains.
 -------------
 
 Sample time counts sample periods, two per clock, from reset. The pair
-taken at the n-th edge after the first edge out of reset (n = 0 at that
-edge) has sample times 2n (earlier sample) and 2n + 1. The count is 48
-bits wide and wraps. It runs whether or not ``smp_valid`` is high.
+taken at edge ``k + 2 + n``, that is at the n-th edge after the first
+edge out of reset, has sample times 2n (earlier sample) and 2n + 1. The
+count is 48 bits wide and wraps. It runs whether or not ``smp_valid`` is
+high.
 
 4.2 Pedestal and threshold
 --------------------------
@@ -259,7 +265,16 @@ every fourth cycle.
 A segment is seen by an accept only when the accept is taken at least
 ``S + 3`` cycles after the segment's first pair. An accept taken one
 cycle earlier does not qualify it, whatever its time. This is the
-minimum trigger latency.
+minimum trigger latency. It holds for a continuation as well, counted
+from the pair that follows the fill.
+
+An accept therefore reaches every segment that its window can hold
+only if it is taken at least ``S + 3`` cycles after the pair that holds
+sample time ``T + AFTER``. Counted from the pair that holds ``T``, the
+experiment's trigger latency must be at least ``AFTER/2 + S + 3``
+cycles, with ``AFTER/2`` rounded up. A segment that starts later than
+this allows is missed by that accept and ages out unless another
+accept qualifies it.
 
 The qualified bit is set 3 cycles after the edge that takes the accept. An
 accept takes ``BEFORE`` and ``AFTER`` as they stand one cycle after its
@@ -341,6 +356,12 @@ same interval.
 9.4 Resets and transfers
 ------------------------
 
+After ``hresetn`` rises, the slave sends no request to the clk domain
+before the fifth rising edge of ``hclk`` at which ``hresetn`` is high.
+At the specified clock periods the clk domain has by then taken or
+dropped any request that the reset cut, and its acknowledge has returned
+low, so no part of a cut request can mix with the next one.
+
 The outcome of a transfer that meets a reset is given in the next table.
 
 .. list-table::
@@ -363,9 +384,11 @@ The outcome of a transfer that meets a reset is given in the next table.
        of the response. A write answered ERROR may also have taken effect
        after a short reset.
    * - Access in flight when ``hresetn`` falls
-     - The response is cut. A write may or may not take effect.
+     - The response is cut. A write may or may not take effect, and one
+       that takes effect writes its own data to its own register.
    * - First access after ``hresetn`` rises
-     - Served, with at most 10 extra wait states
+     - Served, with at most 10 extra wait states, and answered with its
+       own data
 
 10 Registers
 ============

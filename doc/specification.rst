@@ -394,15 +394,41 @@ Each clock has its own reset, as given in the next table.
 =========  ======  =========================================================================================
 Reset      Clock   Implementation
 =========  ======  =========================================================================================
-rst_n      clk     Asserted asynchronously, released through a two-flop synchronizer in the block. Its path
-                   to both synchronizer flops is bounded to half a clk period.
+rst_n      clk     Asserted asynchronously and released in step with clk by the chip's clk-domain reset
+                   controller, then through a two-flop synchronizer in the block. It has an input delay of
+                   5.5 ns on clk, so its recovery and removal at the synchronizer are timed.
 hresetn    hclk    Drives the hclk registers' asynchronous reset directly. It is released in step with hclk,
                    so it has an input delay on hclk and its recovery and removal are timed.
 =========  ======  =========================================================================================
 
 A synchronizer on ``hresetn`` would hold the slave in reset during the
 first transfer after release while ``hreadyout`` is high, and that
-transfer would be lost. This is why ``hresetn`` is timed instead.
+transfer would be lost. This is why ``hresetn`` is timed instead. The
+release of ``rst_n`` is timed as well, because a release that reached
+the synchronizer near a clock edge could move the first edge out of
+reset, and time 0 with it, by one cycle.
+
+The register handshake must survive a reset of either domain alone. The
+held address, write flag and write data have no reset and are loaded
+only at the hclk edge that raises a request. A request cut by
+``hresetn`` can still reach the clk side, and its acknowledge is low
+again at most three clk periods after the cut (33.3 ns), or 55.6 ns
+with one clk period of wire on each of the two crossings. The slave
+trusts its own synchronizers only from the fourth hclk edge after
+release. Its next request then rises at least 90 ns after the cut (10 ns
+of input budget on ``hresetn`` and four hclk periods), and the
+acknowledge that the new transfer waits for is sampled no earlier than
+70 ns after the cut. A count of two edges would sample it from 30 ns,
+while the cut request's acknowledge can still be high, and the new
+transfer would complete on it.
+
+In the other direction, ``response_data`` has no reset and is loaded
+only at an access. After a reset of clk alone, the clk side serves the
+still-raised request again no earlier than 50 ns after the cut (5.6 ns
+to the first clk edge with ``rst_n`` high and four clk periods), while
+the hclk side takes ``hrdata`` on the cut acknowledge within 40 ns of
+its fall plus the acknowledge's crossing wire. This holds while that
+wire stays under 10 ns.
 
 The sign-off modes are given in the next table.
 
@@ -467,6 +493,8 @@ Ports                                          Clock  Budget outside      Inside
 =============================================  =====  ==================  =======================  =========================
 ``smp_valid``, ``smp_data``                    clk    input 4.4 ns        6.38 ns                  Pin to input register
 ``trg_valid``, ``trg_time``                    clk    input 5.5 ns        5.28 ns                  Pin to input register
+``rst_n``                                      clk    input 5.5 ns        5.28 ns                  Pin to recovery at the
+                                                                                                   reset synchronizer
 ``ack_valid``, ``ack_segment``                 clk    input 5.0 ns        5.78 ns                  Pin to input register
 ``rd_ready``                                   clk    input 5.0 ns        5.78 ns                  Pin through one select to
                                                                                                    the stream's output

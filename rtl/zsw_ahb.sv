@@ -39,13 +39,16 @@ module zsw_ahb (
   ahb_state_t  state;
   logic        acknowledge_synced;
   logic        clk_ready_synced;
-  logic [1:0]  settle;
+  logic [3:0]  settle;
   logic        settled;
   logic        clk_down;
   logic        may_request;
   logic        selected;
   logic        word_transfer;
   logic        mapped;
+  logic        pending_write;
+  logic [3:0]  pending_address;
+  logic        raise;
 
   // ======================================================================
   // Crossings from the clk domain
@@ -61,17 +64,17 @@ module zsw_ahb (
 
   // The synchronizer restarts at 0 with hresetn, which would read as an
   // acknowledge already low and a clk domain in reset. Both are trusted
-  // only once it has sampled twice, so that an acknowledge left high by a
-  // cut transfer is waited out.
+  // only from the fourth edge after release, because the acknowledge of a
+  // request cut by hresetn can still arrive up to 56 ns after the cut.
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      settle <= {settle[2:0], 1'b1};
     end
   end
 
-  assign settled     = settle[1];
+  assign settled     = settle[3];
   assign clk_down    = settled & ~clk_ready_synced;
   assign may_request = settled & clk_ready_synced & ~acknowledge_synced;
 
@@ -92,8 +95,8 @@ module zsw_ahb (
       hresp           <= 1'b0;
       hrdata          <= '0;
       request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
+      pending_write   <= 1'b0;
+      pending_address <= '0;
     end else begin
       case (state)
         WRITE_DATA, PENDING: begin
@@ -133,8 +136,8 @@ module zsw_ahb (
             hrdata <= '0;
           end else if (selected) begin
             hreadyout       <= 1'b0;
-            request_write   <= hwrite;
-            request_address <= {haddr[6], haddr[4:2]};
+            pending_write   <= hwrite;
+            pending_address <= {haddr[6], haddr[4:2]};
             if (clk_down) begin
               hresp <= 1'b1;
               state <= ERROR;
@@ -152,9 +155,30 @@ module zsw_ahb (
     end
   end
 
-  // Write data arrives in the first data-phase cycle
+  // ======================================================================
+  // Held request
+  // ======================================================================
+  // The fields have no reset and change only at the edge that raises the
+  // request, so a reset of hclk alone never moves them while the clk side
+  // may take them. hwdata is stable from the first data-phase cycle while
+  // the transfer waits.
+  always_comb begin
+    case (state)
+      WRITE_DATA, PENDING: raise = !clk_down && may_request;
+      WAIT_ACK, ERROR:     raise = 1'b0;
+      default:             raise = selected && word_transfer && mapped && !hwrite && !clk_down && may_request;
+    endcase
+  end
+
   always_ff @(posedge hclk) begin
-    if (state == WRITE_DATA) begin
+    if (raise) begin
+      if (state == WRITE_DATA || state == PENDING) begin
+        request_write   <= pending_write;
+        request_address <= pending_address;
+      end else begin
+        request_write   <= 1'b0;
+        request_address <= {haddr[6], haddr[4:2]};
+      end
       request_data <= hwdata;
     end
   end

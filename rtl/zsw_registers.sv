@@ -184,4 +184,17 @@ module zsw_registers
     end
   end
 
+  // ======================================================================
+  // Invariants
+  // ======================================================================
+  // The reset only disables this check, so its synchronous use is waived.
+  // The held fields must not move from the edge at which the synchronizer
+  // first takes the request until the acknowledge falls.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   request_synced || acknowledge |->
+                   $stable({request_write, request_address, request_data}) &&
+                   $past($stable({request_write, request_address, request_data})));
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

@@ -323,6 +323,10 @@ module zsw_segment_manager
     assert property (@(posedge clk) disable iff (!rst_n) !close_here[s] || state[s] == OPENED);
     assert property (@(posedge clk) disable iff (!rst_n) !drain_here[s] || (state[s] == CLOSED && qualified[s]));
     assert property (@(posedge clk) disable iff (!rst_n) !deliver_here[s] || state[s] == DRAINING);
+
+    // A match applies to the start time it was compared with
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     qualify[s] |-> start[s] == $past(start[s]) && !$past(open_here[s]));
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -56,6 +56,8 @@ module zsw_tb;
   real    hclk_period = 20.0;
   longint cycle       = 0;     // latest rising edge of clk
   longint hclk_edge   = 0;     // latest rising edge of hclk
+  realtime clk_rise        = 0;     // times of the last two rising edges of clk
+  realtime clk_rise_before = 0;
 
   initial begin
     clk = 1'b0;
@@ -182,6 +184,8 @@ module zsw_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_rise_before = clk_rise;
+    clk_rise = $realtime;
     if (cycle == first_edge) e0_hclk = hclk_edge;
   end
 
@@ -417,8 +421,11 @@ module zsw_tb;
 
   // Acknowledges at the two edges before the first edge out of reset are
   // ignored and the one at that edge counts as bad, so BAD_ACKS reads 1.
-  task automatic clk_reset_off(bit acks_at_release = 0);
+  // rst_n rises after_edge ns after a rising edge of clk, or 1 ns after
+  // the falling edge when none is given.
+  task automatic clk_reset_off(bit acks_at_release = 0, real after_edge = 0.0);
     zsw_model model;
+    real rise_at = (after_edge > 0.5) ? after_edge : clk_period / 2.0 + 1.0;
     @(posedge clk);
     #0.5;
     if (acks_at_release) begin
@@ -427,8 +434,7 @@ module zsw_tb;
       plan_pulse(0, cycle + 3, 2);
       bad_acks_expected = 1;
     end
-    @(negedge clk);
-    #1;
+    #(rise_at - 0.5);
     rst_n = 1;
     first_edge = cycle + 3;
     model = new(depth_pairs, first_edge);

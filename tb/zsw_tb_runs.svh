@@ -248,6 +248,88 @@
     wait_cycles(cycles);
   endtask
 
+  // The first window after a release, qualified by an accept with no
+  // margin at the minimum latency, must carry the time that counts the
+  // first edge out of reset as 0. Checked here as well as by the epoch's
+  // scoreboard, which does not look for missing segments once a reset
+  // has cut the epoch.
+  task automatic time_zero_probe();
+    longint at;
+    bit found = 0;
+    quiet_write(REG_TRIGGER, 32'h0);
+    quiet_write(REG_WINDOW, 32'h0);
+    channel_setup(0, 100, 300);
+    quiet_write(REG_CONTROL, 32'h1);
+    at = cycle + 20;
+    probe(0, at, depth_pairs + 3, 0, 2);
+    wait_cycles(depth_pairs + 60);
+    foreach (board.received[i])
+      if (board.received[i].channel() == 0 && board.received[i].start_time() == start_of(at)) found = 1;
+    if (!found)
+      fail($sformatf("no segment of ch0 starting at %0d, the pair taken %0d edges after the first edge out of reset",
+                     start_of(at), at - first_edge));
+  endtask
+
+  // Waits for a falling edge of hclk at which a write can start whose
+  // request rises 7 to 9.5 ns before a rising edge of clk
+  task automatic align_request();
+    forever begin
+      realtime raise_at;
+      realtime capture_at;
+      @(negedge hclk);
+      raise_at   = $realtime + 1.5 * hclk_period;
+      capture_at = clk_rise;
+      while (capture_at <= raise_at) capture_at += clk_rise - clk_rise_before;
+      if (capture_at - raise_at > 7.0 && capture_at - raise_at < 9.5) break;
+    end
+  endtask
+
+  // A write to CHANNEL7 cut by hresetn some ns after the edge that raises
+  // its request, or after the clk edge that first takes it when aligned,
+  // released at the next falling edge of hclk. The first access after
+  // release reads TRIGGER, and CHANNEL7 then holds its old or its new
+  // value.
+  task automatic cut_write(real offset, bit aligned = 0);
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    bit [31:0] unused;
+    int outcome;
+    int first_outcome;
+    longint cut_cycle;
+    new_value = rng.next() & 32'h0FFF_0FFF;
+    read_register(REG_CHANNEL0 + 12'd28, old_value);
+    if (aligned) align_request();
+    fork
+      ahb_access(1, REG_CHANNEL0 + 12'd28, new_value, 3'd2, unused, outcome, aligned);
+      begin
+        wait (hsel === 1'b1);
+        @(posedge hclk);
+        @(posedge hclk);
+        if (aligned) @(posedge clk);
+        #(offset);
+        hresetn = 0;
+      end
+    join
+    cut_cycle = ahb_address_cycle;
+    if (outcome == 0) @(negedge hclk);
+    else if (outcome != 2) fail($sformatf("write cut by hresetn %.1f ns after its request ended with outcome %0d",
+                                          offset, outcome));
+    hresetn = 1;
+    ahb_access(0, REG_TRIGGER, 0, 3'd2, value, first_outcome, 1);
+    if (first_outcome != 0 || ahb_waits > 20)
+      fail($sformatf("first read after hresetn: outcome %0d after %0d wait states", first_outcome, ahb_waits));
+    else if (value != register_value(settings, REG_TRIGGER))
+      fail($sformatf("first read after hresetn cut at %.1f ns gives TRIGGER %08h, expected %08h", offset, value,
+                     register_value(settings, REG_TRIGGER)));
+    read_register(REG_CHANNEL0 + 12'd28, value);
+    if (value != new_value && (outcome == 0 || value != old_value))
+      fail($sformatf("CHANNEL7 reads %08h after a write of %08h cut at %.1f ns, %08h before", value, new_value,
+                     offset, old_value));
+    settings = apply_write(settings, REG_CHANNEL0 + 12'd28, value);
+    board.model.add_change(cut_cycle, ahb_response_cycle, settings);
+  endtask
+
   task automatic run_resets();
     bit [31:0] value;
     bit [31:0] window_value = {8'h0, 8'd9, 11'h0, 5'd5};
@@ -273,7 +355,7 @@
         @(negedge hclk);
         clk_reset_on();
         wait_cycles(30);
-        clk_reset_off(1);
+        clk_reset_off(1, 0.8);
       end
     join
     note($sformatf("write in flight at reset: outcome %0d, answered at cycle %0d, first edge out %0d",
@@ -293,6 +375,7 @@
     expect_register(REG_CONTROL, 32'h0);
     expect_register(REG_WINDOW, (outcome == 0) ? window_value : 32'h0008_0004);
     expect_register(REG_CHANNEL0 + 12'd4, 32'h07FF_0000);
+    time_zero_probe();
     traffic_for(1500);
 
     // clk domain reset right after the address phase of a write
@@ -308,7 +391,7 @@
         #1;
         clk_reset_on(1);
         wait_cycles(20);
-        clk_reset_off(1);
+        clk_reset_off(1, 5.0);
       end
     join
     note($sformatf("write at reset: outcome %0d", outcome));
@@ -323,6 +406,7 @@
     ahb_strict = 1;
     expect_register(REG_AGE, (outcome == 0) ? 32'h0000_0900 : 32'h0000_1000);
     expect_register(REG_BAD_ACKS, 32'h1);
+    time_zero_probe();
     traffic_for(1000);
 
     // clk domain reset with accesses during it and right after it. The
@@ -355,6 +439,7 @@
     wait_registers();
     expect_register(REG_BAD_ACKS, 32'h1);
     expect_register(REG_STATUS, 32'h0000_0040);
+    time_zero_probe();
 
     // Writes whose address phase comes 1 to 3 hclk edges after rst_n
     // falls, before the slave can know of it. Either answer is allowed,
@@ -425,6 +510,15 @@
     board.model.add_change(cut_cycle, ahb_response_cycle, settings);
     expect_register(REG_CONTROL, 32'h7F);
     wait_cycles(1000);
+
+    // hresetn at 46 points from the edge that raises a write's request to
+    // 60 ns after it, before and after the request reaches the synchronizer
+    for (int point = 0; point < 46; point++) cut_write(0.7 + 1.3 * point);
+
+    // The request cut just after the synchronizer first took it, late in
+    // the hclk cycle, so that the release comes before its acknowledge
+    for (int point = 0; point < 4; point++) cut_write(0.1 + 0.1 * point, 1);
+    wait_cycles(200);
 
     // test_mode holds both resets released
     test_mode = 1;
@@ -924,6 +1018,21 @@
       wait_cycles(1100);
     end
     quiet_write(REG_WINDOW, 32'h0);
+
+    // An accept whose window ends at a continuation's start reaches it
+    // only AFTER/2 + S + 3 cycles after T, and one cycle earlier it
+    // reaches the first segment alone
+    quiet_write(REG_TRIGGER, {16'(2 * SEGMENT_PAIRS), 16'h0});
+    at = cycle + 30;
+    for (int late = 0; late < 2; late++) begin
+      longint first = at + 300 * late;
+      plan_pulse(2 + late, first, SEGMENT_PAIRS + 8);
+      planned_accept[first + SEGMENT_PAIRS + depth_pairs + 2 + late] = time_at(first);
+      board.expect_qualified[zsw_scoreboard::key(2 + late, start_of(first))] = 2;
+      board.expect_qualified[zsw_scoreboard::key(2 + late, start_of(first + SEGMENT_PAIRS))] = late ? 2 : 0;
+    end
+    wait_cycles(750);
+    quiet_write(REG_TRIGGER, 32'h0);
 
     // accepts in every cycle
     age_out();
