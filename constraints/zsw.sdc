@@ -138,16 +138,14 @@ set_output_delay {*}$hclk_reference -max 10.0 $ahb_outputs
 set_output_delay {*}$hclk_reference -min 0.0  $ahb_outputs
 
 # ----------------------------------------------------------------------
-# Sample-domain reset (west edge, asynchronous)
+# Sample-domain reset (west edge, clk)
 # ----------------------------------------------------------------------
 
-# rst_n is asserted at any time and released through the two-flop
-# synchronizer, so its delay names no clock. The bound keeps its arrival at
-# both synchronizer flops within half a sample period.
-set_input_delay 0.0 [get_ports rst_n]
-set_max_delay 5.5 -ignore_clock_latency -from [get_ports rst_n]
-# asynchronous input: no hold relation to clk
-set_false_path -hold -from [get_ports rst_n]
+# rst_n is released in step with clk by the clk domain's reset controller,
+# so its recovery and removal at the reset synchronizer are timed like any
+# other clk input. A release that missed an edge would move time 0.
+set_input_delay {*}$clk_reference -max 5.5 [get_ports rst_n]
+set_input_delay {*}$clk_reference -min 0.0 [get_ports rst_n]
 
 # ----------------------------------------------------------------------
 # Test (west edge)

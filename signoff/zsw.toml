@@ -57,6 +57,12 @@ output_ns = [0.0, 5.0]
 
 # The scan ports, scan_en and test_mode leave a fifth of their clock's
 # period outside the block, in both modes.
+# rst_n is released in step with clk, within the trigger's budget.
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 5.5]
+
 [[timing.port]]
 name       = ["scan_in", "scan_out", "scan_en", "test_mode"]
 input_pct  = [0.0, 20.0]
@@ -93,7 +99,7 @@ reason = "scan flip-flops replace the registers after the floorplan and the chai
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+reason = "rst_n is asserted asynchronously and released in step with clk, timed for recovery and removal; it reaches only the two-flop reset synchronizer, which releases the clk domain two edges after the first edge with rst_n high"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -103,10 +109,10 @@ reason = "request and acknowledge of the register handshake, and the clk domain'
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.request_address", "u_ahb.request_data", "u_ahb.request_write"]
-reason = "held in the hclk domain while a request is in flight and taken in the clk domain only at the synchronized request"
+reason = "loaded only at the hclk edge that raises the request and never reset, so they hold while a request is in flight; taken in the clk domain only at the synchronized request, and after hresetn no request rises before the fifth hclk edge, when a cut request can no longer be taken"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.response_data"]
 to     = ["u_ahb.hrdata"]
-reason = "held in the clk domain until the acknowledge and taken into hrdata only at the synchronized acknowledge"
+reason = "loaded only at an access and never reset, and taken into hrdata only at the synchronized acknowledge; after a reset of clk alone it is loaded again no earlier than 50 ns after the cut, later than the hclk side takes it"
