@@ -136,6 +136,7 @@ module zsw_tb;
   int             ack_delay_min;
   int             ack_delay_max;
   int             double_ack_percent;
+  int             early_ack_percent;         // acknowledges while a segment drains
   zsw_received    ack_queue[$];
   longint         ack_due[$];
   int             planned_ack[longint];      // bad, or good ones taken off the queue
@@ -374,8 +375,15 @@ module zsw_tb;
   endtask
 
   task automatic take_word(bit [31:0] data, bit [5:0] number, bit last);
-    if (assembling == null) assembling = new(int'(number), offer_edge);
-    else if (int'(number) != assembling.number)
+    if (assembling == null) begin
+      assembling = new(int'(number), offer_edge);
+      // A segment has at least three words, so an acknowledge at the next
+      // edge comes before its last word and must count as bad.
+      if (early_ack_percent > 0 && !last && !planned_ack.exists(cycle + 1) && rng.chance(early_ack_percent)) begin
+        planned_ack[cycle + 1] = int'(number);
+        bad_acks_expected++;
+      end
+    end else if (int'(number) != assembling.number)
       fail($sformatf("rd_segment changed from %0d to %0d inside a segment", assembling.number, number));
     assembling.words.push_back(data);
     if (last || assembling.words.size() > 64) begin
@@ -840,6 +848,7 @@ module zsw_tb;
     ack_delay_min          = 0;
     ack_delay_max          = 20;
     double_ack_percent     = 0;
+    early_ack_percent      = 0;
     bad_acks_expected      = 0;
     ready_mode             = 0;
     ready_percent          = 50;

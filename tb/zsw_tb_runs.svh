@@ -862,6 +862,13 @@
     ack_delay_max      = 200;
     wait_cycles(3000);
 
+    // while the segment drains
+    ack_delay_max     = 10;
+    early_ack_percent = 40;
+    wait_cycles(1500);
+    early_ack_percent = 0;
+    ack_delay_max     = 200;
+
     // held, then one every cycle. Random traffic stops while the
     // acknowledges are held, because a pool that runs empty may drop any
     // window.
