@@ -82,7 +82,13 @@ $(LAYOUT_DIR)/5_2_route/zsw.odb: $(LAYOUT_DIR)/5_1_global/zsw.odb $(LAYOUT_ROOT)
 $(LAYOUT_DIR)/5_3_repair/zsw.odb: $(LAYOUT_DIR)/5_2_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/repair.tcl
 	$(call run_stage,5_3_repair,repair)
 
-$(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/5_3_repair/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl
+# The repair stage after routing did not converge on the frozen RTL (run
+# 8): its reroute and antenna rounds ended with router violations, so the
+# finish reads the detailed route unless FINISH_FROM names the repair.
+FINISH_FROM ?= 5_2_route
+export FINISH_FROM
+
+$(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/$(FINISH_FROM)/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl
 	$(call run_stage,6_finish,finish)
 
 # ----------------------------------------------------------------------

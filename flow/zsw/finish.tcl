@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 set ::clock_tree_built 1
-open_stage 5_3_repair {slow fast}
+open_stage $::env(FINISH_FROM) {slow fast}
 set_propagated_clock [all_clocks]
 
 set out $layout_dir/6_finish
