@@ -137,6 +137,8 @@ module zsw_tb;
   int             ack_delay_max;
   int             double_ack_percent;
   int             early_ack_percent;         // acknowledges while a segment drains
+  bit             early_acked[int];          // segments that had one, by number
+  zsw_received    held_back[$];              // their acknowledges after the last word
   zsw_received    ack_queue[$];
   longint         ack_due[$];
   int             planned_ack[longint];      // bad, or good ones taken off the queue
@@ -381,6 +383,7 @@ module zsw_tb;
       // edge comes before its last word and must count as bad.
       if (early_ack_percent > 0 && !last && !planned_ack.exists(cycle + 1) && rng.chance(early_ack_percent)) begin
         planned_ack[cycle + 1] = int'(number);
+        early_acked[int'(number)] = 1;
         bad_acks_expected++;
       end
     end else if (int'(number) != assembling.number)
@@ -390,8 +393,16 @@ module zsw_tb;
       if (!last) fail($sformatf("segment %0d has no rd_last after 64 words", assembling.number));
       assembling.last_transfer = cycle;
       board.received.push_back(assembling);
-      ack_queue.push_back(assembling);
-      ack_due.push_back(cycle + 1 + rng.range(ack_delay_min, ack_delay_max));
+      // A segment acknowledged while it drained is held delivered until
+      // BAD_ACKS has been read, so that a segment freed by that early
+      // acknowledge shows in both BAD_ACKS and the free count.
+      if (early_acked.exists(assembling.number)) begin
+        early_acked.delete(assembling.number);
+        held_back.push_back(assembling);
+      end else begin
+        ack_queue.push_back(assembling);
+        ack_due.push_back(cycle + 1 + rng.range(ack_delay_min, ack_delay_max));
+      end
       assembling = null;
     end
   endtask
@@ -849,6 +860,8 @@ module zsw_tb;
     ack_delay_max          = 20;
     double_ack_percent     = 0;
     early_ack_percent      = 0;
+    early_acked.delete();
+    held_back.delete();
     bad_acks_expected      = 0;
     ready_mode             = 0;
     ready_percent          = 50;

@@ -862,11 +862,29 @@
     ack_delay_max      = 200;
     wait_cycles(3000);
 
-    // while the segment drains
+    // while the segment drains: every segment drained here is
+    // acknowledged at the edge after its first word, and its proper
+    // acknowledge waits until BAD_ACKS has counted the early ones
     ack_delay_max     = 10;
-    early_ack_percent = 40;
+    early_ack_percent = 100;
     wait_cycles(1500);
     early_ack_percent = 0;
+    samples_quiet     = 1;
+    wait_idle();
+    wait_cycles(20);
+    begin
+      bit numbers[int];
+      foreach (held_back[i]) numbers[held_back[i].number] = 1;
+      note($sformatf("%0d segments acknowledged while they drained, %0d numbers", held_back.size(), numbers.size()));
+    end
+    expect_register(REG_BAD_ACKS, 32'(bad_acks_expected));
+    foreach (held_back[i]) begin
+      planned_ack[cycle + 5 + i] = held_back[i].number;
+      held_back[i].ack_edge      = cycle + 5 + i;
+    end
+    held_back.delete();
+    wait_cycles(100);
+    samples_quiet     = 0;
     ack_delay_max     = 200;
 
     // held, then one every cycle. Random traffic stops while the
