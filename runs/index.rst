@@ -24,10 +24,18 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 4    D = 40, the CI build                     global route    +0.341    0.0       +0.150     n/a         n/a    43.2%
 5a   Foot spread, D = 32                      detailed route  +0.185    n/a       +0.077     0 edges     0      37%
 5b   Foot spread, D = 40                      detailed route  -6.835    n/a       +0.150     0 edges     1,478  40.8%
+6    Fenced band, deeper write boxes          GDS, sign-off   +0.006    0.0       +0.129     60 edges    0      37.3%
+7    Frozen RTL, balanced tree                detailed route  +0.151    0.0       +0.135     109 edges   0      37.3%
+8    Run 7 finished, whole sign-off           GDS, sign-off   +0.113    0.0       +0.124     109 edges   0      37.3%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
-``r03_routing.rst``, ``r04_depth_40.rst`` and ``r05_detailed_route.rst``.
-Run 4's WNS and hold are after the clock tree; its placed WNS is
--0.823 ns. Run 5b's WNS is after detailed routing. No run has reached
-GDS or a whole sign-off run yet.
+``r03_routing.rst``, ``r04_depth_40.rst``, ``r05_detailed_route.rst``,
+``r06_first_signoff.rst``, ``r07_rtl_freeze.rst`` and
+``r08_signoff_frozen.rst``. Run 4's WNS and hold are after the clock
+tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
+routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
+detailed routing, and its placed WNS is -0.272 ns. The overflow of runs
+6 to 8 is gcell edges short after repair at global routing, which
+detailed routing then closed. Utilization is the placed figure.
