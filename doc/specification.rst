@@ -45,39 +45,42 @@ design review*.
 The units are listed in the next table in the order of the data flow.
 The estimates are the plan's, at a pre-trigger depth ``D`` of 32 samples,
 registers included. The synthesized counts are from a hierarchical
-synthesis at ``D`` = 40, before scan, and the flat netlist has fewer
-cells because small modules merge.
+synthesis of the frozen RTL at ``D`` = 40, before scan, and the flat
+netlist has fewer cells because small modules merge.
 
 ===================================  ========================  ======  ==============================================  ========  ===========
 Unit                                 Module                    Copies  Function                                        Estimate  Synthesized
 ===================================  ========================  ======  ==============================================  ========  ===========
-Input register, pedestal, threshold  ``zsw_frontend``          8       Registers the pair, subtracts the pedestal,     1,800     2,137
+Input register, pedestal, threshold  ``zsw_frontend``          8       Registers the pair, subtracts the pedestal,     1,800     2,094
                                                                        flags a crossing
 History                              ``zsw_history``           8       ``D/2`` stages of 24 data bits and a valid bit  3,300     4,160
-Window builder                       ``zsw_window``            8       Pre and post extension, merging, fill and       2,000     2,346
+Window builder                       ``zsw_window``            8       Pre and post extension, merging, fill and       2,000     1,096
                                                                        continuation
-Packer and header mux                ``zsw_packer``            8       Three 32-bit words per four pairs, header       5,000     4,905
+Packer and header mux                ``zsw_packer``            8       Three 32-bit words per four pairs, header       5,000     4,886
                                                                        words at close
-Timestamp                            ``zsw_timestamp``         1       48-bit sample count, two per clock              200       161
-Write crossbar                       ``zsw_crossbar``          1       8 x 8, one word per bank per clock, registered  2,200     2,376
+Timestamp                            ``zsw_timestamp``         1       48-bit sample count, two per clock              200       157
+Write crossbar                       ``zsw_crossbar``          1       8 x 8, one word per bank per clock, registered  2,200     2,382
                                                                        beside the bank
-Bank                                 ``zsw_bank``              8       SRAM wrapper and read capture register          400       551
-Segment manager                      ``zsw_segment_manager``,  1       Descriptors, trigger match, aging,              8,000     13,016
+Bank                                 ``zsw_bank``              8       SRAM wrapper and read capture register          400       544
+Segment manager                      ``zsw_segment_manager``,  1       Descriptors, trigger match, aging,              8,000     13,850
                                      ``zsw_segment_pool``,             acknowledge, free map, ready segments,
                                      ``zsw_bank_claim``                bank claims
-Readout engine                       ``zsw_readout``           1       Segment selection, port 1 reads, skid buffer,   1,500     998
+Readout engine                       ``zsw_readout``           1       Segment selection, port 1 reads, skid buffer,   1,500     975
                                                                        stream
-AHB-Lite slave and registers         ``zsw_ahb``,              1       Register map, clock-crossing handshake, status  2,500     1,220
+AHB-Lite slave and registers         ``zsw_ahb``,              1       Register map, clock-crossing handshake, status  2,500     1,247
                                      ``zsw_registers``                 counters
 Wrappers                             ``zsw_clock_gate``,       many    Kit clock gate, two-flop synchronizer           300       184
                                      ``zsw_sync``
-Total                                                                                                                  27,200    31,966
+Total                                                                                                                  27,200    31,492
 ===================================  ========================  ======  ==============================================  ========  ===========
 
-The segment manager is 60% over its estimate. Its 64 registered range
-comparisons of the trigger match take 5,500 cells by themselves, since
-each compares a 16-bit start time against a window that wraps modulo
-2^16. The flat netlist holds 29,376 cells and 10,699 registers.
+The segment manager, with the pool and the claim arbiter, is 73% over
+its estimate. Its 64 registered range comparisons of the trigger match
+take 5,500 cells by themselves, since each compares a 16-bit start time
+against a window that wraps modulo 2^16. The window builders are under
+theirs, because each channel's held banks and releases are kept in the
+claim arbiter (section 3.1). The flat netlist of the frozen RTL holds
+29,088 cells and 10,706 registers (sign-off's size check, run 8).
 
 The depth was set from the placed count, as the plan asks: placed cells
 without taps, fill and decap nearest 35,000, within 16 to 48 samples.
@@ -93,7 +96,7 @@ clock gating described in "Instruction-Level Parallelism for Low-Power
 Embedded Processors" (J.-M. Puiatti), section 7.3, "The DEVIL Latch-Based
 Pipeline". At ``D`` = 40 the histories have 160 such gates.
 
-``D`` is 32 in the delivered revision (*ZSW segment writer: interface*,
+``D`` is 40 in the delivered revision (*ZSW segment writer: interface*,
 section 1). The requirements allow 16 to 48 samples after trial
 synthesis. A change of ``D`` after the first synthesis changes the
 interface document, this table and the outline together.
