@@ -59,6 +59,13 @@ failed, before the failures were listed in ``signoff/pending``::
         fail slew/func/ff_n40C_1v95: 104 pins over; worst _32549_/A 1.081 ns (at most 0.75)
     SIGNOFF FAIL zsw (not signed off): 27 passed; failed: placement, electrical
 
+With those failures listed in ``signoff/pending`` and the figures
+recorded, the same whole run from a clean checkout of commit ``2e3dc60``
+reads::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN zsw (not signed off): 28 passed; open: placement, electrical
+
 The main figures of the run are given in the next table.
 
 =================================  ====================================
