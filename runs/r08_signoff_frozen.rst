@@ -38,7 +38,21 @@ hundred violations::
     [INFO GRT-0012] Found 1091 antenna violations.
     [WARNING DRT-9910] 243 violations are left after 5 rounds; the router was stopped.
 
-Finishing therefore reads the detailed route (``31b7d49``).
+Finishing therefore reads the detailed route (``31b7d49``). A second try
+of the stage on the same layout, with the diode rounds left out and only
+strong buffers at the gates still over an antenna ratio, reached 0 router
+violations after its reroutes, but the 48 antenna buffers left 6
+violations and 38 antenna nets, and extraction then refused the layout::
+
+    repair  router violations 0
+    repair  48 gates buffered against antennas
+    repair  antenna nets 38
+    repair  810 cells added, 574 resized
+    [ERROR RCX-0577] ...
+
+The first round of the two tries ended at 294 and at 1 router violations
+on the same inputs, because each round stops at a time limit, so the
+stage does not repeat from run to run as the other stages do.
 
 The sign-off verdict is SIGNOFF FAIL with 27 checks passed and two
 failed, before the failures were listed in ``signoff/pending``::
