@@ -98,3 +98,13 @@ max    = 7
 [[goal]]
 figure = "bench_max_qualify_latency_cycles"
 max    = 4
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# 48% utilization of the frozen cell area (486,857 um2) over the core less
+# the banks gives a die of 1,639.90 x 2,080.80 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3412304
