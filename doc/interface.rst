@@ -460,3 +460,33 @@ write latency that it prints is the largest predicted latency over the
 pairs of those checked segments. The qualify latency that it prints is
 the largest time from an accept to the first word of a segment that the
 accept qualified while closed, less 5.
+
+12 Revision zsw_eco
+===================
+
+The revision ``zsw_eco`` differs from ``zsw`` only in the two reserved
+flags of header word 1. It is built as a functional ECO on the routed
+base, and everything else in this specification holds for both
+revisions. The flags are given in the next table.
+
+======  ====  =============  ===============================================================
+Word    Bit   Name           Set in a segment that
+======  ====  =============  ===============================================================
+1       31    CONTINUED      filled (82 pairs) while its window went on past its last pair
+1       30    CONTINUATION   is a continuation, opened by the pair after a fill
+======  ====  =============  ===============================================================
+
+In ``zsw`` both bits are always 0, and in ``zsw_eco`` bits 29:27 stay 0.
+A window that fills several segments in a row sets CONTINUED in every
+segment but its last, and CONTINUATION in every segment but its first.
+A window that ends exactly on its 82nd pair closes a full segment with
+CONTINUED at 0 and opens no continuation.
+
+A continuation that is dropped (section 5.2) is not sent, and the rest
+of its window is not stored. The filled segment ahead of it still has
+CONTINUED set, so a reader can tell a lost continuation from a window
+that ended.
+
+A reset of the clk domain ends every window, and no segment opened
+after it is a continuation. A reset of the hclk domain alone has no
+effect on the flags.
