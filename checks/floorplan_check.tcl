@@ -117,7 +117,43 @@ foreach inst [[block] getInsts] {
 }
 verdict [expr {$intruders == 0}] "$intruders cells inside the bank halos"
 
-# low-density area at the bottom of the foot, kept for the header ECO
+# routing channel: no row, cell or met4 strap in the spine beside bank
+# rows 0 and 1, but for the strap ends that feed the rows next to it
+set in_channel 0
+set channel_rows 0
+set channel_straps 0
+set keep [dbu $strap_keepout]
+foreach channel [channel_boxes] {
+    lassign $channel x0 y0 x1 y1
+    foreach inst [[block] getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+            incr in_channel
+        }
+    }
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr channel_rows
+        }
+    }
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
+                if {[$wire xMax] > $x0 && [$wire xMin] < $x1 &&
+                    [$wire yMax] > $y0 + $keep && [$wire yMin] < $y1 - $keep} {
+                    incr channel_straps
+                }
+            }
+        }
+    }
+}
+verdict [expr {$in_channel == 0 && $channel_rows == 0 && $channel_straps == 0}] \
+    "routing channel clear: $in_channel cells, $channel_rows rows, $channel_straps met4 straps"
+
+# low-density area at the spine's foot, kept for the header ECO
 set partial 0
 foreach blockage [[block] getBlockages] {
     if {[$blockage isSoft] || ([$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100)} {

@@ -21,9 +21,9 @@ proc region_of_name {name} {
         {^g_channel\[\d+\]\.u_packer\.}                       { return foot }
         {^u_crossbar\.g_bank\[(\d+)\]\.}                      { return write_[lindex $match 1] }
         {^u_crossbar\.}                                       { return foot }
-        {^u_bank_claim\.}                                     { return claim }
-        {^u_segment_pool\.}                                   { return claim }
-        {^u_timestamp\.}                                      { return claim }
+        {^u_bank_claim\.}                                     { return foot }
+        {^u_segment_pool\.}                                   { return foot }
+        {^u_timestamp\.}                                      { return foot }
         {^g_bank\[(\d+)\]\.u_bank\.read_data}                 { return read_[lindex $match 1] }
         {^u_segment_manager\.}                                { return north }
         {^u_readout\.}                                        { return north }
@@ -445,8 +445,8 @@ proc split_fences {} {
 # stands on rows outside every fence stays free while those rows have
 # room, as do repeaters on the buses between regions. Repair after global
 # routing once dropped over a thousand buffers on the few free rows of the
-# read gap beside the spine. A cell in a bank's halo, where there are no
-# rows, joins the nearest fence too. A fence counts as full at
+# read gap beside the channel. A cell in the routing channel or a bank's
+# halo, where there are no rows, joins the nearest fence too. A fence counts as full at
 # fence_fill of its rows.
 proc join_regions {{fence_fill 0.9}} {
     set places {}
@@ -469,6 +469,7 @@ proc join_regions {{fence_fill 0.9}} {
         lappend fenced [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
+    lappend fenced {*}[channel_boxes]
     set core [[block] getCoreArea]
     set free_count 0
     foreach rect [subtract_boxes [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] $fenced] {

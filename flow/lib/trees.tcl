@@ -74,20 +74,14 @@ proc build_reset_tree {source iterms fanout prefix} {
         lappend trunks $trunk
     }
 
-    # a root for the trunks of each third of the bank stack (the south band
-    # and rows 0 and 1, the write gap and row 2, row 3 and the north band),
-    # driven by the reset gate, so that one wire a root climbs the spine
-    foreach inst [bank_instances] {
-        set box [$inst getBBox]
-        switch [bank_index $inst] {
-            0 { set zone_y0 [$box yMax] }
-            4 { set zone_y1 [$box yMax] }
-        }
-    }
+    # a root for the trunks below, beside and above the routing channel,
+    # driven by the reset gate, so that one wire a root passes it
+    lassign [lindex [channel_boxes] 0] - channel_y0
+    lassign [lindex [channel_boxes] end] - - - channel_y1
     set zones {}
     foreach trunk $trunks {
         lassign [$trunk getLocation] x y
-        dict lappend zones [expr {$y < $zone_y0 ? "south" : ($y > $zone_y1 ? "north" : "middle")}] $trunk
+        dict lappend zones [expr {$y < $channel_y0 ? "south" : ($y > $channel_y1 ? "north" : "middle")}] $trunk
     }
     set root_count 0
     dict for {zone members} $zones {

@@ -86,6 +86,43 @@ foreach inst $banks {
 }
 
 # ----------------------------------------------------------------------
+# Routing channel
+# ----------------------------------------------------------------------
+
+# Each row that crosses a part of the channel is made again as the two
+# pieces on either side of it.
+set cut_rows 0
+foreach channel [channel_boxes] {
+    lassign $channel channel_x0 channel_y0 channel_x1 channel_y1
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $channel_y1 || [$box yMax] <= $channel_y0} continue
+        if {[$box xMin] >= $channel_x1 || [$box xMax] <= $channel_x0} continue
+        set name    [$row getName]
+        set site    [$row getSite]
+        set orient  [$row getOrient]
+        set spacing [$row getSpacing]
+        set x0      [$box xMin]
+        set x1      [$box xMax]
+        set y       [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($channel_x0 - $x0) / $spacing}]
+        if {$west_sites > 0} {
+            odb::dbRow_create [block] ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $spacing
+        }
+        set east_x [expr {$x0 + (($channel_x1 - $x0 + $spacing - 1) / $spacing) * $spacing}]
+        set east_sites [expr {($x1 - $east_x) / $spacing}]
+        if {$east_sites > 0} {
+            odb::dbRow_create [block] ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+        }
+        incr cut_rows
+    }
+    puts [format "channel  %.2f %.2f %.2f %.2f um" [microns $channel_x0] [microns $channel_y0] \
+        [microns $channel_x1] [microns $channel_y1]]
+}
+puts "channel  $cut_rows rows cut"
+
+# ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------
 
@@ -218,50 +255,61 @@ for {set index 0} {$index < 8} {incr index} {
     lappend pin_boxes {*}$boxes(write_$index)
 }
 
-# South band, west to east: the west end (AHB-Lite slave, registers,
-# reset synchronizer), channels 0 to 3, the claim arbiter, segment pool
-# and timestamp under the spine, channels 4 to 7. The west end and the
-# claim box are held to region_density and the channels share the rest.
-set height      [expr {$south_top - $cy0}]
-set west_width  [expr {$need(west) / $region_density / $height}]
-set claim_width [expr {$need(claim) / $region_density / $height}]
-set slice_width [expr {($cx1 - $cx0 - $west_width - $claim_width) / 8}]
+# South band, west to east: the west end (AHB-Lite slave, registers, reset
+# synchronizer), channels 0 and 1, channels 2 to 5 under the foot's strip,
+# channels 6 and 7. Channels and the west end are held to region_density,
+# and the strip takes the depth that leaves. The foot's packers, crossbar,
+# claim arbiter, segment pool and timestamp stand in the strip, below the
+# channel into the spine.
+set channel_need 0.0
+for {set channel 0} {$channel < 8} {incr channel} {
+    set channel_need [expr {$channel_need + $need(channel_$channel)}]
+}
+set height       [expr {$south_top - $cy0}]
+set channel_area [expr {$channel_need / 8 / $region_density}]
+set west_width   [expr {$need(west) / $region_density / $height}]
+set full_width   [expr {$channel_area / $height}]
+set strip_width  [expr {($cx1 - $cx0 - $west_width - 4 * $full_width) / 4}]
+set strip_depth  [expr {$height - $channel_area / $strip_width}]
 set x [expr {$cx0 + $west_width}]
 set boxes(west) [list [snap_box [list $cx0 $cy0 $x $south_top]]]
 for {set channel 0} {$channel < 8} {incr channel} {
-    if {$channel == 4} {
-        set boxes(claim) [list [snap_box [list $x $cy0 [expr {$x + $claim_width}] $south_top]]]
-        set x [expr {$x + $claim_width}]
+    if {$channel >= 2 && $channel <= 5} {
+        set right [expr {$x + $strip_width}]
+        set top   [expr {$south_top - $strip_depth}]
+    } else {
+        set right [expr {$x + $full_width}]
+        set top   $south_top
     }
-    set right [expr {$channel == 7 ? $cx1 : $x + $slice_width}]
+    set right [expr {$channel == 7 ? $cx1 : $right}]
     set slice(channel_$channel) [list $x $right]
-    set boxes(channel_$channel) [list [snap_box [list $x $cy0 $right $south_top]]]
+    set boxes(channel_$channel) [list [snap_box [list $x $cy0 $right $top]]]
     set x $right
 }
-puts [format "south band %.1f um: west end %.1f um, channels %.1f um wide, claim %.1f um wide" \
-    $height $west_width $slice_width $claim_width]
+lassign [lindex $boxes(channel_2) 0] strip_x0 - - strip_y0
+set strip_x1 [lindex $boxes(channel_5) 0 2]
+if {$strip_depth <= $eco_area_height + $channel_foot_depth || $strip_x0 >= $spine_x0 || $strip_x1 <= $spine_x1} {
+    fail [format "a south band of %.1f um leaves the foot no strip under the spine" $height]
+}
+set channel_foot [lmap value [lindex [channel_boxes] 0] {microns $value}]
+set foot_strip [snap_box [list $strip_x0 $strip_y0 $strip_x1 $south_top]]
+set boxes(foot) [subtract_boxes [list $foot_strip] [concat $pin_boxes [list $channel_foot]]]
+puts [format "south band %.1f um: west end %.1f um, channels %.1f and %.1f um wide, foot strip %.1f x %.1f um" \
+    $height $west_width $full_width $strip_width [expr {$strip_x1 - $strip_x0}] $strip_depth]
 
-# Spine: the foot from the south band up to foot_top, the north above it
-# and in the north band within north_band_reach of the spine. foot_top
-# gives both the same share of their rows.
-set spine_width_rows [expr {$spine_x1 - $spine_x0}]
-set spine_height     [expr {$north_bottom - $south_top}]
-set north_band       [snap_box [list [expr {$spine_x0 - $north_band_reach}] $north_bottom \
-                                     [expr {$spine_x1 + $north_band_reach}] $cy1]]
-set north_band_area  [box_area [subtract_boxes [list $north_band] $pin_boxes]]
-set foot_height [expr {$need(foot) * ($spine_width_rows * $spine_height + $north_band_area) / \
-                       ($spine_width_rows * ($need(foot) + $need(north)))}]
-set foot_top    [expr {$south_top + $foot_height}]
-set foot_box    [snap_box [list $spine_x0 $south_top $spine_x1 $foot_top]]
-set foot_top    [lindex $foot_box 3]
-set boxes(foot) [subtract_boxes [list $foot_box] $pin_boxes]
-set boxes(north) [concat [subtract_boxes [list [list $spine_x0 $foot_top $spine_x1 $north_bottom]] $pin_boxes] \
-                         [subtract_boxes [list $north_band] $pin_boxes]]
-puts [format "spine %.1f um wide: foot %.1f to %.1f um, north %.1f to %.1f um and the north band" \
-    $spine_width_rows $south_top $foot_top $foot_top $north_bottom]
-
-set eco_box [snap_box [list $spine_x0 $south_top $spine_x1 [expr {$south_top + $eco_area_height}]]]
+set eco_top [lindex $channel_foot 1]
+set eco_box [snap_box [list [expr {$spine_x0 - $eco_area_reach}] [expr {$eco_top - $eco_area_height}] \
+                            [expr {$spine_x1 + $eco_area_reach}] $eco_top]]
 create_blockage -max_density $eco_area_density -region $eco_box
+
+# north: the spine from the top of the channel, through the write gap and
+# beside rows 2 and 3, and the north band within north_band_reach of the
+# spine. Cells of the north in the gaps beside the spine drew wires
+# straight across the banks.
+set north_spine [snap_box [list $spine_x0 [microns [lindex [channel_boxes] end end]] $spine_x1 $north_bottom] 1]
+set north_band  [snap_box [list [expr {$spine_x0 - $north_band_reach}] $north_bottom \
+                                [expr {$spine_x1 + $north_band_reach}] $cy1]]
+set boxes(north) [concat [list $north_spine] [subtract_boxes [list $north_band] $pin_boxes]]
 
 foreach region [lsort [dict keys $labels]] {
     if {![info exists boxes($region)]} { fail "no boxes for region $region" }

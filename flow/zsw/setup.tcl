@@ -47,22 +47,49 @@ set threads       8
 # Floorplan (core coordinates in um, die origin at 0 0)
 # ----------------------------------------------------------------------
 
-# The core is fixed at RTL freeze: two banks and the spine wide, and as
-# tall as 48% utilization of the frozen cell area needs (757 rows). The
-# bank stack keeps its planned height, and the two bands share the rest.
-set outline_frozen      1
-set target_utilization  0.48
-set frozen_rows         757
+# The spine beside bank rows 0 and 1 is a routing channel with no rows and
+# no met4 straps, because every wire between the south and the north
+# passes it and needs all of its met2 and met4 tracks. It reaches
+# channel_foot_depth into the south band, where the wires from the foot
+# gather. The low-density area kept free for the header ECO stands at its
+# foot and eco_area_reach to either side of the spine, because the cells
+# that the foot crowded beside the channel's mouth left detailed routing
+# 5,300 violations there: max density in percent, height and reach.
+set channel_foot_depth  40.8
+set eco_area_density    40
+set eco_area_height     100.0
+set eco_area_reach      150.0
 
-# The south band holds only the channels and the west end, at
-# region_density of its rows. The spine has rows at every height. The foot
-# (packers, crossbar, claim arbiter, segment pool, timestamp) takes its
-# lower part and the north (segment manager, readout) its upper part and
-# the north band, split so that both fill their rows alike. Placed areas
-# from run 8.
+# Nets through the channel are over a millimetre long, and repair buffers
+# them half way. The band of rows across the channel at the read gap
+# between rows 0 and 1 holds those buffers, which otherwise stood in the
+# read gap beside the channel and jammed its mouth.
+set repeater_band_height 80.0
+
+# Set once the outline is frozen from the measured cell area, after which
+# the floorplan check holds utilization to its target.
+set outline_frozen      0
+set target_utilization  0.48
+
+# The core is two banks and the spine wide, in whole sites (0.46 um), and
+# the bank stack keeps its planned height. Each band is as tall as the
+# cells measured at placement in its regions need at region_density. The
+# south band holds the channels, the west end and the foot, less the
+# channel's reach into it, and the ECO area in it holds less. The north
+# band holds what the spine beside rows 2 and 3 and the write gap's share
+# of the spine leave of the north's cells, within north_band_reach of the
+# spine on either side, and is never less tall than north_band_min, which
+# the write buses of row 3 and the pins need. The core is then rounded up
+# to whole rows (2.72 um).
+#
+# At the target utilization the bands would total 188 um, and the south
+# band could not hold its cells at any density that routes. A region
+# density of 0.60, the highest that routed, gives 37.3%.
 set placed_cell_area    486971.0
-set placed_south_area   186500.0
-set region_density      0.63
+set placed_south_area   318100.0
+set placed_north_area   149400.0
+set region_density      0.60
+set north_band_min      50.0
 set north_band_reach    500.0
 set bank_width          683.1
 set bank_height         416.54
@@ -75,17 +102,17 @@ set bank_halo           4.0
 set die_margin_x        20.24
 set die_margin_y        10.88
 
-# The low-density area kept free for the header ECO stands at the bottom
-# of the foot, where the packers' header muxes are placed: max density in
-# percent, and height.
-set eco_area_density    40
-set eco_area_height     100.0
-
 set core_width        [expr {2 * $bank_width + $spine_width}]
-set core_height       [expr {$frozen_rows * $row_height}]
 set stack_height      [expr {4 * $bank_height + 2 * $read_gap_height + $write_gap_height}]
-set south_band_height [expr {ceil(($placed_south_area / $region_density / $core_width + $bank_halo) / $row_height) * $row_height}]
-set north_band_height [expr {$core_height - $stack_height - $south_band_height}]
+set spine_rows        [expr {$spine_width - 2 * $bank_halo}]
+set eco_withheld      [expr {$spine_width * $channel_foot_depth + \
+                               ($spine_width + 2 * $eco_area_reach) * $eco_area_height * (1.0 - $eco_area_density / 100.0)}]
+set south_band_height [expr {($placed_south_area / $region_density + $eco_withheld) / $core_width + $bank_halo}]
+set north_spine_area  [expr {$spine_rows * (2 * $bank_height + $read_gap_height + $write_gap_height)}]
+set north_band_width  [expr {$spine_width + 2 * $north_band_reach}]
+set north_band_height [expr {max($north_band_min, ($placed_north_area / $region_density - $north_spine_area) / $north_band_width + $bank_halo)}]
+set core_height       [expr {ceil(($south_band_height + $stack_height + $north_band_height) / $row_height) * $row_height}]
+set south_band_height [expr {$core_height - $stack_height - $north_band_height}]
 
 # bank rows: bottom edge in core y, orientation of the east and west column
 set row_pitch_read  [expr {$bank_height + $read_gap_height}]
@@ -133,6 +160,7 @@ set strap4_pitch    27.14
 set strap5_width    1.6
 set strap5_pitch    27.2
 set strap_keepout   6.0
+set mouth_depth     60.0
 
 # ----------------------------------------------------------------------
 # Placement, scan and reset tree
