@@ -27,15 +27,21 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 6    Fenced band, deeper write boxes          GDS, sign-off   +0.006    0.0       +0.129     60 edges    0      37.3%
 7    Frozen RTL, balanced tree                detailed route  +0.151    0.0       +0.135     109 edges   0      37.3%
 8    Run 7 finished, whole sign-off           GDS, sign-off   +0.113    0.0       +0.124     109 edges   0      37.3%
+9a   Foot in the spine, frozen outline        global route    -0.307    -0.522    n/a        10,976      n/a    47.5%
+9b   Histories in the spine                   placement       -0.324    -3.509    n/a        n/a         n/a    48.3%
+9c   Banks turned, landscape die              global route    -1.162    -13.19    n/a        51,657      n/a    48.5%
+9d   9a, claim box in the band                global route    -0.455    -3.331    n/a        15,985      n/a    47.7%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r03_routing.rst``, ``r04_depth_40.rst``, ``r05_detailed_route.rst``,
-``r06_first_signoff.rst``, ``r07_rtl_freeze.rst`` and
-``r08_signoff_frozen.rst``. Run 4's WNS and hold are after the clock
+``r06_first_signoff.rst``, ``r07_rtl_freeze.rst``,
+``r08_signoff_frozen.rst`` and ``r09_partitions_48.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
 detailed routing, and its placed WNS is -0.272 ns. The overflow of runs
 6 to 8 is gcell edges short after repair at global routing, which
-detailed routing then closed. Utilization is the placed figure.
+detailed routing then closed. Run 9's WNS and TNS are placed figures, and
+its overflow is gcell edges short at the end of global routing, which
+failed. Utilization is the placed figure.
