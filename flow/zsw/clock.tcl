@@ -18,8 +18,7 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # The tree builder gives macros a tree of their own, which clocked the
 # banks far ahead of their registers. The bank clock pins are taken off
-# before the tree and joined to it beside the leaf of their nearest
-# register after.
+# before the tree and joined to one of its leaves after.
 set bank_clock_pins {}
 foreach inst [bank_instances] {
     foreach pin {clk0 clk1} {
@@ -32,40 +31,115 @@ foreach inst [bank_instances] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -balance_levels {*}$clock_tree_options
 
-# Leaf nets of the tree: driven by a clock buffer with no clock gate
-# between it and the port.
-proc nearest_leaf {iterm source} {
-    lassign [$iterm getAvgXY] - px py
-    set best ""
-    foreach inst [[block] getInsts] {
-        if {![is_scan_flop $inst]} continue
-        set clock [iterm_of $inst CLK]
-        set net [$clock getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
-        if {[clock_source $clock 0] ne $source} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set leaf $net
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers that drive a bank port's inputs, or take its outputs, through
+# logic that holds no state.
+proc port_registers {bank port} {
+    set found {}
+    set seen {}
+    set work {}
+    foreach iterm [$bank getITerms] {
+        if {[regexp "^(addr|din|csb|web|wmask|dout)$port" [[$iterm getMTerm] getName]]} {
+            lappend work $iterm
         }
     }
-    if {$best eq ""} { fail "no clock leaf near [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    return $leaf
+    for {set index 0} {$index < [llength $work]} {incr index} {
+        set iterm [lindex $work $index]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isInputSignal]} {
+            set next [$net getFirstOutput]
+            set next [expr {$next eq "NULL" ? {} : [list $next]}]
+        } else {
+            set next [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+        }
+        foreach other $next {
+            set inst [$other getInst]
+            if {[dict exists $seen $inst] || [[$inst getMaster] isBlock]} continue
+            dict set seen $inst 1
+            if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+                dict set found $inst 1
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                if {[$iterm isInputSignal] ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+                    lappend work $pin
+                }
+            }
+        }
+    }
+    return [dict keys $found]
 }
 
-# Port 1's clock pin lies on the bank's outer side, up to 350 um from the
-# read gap, and that wire on a capture register's leaf slowed its edges to
-# 200 ps. Each bank pin therefore gets a copy of its leaf's buffer, beside
-# it and driven from the same net, so that it stays level with the leaf.
-# The copy joins the leaf's fence. Left outside, it was legalized out of
-# the fenced gaps, up to 1.2 mm away.
+proc clock_arrival {inst} {
+    set arrival [get_property [get_pins [string map {\\ ""} [$inst getName]]/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { return "" }
+    return $arrival
+}
+
+# Leaf nets that reach a clock port through buffers alone, with the
+# arrival at one of their registers and the place of their buffer. A leaf
+# behind a clock gate would also gate the bank, and the write registers'
+# gate opens only at the edge that loads them, one edge before the bank
+# writes.
+set leaves {}
+foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set clock [iterm_of $inst CLK]
+    set net [$clock getNet]
+    if {[dict exists $leaves $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    set source [clock_source $clock 0]
+    set arrival [clock_arrival $inst]
+    if {$source eq "" || $arrival eq ""} continue
+    dict set leaves $net [list $source $arrival {*}[[$driver getInst] getLocation]]
+}
+
+# A bank's clock pin must see the edge of the registers at its port, both
+# those that launch into it and those that capture from it. Of the
+# leaf_choices leaves nearest the pin, the one whose arrival lies nearest
+# the middle of those registers' span clocks it. Port 1's clock pin lies
+# on the bank's outer side, up to 350 um from the read gap, and that wire
+# on a capture register's leaf slowed its edges to 200 ps, so each bank
+# pin gets a copy of the leaf's buffer, driven from the same net. The copy
+# joins the leaf's fence. Left outside, it was legalized out of the fenced
+# gaps, up to 1.2 mm away.
 foreach {iterm root} $bank_clock_pins {
+    set bank [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
     set source [[lindex [$root getBTerms] 0] getName]
-    set leaf [nearest_leaf $iterm $source]
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    set name bank_clock_[bank_index [$iterm getInst]]_[[$iterm getMTerm] getName]
+    set arrivals {}
+    foreach register [port_registers $bank [string index $pin end]] {
+        set arrival [clock_arrival $register]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} { fail "no clocked register at [$bank getName]/$pin" }
+    set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    lassign [$iterm getAvgXY] - px py
+    set near {}
+    dict for {leaf facts} $leaves {
+        lassign $facts leaf_source arrival x y
+        if {$leaf_source ne $source} continue
+        lappend near [list [expr {abs($x - $px) + abs($y - $py)}] $leaf $arrival]
+    }
+    set best ""
+    foreach choice [lrange [lsort -integer -index 0 $near] 0 [expr {$leaf_choices - 1}]] {
+        lassign $choice - leaf arrival
+        if {$best eq "" || abs($arrival - $middle) < $best} {
+            set best [expr {abs($arrival - $middle)}]
+            set chosen $leaf
+            set chosen_arrival $arrival
+        }
+    }
+    if {$best eq ""} { fail "no clock leaf near [$bank getName]/$pin" }
+    set leaf_buffer [[$chosen getFirstOutput] getInst]
+    set name bank_clock_[bank_index $bank]_$pin
     set buffer [new_cell [[$leaf_buffer getMaster] getName] $name [$leaf_buffer getLocation]]
     if {[$leaf_buffer getGroup] ne "NULL"} {
         [$leaf_buffer getGroup] addInst $buffer
@@ -75,17 +149,14 @@ foreach {iterm root} $bank_clock_pins {
     [iterm_of $buffer A] connect [[iterm_of $leaf_buffer A] getNet]
     [iterm_of $buffer X] connect $net
     $iterm connect $net
-    puts "bank clock  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf_buffer getName]"
+    puts [format "bank clock  %s/%s on the leaf of %s at %.3f ns: %d registers from %.3f to %.3f ns" \
+        [$bank getName] $pin [$leaf_buffer getName] $chosen_arrival [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # ----------------------------------------------------------------------
 # Timing repair at the slow and fast corners
 # ----------------------------------------------------------------------
-
-# Port budgets follow the tree, so the constraints are read again.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -136,6 +136,26 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
 swap_scan_flops
 
 # ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# Each load gets a tie cell of its own, which the placer then puts beside
+# it. One tie cell drove the 81 zero bits of the packers' start times
+# across the south band, and its routed net broke the slew limit.
+set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+foreach port {LO HI} {
+    repair_tie_fanout -separation 1 $tie_library/$tie_cell/$port
+}
+
+# The new tie cells stand on their loads' pins, which for the banks lie in
+# the halo where there are no rows, so they wait for the placer.
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_cell} {
+        $inst setPlacementStatus NONE
+    }
+}
+
+# ----------------------------------------------------------------------
 # Placement regions
 # ----------------------------------------------------------------------
 

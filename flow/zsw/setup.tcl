@@ -195,6 +195,9 @@ set hold_margin         0.15
 # tool has are added with that tool's own files.
 set clock_tree_options  {}
 
+# leaves near a bank clock pin among which the best-timed one clocks it
+set leaf_choices        12
+
 # ----------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------
