@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/3_place/scan_chains.txt
 SCAN_BENCH   := tests/scan/zsw_scan_tb.sv
 
-.PHONY: scan-sim targets clock-check placement-check placement-check-bad
+.PHONY: scan-sim targets targets-bad clock-check placement-check placement-check-bad
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -41,6 +41,18 @@ targets:
 	@mkdir -p $(CHECK_DIR)
 	@set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) $(OPENROAD) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/targets.log \
 	    $(CURDIR)/checks/targets.tcl 2>&1 | grep -E '^(PASS|FAIL|NOTE|[0-9]+ failed)|ERROR|Error'
+
+# The second target shows the tree targets failing on a copy with forty
+# registers moved onto the net of the tree's root buffer.
+targets-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@CHECK_DB=$(CHECK_DB) BAD_DEF=$(CHECK_DIR)/bad/zsw.def $(PNR) -no_init -no_splash -exit -log $(CHECK_DIR)/bad/root_sinks.log \
+	    $(CURDIR)/tests/cases/root_sinks.tcl > /dev/null
+	@if $(MAKE) --no-print-directory targets CHECK_DEF=$(CHECK_DIR)/bad/zsw.def CHECK_DIR=$(CHECK_DIR)/bad > $(CHECK_DIR)/bad/targets.txt; then \
+	    echo "targets-bad: the early registers were not found" >&2; exit 1; \
+	elif grep -q '^FAIL  clk skew' $(CHECK_DIR)/bad/targets.txt; then \
+	    grep -E '^FAIL  clk (skew|tree)' $(CHECK_DIR)/bad/targets.txt; echo "targets-bad: failed as it must"; \
+	else echo "targets-bad: failed, but not on the clk skew" >&2; exit 1; fi
 
 # ----------------------------------------------------------------------
 # Placement legality

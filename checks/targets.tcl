@@ -36,10 +36,10 @@ set strap_layers        {met4 met5}
 set rail_layers         {met1}
 set timing_corner       slow
 
-# The banks' clock pins must be balanced with the registers at their
-# ports, but no figure is given for it, so they are held to the clock
-# tree's own skew goal.
+# clock tree targets of the specification, at the slow corner
 set bank_balance_ns     0.15
+set tree_skew_ns        0.75
+set tree_insertion_ns   5.0
 
 # ----------------------------------------------------------------------
 # Design
@@ -297,8 +297,11 @@ foreach clock {clk hclk} {
     set low  [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "NOTE  %-4s %5d registers: insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-        $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+    puts [format "NOTE  %-4s %5d registers: insertion delay %.3f to %.3f ns" $clock [llength $arrivals] $low $high]
+    verdict [expr {$high - $low <= $tree_skew_ns}] \
+        [format "%s skew %.3f ns, bound %.2f ns" $clock [expr {$high - $low}] $tree_skew_ns]
+    verdict [expr {$mean <= $tree_insertion_ns}] \
+        [format "%s insertion delay %.3f ns (mean), bound %.2f ns" $clock $mean $tree_insertion_ns]
 }
 
 # banks against the registers at their own ports

@@ -474,6 +474,35 @@ The registers on port paths are kept near the mean clock arrival, within
 sign-off's port-register skew bound. The hclk tree serves the south-west
 corner, where the AHB-Lite slave stands.
 
+The tree's targets are given in the next table, at the slow corner with
+extracted wires. Insertion delay is the mean clock arrival at the
+registers, and skew is the spread of the arrivals over them.
+
+=======================================  ========  ==========================================
+Target                                   Bound     Measured by
+=======================================  ========  ==========================================
+Skew at the clk and hclk registers       0.75 ns   ``make targets``
+Insertion delay of clk and hclk          5.0 ns    ``make targets``
+Bank clock pin against its port's        0.15 ns   ``make targets``
+registers
+=======================================  ========  ==========================================
+
+Of the 11.111 ns cycle, 0.33 ns is setup uncertainty, and the plan gives
+the tree a further 1.25 ns. Skew takes 0.75 ns of it. The other 0.5 ns
+is the cost of the 5% early and late derate on the branches below the
+point that a launch and a capture share, which comes to about 10% of the
+insertion delay for registers on distant branches, so the insertion
+delay is held to 5.0 ns. The remaining 9.5 ns is the budget of the
+longest register-to-register path, the write path of section 8.2.
+
+The bank bound keeps the read half cycle whole. A bank's clock pin sees
+its port's address registers and capture registers, which stand in
+different places. The pin takes the leaf, among the twelve nearest it,
+whose arrival lies nearest the middle of those registers' arrivals, so
+the bound can be met only where the registers themselves lie within
+0.3 ns of each other. Leaves behind a clock gate are never used, because
+the write registers' gate opens one edge before the bank writes.
+
 Clock gates are ``zsw_clock_gate`` instances of the kit's
 ``sky130_fd_sc_hd__sdlclkp`` cells, with ``scan_en`` on the test enable.
 The history's gates of section 2.1 are the largest group.
@@ -554,8 +583,9 @@ The longest write path runs from the foot of the spine to a write
 register in the north band. It climbs 1.83 mm of spine and then runs up
 to 0.3 mm across to the port 0 data pins, which lie 80 to 296 um from
 the spine face, so it is up to 2.2 mm long. One cycle leaves 10.78 ns
-after uncertainty for the registers, the header mux, the crossbar select
-and the buffered wire.
+after uncertainty, of which the clock tree takes 1.25 ns (section 7.2),
+for the registers, the header mux, the crossbar select and the buffered
+wire.
 
 The trigger match fans one time out to 64 comparators. Each registered
 copy of the bounds drives the 8 comparators of one bank, and each
