@@ -353,6 +353,19 @@ is 738,092 um2, so the south band's height is
 die's aspect stays within 1.2 to 1.6 for ``A`` between about 403,000
 and 907,000 um2, where the south band would be 64 um and 720 um tall.
 
+At RTL freeze ``A`` was 486,857 um2, which gives a core of 1,599.42 x
+2,059.04 um and a die of 1,639.90 x 2,080.80 um. The partition of this
+section does not fit it. The south band then has about 182 um, while its
+channels, west end and foot take 314,000 um2 of cells and have routed at
+no more than 60 to 63% of their rows. Four other partitions on that
+outline failed at placement or global routing (run 9), because every
+unit of the south band has hundreds of nets to its neighbours, and the
+only way past the banks is the spine's 226 um. The delivered layout
+therefore keeps the outline of run 8, a core of 1,599.42 x 2,238.56 um,
+at 37.3% placed and 41.8% routed utilization. This misses the target,
+and reaching it needs narrower interfaces between the channel units and
+the foot in the RTL.
+
 5.4 Wire demand
 ---------------
 
