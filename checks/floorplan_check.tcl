@@ -71,7 +71,7 @@ if {$outline_frozen} {
     verdict [expr {abs($utilization - $target) <= $utilization_slack}] \
         [format "utilization %.2f%%, target %.1f%%" $utilization $target]
 } else {
-    puts [format "NOTE  utilization %.2f%% (cells %.0f um2), target %.1f%% once the outline is frozen" \
+    puts [format "NOTE  utilization %.2f%% (cells %.0f um2), target %.1f%% on the frozen outline, which this layout does not use" \
         $utilization $cells $target]
 }
 

@@ -66,8 +66,10 @@ set eco_area_reach      150.0
 # read gap beside the channel and jammed its mouth.
 set repeater_band_height 80.0
 
-# Set once the outline is frozen from the measured cell area, after which
-# the floorplan check holds utilization to its target.
+# Set for a layout on the outline frozen at RTL freeze, where the
+# floorplan check holds utilization to its target. The delivered layout
+# keeps run 8's outline, because no partition routed on the frozen one
+# (run 9), and the miss stands in signoff/pending.
 set outline_frozen      0
 set target_utilization  0.48
 
