@@ -64,6 +64,7 @@
       "+test=windows +seed=4",
       "+test=banks +seed=5",
       "+test=acks +seed=6",
+      "+test=drains +seed=11",
       "+test=stalls +seed=7",
       "+test=gaps +seed=8",
       "+test=trigger +seed=9",

@@ -915,6 +915,7 @@ module zsw_tb;
       "windows":   run_windows();
       "banks":     run_banks();
       "acks":      run_acks();
+      "drains":    run_drains();
       "stalls":    run_stalls();
       "gaps":      run_gaps();
       "trigger":   run_trigger();

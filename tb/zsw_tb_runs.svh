@@ -912,6 +912,47 @@
   endtask
 
   // ====================================================================
+  // Drains: an acknowledge inside the drain of every segment number
+  // ====================================================================
+
+  // The pool is swept once with acknowledges held, and every segment gets
+  // a second acknowledge at the edge after its first word. That one must
+  // find it draining, so BAD_ACKS and STATUS are read while every segment
+  // is still delivered and held. A segment freed by it would otherwise
+  // turn its proper acknowledge bad and leave BAD_ACKS unchanged.
+  task automatic run_drains();
+    bit numbers[int];
+    start_up();
+    for (int ch = 0; ch < CHANNELS; ch++) channel_setup(ch, 100, 300);
+    write_register(REG_WINDOW, 32'h0);
+    write_register(REG_AGE, 32'h7000);
+    write_register(REG_CONTROL, 32'hFF);
+    settle();
+
+    // 23 words a segment, so the early acknowledge leads the last by 21
+    early_ack_percent = 100;
+    pool_sweep(28, 6, 40, 0, 70, 1);
+    early_ack_percent = 0;
+    foreach (held_back[i]) numbers[held_back[i].number] = 1;
+    if (numbers.size() != 64 || held_back.size() != 64)
+      fail($sformatf("%0d segments with %0d numbers acknowledged while they drained, 64 expected",
+                     held_back.size(), numbers.size()));
+    expect_register(REG_BAD_ACKS, 32'(bad_acks_expected));
+    expect_register(REG_STATUS, 32'h0000_0000);
+
+    // proper acknowledges, one per cycle
+    foreach (held_back[i]) begin
+      planned_ack[cycle + 5 + i] = held_back[i].number;
+      held_back[i].ack_edge      = cycle + 5 + i;
+    end
+    held_back.delete();
+    wait_cycles(100);
+    expect_register(REG_STATUS, 32'h0000_0040);
+    ack_hold = 0;
+    audit(1);
+  endtask
+
+  // ====================================================================
   // Readout stalls
   // ====================================================================
 
