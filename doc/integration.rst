@@ -17,42 +17,30 @@ function and its behaviour at the ports are specified in *ZSW segment
 writer: specification* and *ZSW segment writer: interface*.
 
 The block is one flat level, ``zsw``, with eight SRAM banks inside. The
-outline is fixed at RTL freeze. The planned die is 1,640 x 2,054 um,
-and the LEF view gives the final figure. The block routes signals on
-met1 to met5, which is every metal layer of the kit, so no chip wire
-may cross it.
+die is 1,639.90 x 2,260.32 um, as the abstract view of the hand-off
+build gives it (section 8). The block routes signals on met1 to met5,
+which is every metal layer of the kit, so no chip wire may cross it.
+
+Two revisions are delivered, ``zsw`` and ``zsw_eco``, with the same
+outline, pins and supplies (section 9). Everything in sections 2 to 7
+holds for both.
 
 2 Pins
 ======
 
-Signal pins are on the south, north and west edges, in the order given
-in the next table. The sample pins sit above the input registers that
-take them, so the ADC back-ends must keep each channel's bits in its
-share of the edge.
+Signal pins are on the south and north edges on met2 and on the west
+edge on met3. The east edge has none. The sample pins of each channel
+sit above the input registers that take them, so the ADC back-ends must
+bring each channel's bits to the place that the first table gives. Bits
+rise from west to east and from south to north.
 
-=====  ============================================================  =====  =======
-Edge   Pins, in order                                                Layer  Pitch
-=====  ============================================================  =====  =======
-South  smp_data of channel 0 at the west to channel 7 at the east,   met2   2.76 um
-       each channel's 24 bits centred over its 200 um share of the
-       core, bits rising from west to east. smp_valid at the middle
-       of the core.
+.. include:: integration_pins.inc
 
-North  From west to east, centred over the spine: trg_valid,         met2   2.76 um
-       trg_time, then 20 um on rd_valid, rd_last, rd_ready,
-       rd_segment, rd_data, then 20 um on ack_valid, ack_segment.
-       Bits rise from west to east.
-
-West   From south to north, starting 4 um above the core's lower     met3   1.36 um
-       edge: clk, rst_n, then 4 um on hclk, hresetn, hsel, htrans,
-       hwrite, hsize, hready, haddr, hwdata, hreadyout, hresp,
-       hrdata, then 4 um on scan_en, test_mode, scan_in, scan_out.
-       Bits rise from south to north.
-
-East   No signal pins.
-=====  ============================================================  =====  =======
-
-The supply pins are described in section 7.
+The supply pins are the met5 straps that cross the whole core from
+west to east, together with the two sides of the met5 ring. The chip
+joins its grid to them at their west and east ends, 10.54 um inside the
+die edge. The banks' ``vccd1`` and ``vssd1`` are joined to VPWR and
+VGND inside the block.
 
 3 Clocks
 ========
@@ -70,8 +58,19 @@ hclk   50 MHz (20 ns)      40 ns       0.6 / 0.05 ns             AHB-Lite
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The Liberty views carry the block's
-clock insertion delay, so the chip balances its own registers against
-that arrival when it builds its trees.
+clock insertion delay as its clock tree path, so the chip balances its
+own registers against that arrival when it builds its trees. The
+insertion of a rising edge at the registers is given in the next table,
+from the Liberty views of the hand-off build at a transition of 0.1 ns
+at the clock pin.
+
+=============  =================  =================
+Corner         clk                hclk
+=============  =================  =================
+ss_100C_1v60   3.552 to 4.151 ns  0.653 to 0.670 ns
+tt_025C_1v80   1.940 to 2.280 ns  0.381 to 0.388 ns
+ff_n40C_1v95   1.251 to 1.490 ns  0.262 to 0.267 ns
+=============  =================  =================
 
 4 Resets
 ========
@@ -109,28 +108,33 @@ registers. Every minimum delay is 0 ns. The chip's paths to and from the
 block must fit in the same budgets, so that the two sides add up to one
 period less the uncertainty.
 
-===========================================  ============  ==================  ==================
-Ports                                        Clock         Input delay         Output delay
-===========================================  ============  ==================  ==================
+===========================================  ============  =====================  =====================
+Ports                                        Clock         Input delay            Output delay
+===========================================  ============  =====================  =====================
 smp_valid, smp_data                          clk           4.4 ns
 trg_valid, trg_time                          clk           5.5 ns
 rst_n                                        clk           5.5 ns
 rd_ready, ack_valid, ack_segment             clk           5.0 ns
-rd_valid, rd_data, rd_segment, rd_last       clk                               5.0 ns
+rd_valid, rd_data, rd_segment, rd_last       clk                                  5.0 ns
 hsel, haddr, htrans, hwrite, hsize, hwdata,  hclk          10 ns
 hready, hresetn
-hreadyout, hresp, hrdata                     hclk                              10 ns
-scan_in[6:0], scan_out[6:0]                  clk           8 ns in scan_shift  8 ns in scan_shift
-scan_in[7], scan_out[7]                      hclk          8 ns in scan_shift  8 ns in scan_shift
-scan_en, test_mode                           clk and hclk  8 ns in scan_shift
-===========================================  ============  ==================  ==================
+hreadyout, hresp, hrdata                     hclk                                 10 ns
+scan_in[6:0], scan_out[6:0]                  clk           20% of the period      20% of the period
+scan_in[7], scan_out[7]                      hclk          20% of the period      20% of the period
+scan_en, test_mode                           clk and hclk  20% of the period
+===========================================  ============  =====================  =====================
 
-Every input, clocks included, is timed with a
-``sky130_fd_sc_hd__buf_4`` driving it, and every output with a load of
-10 fF. A weaker driver or a larger load at chip level must be timed
-again there. The scan ports, ``scan_en`` and ``test_mode`` are used only
-in mode ``scan_shift``, and take a fifth of the period outside the block
-there.
+The budgets hold in both modes. A fifth of the period is 2.22 ns (clk)
+and 4 ns (hclk) in mode ``func`` and 8 ns for both clocks in mode
+``scan_shift``, where the scan ports are used.
+
+The budgets assume the driver and load that sign-off times every port
+with, in both modes. Every input, clocks included, is driven by a
+``sky130_fd_sc_hd__buf_4``, and every output is loaded with 10 fF. A
+weaker driver or a larger load at chip level must be timed again there.
+The hand-off constraints hold the same drivers, loads and budgets as
+numbers, each budget counted from the clock pin of the register that
+lies nearest the mean clock arrival at every corner.
 
 6 Scan
 ======
@@ -163,56 +167,195 @@ The chain lengths are in the final netlist.
 7 Power
 =======
 
-The block has one supply net and one ground net, VPWR and VGND. The
-banks' ``vccd1`` and ``vssd1`` are joined to them inside the block. The
-supply pins are the met5 straps at the core edge, and the chip connects
-its grid to them there.
+The block has one supply net and one ground net, VPWR and VGND, whose
+pins are given in section 2. Its own static IR drop, from the ends of
+its met5 straps to its cells, is held to 3% of the supply on each rail
+(54 mV at 1.80 V) at the workload's power, with each bank counted at
+8 mW. Run 8 measured 0.349% (6.29 mV) on a layout with the same
+finishing slack as the hand-off build. The workload drew 186.0 mW at
+tt_025C_1v80 in run 8, of which the banks took 103.9 mW, about 103 mA
+from the 1.80 V supply.
 
-The block's static IR drop stays within 3% of the supply on each rail
-(54 mV at 1.80 V), with each bank counted at 8 mW, or 64 mW for the
-eight. This drop is measured from the block's own pins. The drop on the
-chip's grid down to those pins adds to it, so the chip's IR budget must
-be shared out so that both drops together stay within the chip's limit.
+The drop on the chip's grid down to the strap ends adds to the block's
+own. The chip's IR budget must therefore leave the block its 3%, so
+that both drops together stay within the chip's limit.
 
 8 Hand-off views
 ================
 
-``make handoff`` builds the hand-off views of both revisions from a
-clean checkout, under ``build/handoff/zsw`` and
-``build/handoff/zsw_eco``. The views are given in the next table.
+8.1 Views and how they are built
+--------------------------------
 
-===========  ================================  ===========================================
-View         File                              Content
-===========  ================================  ===========================================
-Layout       zsw.gds                           Merged GDS with the banks and fill
+``make handoff`` builds the views of both revisions, each from the
+finish database of its own layout. The base ``zsw`` is taken from
+``build/layout/6_finish`` and written to ``build/handoff/zsw``. The
+revision ``zsw_eco`` is taken from ``build/eco/layout/6_finish``, which
+the ECO stages write under the same file names, and written to
+``build/handoff/zsw_eco``. Until that database exists, ``make handoff``
+builds the base views and then fails. ``make handoff-zsw`` builds the
+base alone. The views are given in the next table.
 
-Abstract     zsw.lef                           Outline, pins, obstructions and supply pins
+===========  ================================  ==================================================================
+View         File                              How it is built
+===========  ================================  ==================================================================
+Layout       zsw.gds                           The final DEF merged with the kit's cell and bank layouts, the
+                                               same GDS that sign-off reads
 
-Timing       zsw_ss_100C_1v60.lib,             One Liberty view per corner, in
-             zsw_tt_025C_1v80.lib,             mode func
-             zsw_ff_n40C_1v95.lib
+Abstract     zsw.lef                           Abstract of the routed database: outline, signal and supply pins,
+                                               and every layer in use blocked over the die
 
-Netlist      zsw.v                             Final netlist, scan included
+Netlist      zsw.v                             Written from the routed database without fill, decap and tap
+                                               cells. Scan, clock tree, repair buffers and antenna diodes stay
 
-Parasitics   zsw_ss_100C_1v60.spef,            Extracted at each corner's RC
-             zsw_tt_025C_1v80.spef,
-             zsw_ff_n40C_1v95.spef
+Parasitics   zsw_ss_100C_1v60.spef,            Extracted from the routed database with the kit's rules for each
+             zsw_tt_025C_1v80.spef,            corner: maximum RC at ss_100C_1v60, nominal at tt_025C_1v80 and
+             zsw_ff_n40C_1v95.spef             minimum RC at ff_n40C_1v95
 
-Constraints  zsw_func.sdc, zsw_scan_shift.sdc  Constraints of each mode
-===========  ================================  ===========================================
+Timing       zsw_ss_100C_1v60.lib,             One Liberty cell ``zsw`` per corner, written in mode ``func`` in
+             zsw_tt_025C_1v80.lib,             a session that loads only that corner and its own parasitics.
+             zsw_ff_n40C_1v95.lib              The library of revision R at corner C is named ``R_C``
 
-Each Liberty view is written with one corner loaded and without the
-port driving cell, so the chip's own drivers time the inputs. The banks
-have a typical timing view only, so every figure that rests on it, in
-the timing views and the power figures, is an estimate.
+Constraints  zsw_func.sdc, zsw_scan_shift.sdc  The constraints of each mode, read on the routed database with
+                                               the three corners' parasitics and written back as plain SDC
 
-9 ECO revision
-==============
+Manifest     manifest.txt                      Commit, source database and its hash, and each view's size, hash
+                                               and source
+===========  ================================  ==================================================================
 
-The revision ``zsw_eco`` sets the two reserved flags of header word 1
-when a window fills a segment and continues in a new one (*ZSW segment
-writer: specification*, section 10). It is an ECO on the base's routed
-database, so its outline, pins, supply pins, grid and clock tree are
-those of the base, and its LEF view is the same. Its timing views,
-netlist, parasitics and GDS differ. Both revisions are delivered, and
-the chip takes one of them without any other change.
+Each Liberty view is written from constraints without the port driving
+cell, so the chip's own drivers time the inputs. With several corners
+loaded, a view takes the slow corner's clock to output, so each corner
+has a session of its own. The Liberty views are of mode ``func`` only,
+so the chip times mode ``scan_shift`` from the netlist, the parasitics
+and ``zsw_scan_shift.sdc``. The Liberty views leave out the exceptions
+between clk and hclk, which bound only the crossings inside the block.
+
+The hand-off constraints carry no comments beyond a header that names
+the block's own constraints, where the reason for each case analysis
+and exception is given.
+
+8.2 Read-back check
+-------------------
+
+Every view is read back in OpenROAD before the manifest is written, in
+one session a mode. The abstract is read with the kit's LEF, and the
+three Liberty views with the kit's cells and the banks. The netlist is
+then linked and each corner's parasitics are read against it, and the
+mode's constraints are read and timed. A check fails, and the manifest
+is not written, when any of the following holds:
+
+- a view is missing or empty,
+- the abstract has no block ``zsw`` with VPWR and VGND,
+- a Liberty view does not load, or its pins differ from the abstract's
+  signal pins, or it lacks clock-to-output, setup or hold arcs,
+- the netlist's ports differ from the abstract's signal pins, or it
+  still holds fill, decap or tap cells,
+- a corner's parasitics do not load, hold fewer nets than another
+  corner's, or leave a net with a load without parasitics, or
+- a mode's constraints do not load or leave no slack to report.
+
+``make handoff-check-bad`` runs the check on a copy of the base views
+whose abstract has lost the pin ``rd_last``, and passes only if the
+check fails there.
+
+8.3 Results of the hand-off build
+---------------------------------
+
+The hand-off build was run on the base layout rebuilt from the frozen
+RTL at commit ``baa2245``, whose finish reports the same slack as run 8
+(setup +0.041 ns, hold +0.124 ns). All figures of this section come from
+that build. The sizes of the views are given in the next table.
+
+===========  ================================  ===================================
+View         File                              Size
+===========  ================================  ===================================
+Layout       zsw.gds                           95.6 MB
+Abstract     zsw.lef                           172 kB, 366 signal pins
+Netlist      zsw.v                             6.9 MB, 38,816 instances, 8 banks
+Parasitics   zsw_ss_100C_1v60.spef             109.0 MB
+             zsw_tt_025C_1v80.spef             105.0 MB
+             zsw_ff_n40C_1v95.spef             100.1 MB
+Timing       zsw_ss_100C_1v60.lib              0.92 MB
+             zsw_tt_025C_1v80.lib              1.09 MB
+             zsw_ff_n40C_1v95.lib              1.09 MB
+Constraints  zsw_func.sdc, zsw_scan_shift.sdc  184 kB each
+===========  ================================  ===================================
+
+The worst arcs of the Liberty views over the functional pins are given
+in the next table, at a transition of 0.1 ns on clock and data pins and
+a load of 10 fF. The scan ports and ``scan_en`` and ``test_mode`` are
+left out. The clock-to-output times count from the clock pin, so they
+hold the insertion delay of section 3.
+
+=============  ============================  ============================  ===========================  =============================
+Corner         Clock to output, latest       Clock to output, earliest     Setup, largest               Hold, largest
+=============  ============================  ============================  ===========================  =============================
+ss_100C_1v60   7.128 ns (rd_data[13], clk)   1.641 ns (hrdata[17], hclk)   3.809 ns (haddr[8], hclk)    2.906 ns (smp_data[27], clk)
+tt_025C_1v80   3.799 ns (rd_data[13], clk)   0.879 ns (hrdata[17], hclk)   1.840 ns (haddr[8], hclk)    1.614 ns (smp_data[27], clk)
+ff_n40C_1v95   2.418 ns (rd_data[13], clk)   0.581 ns (hrdata[17], hclk)   1.019 ns (haddr[8], hclk)    1.039 ns (smp_data[27], clk)
+=============  ============================  ============================  ===========================  =============================
+
+The worst slack of the hand-off set alone (netlist, each corner's
+parasitics and the written constraints, timed in OpenROAD) is given in
+the next table. Sign-off extracts its own parasitics, and for the
+layout of run 8 it read setup +0.113 ns at ss_100C_1v60, so the
+hand-off set is about 0.1 ns more pessimistic at the slow corner.
+Sign-off has not been run on the rebuilt layout.
+
+=============  ==============  =============  ===================  ==================
+Corner         Setup, func     Hold, func     Setup, scan_shift    Hold, scan_shift
+=============  ==============  =============  ===================  ==================
+ss_100C_1v60   +0.005 ns       +0.516 ns      +18.452 ns           +0.516 ns
+tt_025C_1v80   +2.939 ns       +0.247 ns      +18.838 ns           +0.247 ns
+ff_n40C_1v95   +4.046 ns       +0.134 ns      +18.948 ns           +0.134 ns
+=============  ==============  =============  ===================  ==================
+
+Of the drivers in the netlist, 303 have no parasitics, and none of them
+drives a load. They are the banks' unused read data of the write ports,
+the unused outputs of tie cells and a few antenna buffers whose outputs
+are open.
+
+9 Revisions
+===========
+
+The revision ``zsw_eco`` differs from ``zsw`` only in the two reserved
+flags of header word 1 of each segment (*ZSW segment writer:
+interface*, section 12). They are given in the next table.
+
+======  ====  =============  ================================================================  ================
+Word    Bit   Name           Set in ``zsw_eco`` in a segment that                              In ``zsw``
+======  ====  =============  ================================================================  ================
+1       31    CONTINUED      filled (82 pairs) while its window went on past its last pair     always 0
+1       30    CONTINUATION   is a continuation, opened by the pair after a fill                always 0
+======  ====  =============  ================================================================  ================
+
+Bits 29:27 of that word stay 0 in both. A reader that ignores bits 31
+and 30 can take either revision.
+
+``zsw_eco`` is an ECO on the base's routed database, so its outline,
+pins, supply pins, grid and clock tree are those of the base. Its
+netlist, parasitics, timing views and GDS differ. Both revisions are
+delivered as folders with the same file names and the same cell name
+``zsw``, so the chip takes one of them without any other change. Only
+the Liberty library names differ, ``zsw_C`` against ``zsw_eco_C`` at
+corner C.
+
+10 Estimates
+============
+
+The kit gives the banks a typical timing view only (1.8 V, 25 C), and
+sign-off derates them by 10% at every corner. The following figures
+rest on that view and are estimates:
+
+- the timing of the paths into and out of the banks at ss_100C_1v60
+  and ff_n40C_1v95, which is part of every slack figure of sections 8.3
+  and of run 8,
+- the clock insertion delay of section 3 and the clock-to-output
+  times of section 8.3 at ss_100C_1v60 and ff_n40C_1v95, to the extent
+  that the banks' clock pins load the clock tree,
+- the power of section 7 (banks 103.9 mW of 186.0 mW), and
+- the IR drop of section 7, where each bank is counted at 8 mW.
+
+Every output comes from a register, and every input reaches a register
+before any bank (interface, section 2, and specification, section 8.1),
+so no arc of the Liberty views passes a bank.

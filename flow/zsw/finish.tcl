@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# finish.tcl  Hand-off netlist, parasitics, SDC and LEF of ZSW
+# finish.tcl  Final database and extracted slack of ZSW
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -31,11 +31,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_utilization
-
-# ----------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------
-
-write_verilog -remove_cells [concat $fill_cells $decap_cells [list $tap_cell]] $out/$design.v
-write_sdc $out/$design.sdc
-write_abstract_lef -bloat_occupied_layers $out/$design.lef

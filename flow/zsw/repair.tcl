@@ -21,8 +21,8 @@ file mkdir $out
 # ----------------------------------------------------------------------
 
 proc read_extracted {} {
-    foreach {corner rules} $::extraction_rules {
-        extract_parasitics -ext_model_file $rules
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [dict get $::extraction_rules $corner]
         write_spef $::out/$::design.$corner.spef
         read_spef -corner $corner $::out/$::design.$corner.spef
     }

@@ -228,12 +228,13 @@ set decap_cells         {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky13
 # Repair after routing
 # ----------------------------------------------------------------------
 
-# Extraction rules of the sign-off corners: maximum RC at the slow corner
-# and minimum RC at the fast one.
+# Extraction rules of the sign-off corners: maximum RC at the slow corner,
+# nominal at the typical one and minimum RC at the fast one.
 set rcx_dir             $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set extraction_rules [list \
-    slow  $rcx_dir/rules.openrcx.sky130A.max.calibre \
-    fast  $rcx_dir/rules.openrcx.sky130A.min.calibre \
+    slow     $rcx_dir/rules.openrcx.sky130A.max.calibre \
+    typical  $rcx_dir/rules.openrcx.sky130A.nom.calibre \
+    fast     $rcx_dir/rules.openrcx.sky130A.min.calibre \
 ]
 
 # Slew and load are repaired with 10% in hand, because the new nets are

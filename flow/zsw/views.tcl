@@ -1,10 +1,14 @@
 # ----------------------------------------------------------------------
-# views.tcl  Liberty view of ZSW for one corner
+# views.tcl  Parasitics and Liberty of ZSW at one corner
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count $threads
+set revision    $::env(HANDOFF_REVISION)
 set corner_name $::env(VIEW_CORNER)
+set out         $::env(HANDOFF_OUT)
+set work        $out/work
+file mkdir $work
+
 set corner ""
 foreach {role lib} $corner_libs {
     if {[string match "*__$corner_name.lib" $lib]} { set corner $role }
@@ -12,27 +16,47 @@ foreach {role lib} $corner_libs {
 if {$corner eq ""} { fail "no Liberty for corner $corner_name" }
 
 # A view with several corners loaded takes the slow corner's clock to
-# output, so each corner is written in a run of its own. The SDC's
-# driving cells name the slow library and would count into every arc,
-# so a copy without them is read.
+# output, so each corner is written in a session of its own.
 read_physical_views
 read_timing_views $corner
-read_db [stage_file 6_finish odb]
+read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
-set sdc_copies {}
-foreach sdc $sdc_files {
-    set text [read [set channel [open $sdc]]]
-    close $channel
-    set copy $layout_dir/6_finish/[file rootname [file tail $sdc]]_view.sdc
-    set channel [open $copy w]
-    puts $channel [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
-    close $channel
-    lappend sdc_copies $copy
-}
-set sdc_files $sdc_copies
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+set spef $out/${design}_$corner_name.spef
+extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+write_spef $spef
+
+# ----------------------------------------------------------------------
+# Functional constraints without port drivers
+# ----------------------------------------------------------------------
+
+# The driving cell names the slow library and would count into every
+# input arc, so the view is written from a copy of the constraints
+# without it, and the chip's own drivers time the inputs.
+set channel [open $::env(ZSW_SDC)]
+set text [read $channel]
+close $channel
+set sdc_copy $work/zsw_func_${corner_name}.sdc
+set channel [open $sdc_copy w]
+puts $channel "set zsw_mode func"
+puts $channel [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
+close $channel
+set sdc_files [list $sdc_copy]
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef [stage_file 6_finish spef]
 
-write_timing_model -library_name ${design}_$corner_name -cell_name $design \
-    $layout_dir/6_finish/${design}_$corner_name.lib
+# The load of set_load counts only once the parasitics are read after it.
+read_spef $spef
+
+# ----------------------------------------------------------------------
+# Liberty view
+# ----------------------------------------------------------------------
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -library_name ${revision}_$corner_name -cell_name $design \
+    $out/${design}_$corner_name.lib
