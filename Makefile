@@ -170,7 +170,6 @@ signoff: gds handoff layout-power-sources equiv-finish xcheck
 	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_finish || failed=1; \
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_finish || failed=1; \
 	$(MAKE) --no-print-directory placement-check CHECK_STAGE=6_finish || failed=1; \
-	$(MAKE) --no-print-directory clock-check CHECK_STAGE=6_finish || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------

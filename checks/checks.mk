@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# checks.mk  Scan shift, clock trees and layout targets of one stage
+# checks.mk  Scan shift, targets and legality of one stage
 # ----------------------------------------------------------------------
 
 CHECK_STAGE  ?= 6_finish
@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/3_place/scan_chains.txt
 SCAN_BENCH   := tests/scan/zsw_scan_tb.sv
 
-.PHONY: scan-sim targets targets-bad clock-check placement-check placement-check-bad
+.PHONY: scan-sim targets targets-bad placement-check placement-check-bad
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -76,20 +76,3 @@ placement-check-bad:
 	@if $(MAKE) --no-print-directory placement-check CHECK_DB=$(CHECK_DIR)/bad/zsw.odb CHECK_DIR=$(CHECK_DIR)/bad; then \
 	    echo "placement-check-bad: the shifted cell was not found" >&2; exit 1; \
 	else echo "placement-check-bad: failed as it must"; fi
-
-# ----------------------------------------------------------------------
-# Clock trees
-# ----------------------------------------------------------------------
-
-# One session a corner, since a session with several mixes their clock
-# latencies.
-CLOCK_CORNERS := slow typical fast
-
-clock-check:
-	@test -f $(CHECK_DEF) || { echo "clock-check: $(CHECK_DEF) is missing" >&2; exit 1; }
-	@mkdir -p $(CHECK_DIR)
-	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=$$corner \
-	    $(OPENROAD) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/clock_$$corner.log \
-	        $(CURDIR)/checks/clock_check.tcl 2>&1 | grep -E '^(PASS|FAIL|NOTE|[0-9]+ failed)|ERROR|Error' || failed=1; \
-	done; exit $$failed

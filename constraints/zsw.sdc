@@ -178,15 +178,29 @@ set_input_delay {*}$hclk_reference -min 0.0               $test_controls -add_de
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------
 
-# The clocks are asynchronous. Every crossing is a synchronized request or
-# acknowledge, or data held while one is in flight, so each path is bounded
-# to one sample period to keep the bits of a held word together.
-set crossing_bound $clk_period
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The clocks are asynchronous, and every path between them ends at a
+# two-flop synchronizer or at a word held while a request or acknowledge
+# is in flight. A held word (request address, data and write flag, and
+# response_data into hrdata) is taken two synchronizer edges after its
+# request or acknowledge is first seen, at least 22.2 ns after launch.
+# One clk period leaves it half of that.
+set held_bound 11.111
+set_max_delay $held_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # asynchronous clocks: no hold relation from clk to hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $held_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # asynchronous clocks: no hold relation from hclk to clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Request, acknowledge and clk_ready take 2 ns into their synchronizers.
+# After a reset of clk alone the fallen acknowledge must reach hclk within
+# 10 ns of the cut, and the reset itself takes about 7 ns to reach that
+# register at the slow corner. The held words keep the wider bound above,
+# because their decode to the configuration registers takes about 9 ns.
+set sync_bound 2.0
+# acknowledge and clk_ready into the hclk synchronizer
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ahb.u_sync.first_stage*/D}]
+# request into the clk synchronizer
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_registers.u_request_sync.first_stage*/D}]
 
 unset zsw_mode

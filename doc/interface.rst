@@ -358,9 +358,11 @@ same interval.
 
 After ``hresetn`` rises, the slave sends no request to the clk domain
 before the fifth rising edge of ``hclk`` at which ``hresetn`` is high.
-At the specified clock periods the clk domain has by then taken or
-dropped any request that the reset cut, and its acknowledge has returned
-low, so no part of a cut request can mix with the next one.
+At the specified clock periods, and with the crossing delays bounded as
+*ZSW segment writer: specification*, section 8.3 gives them, the clk
+domain has by then taken or dropped any request that the reset cut, and
+its acknowledge has returned low, so no part of a cut request can mix
+with the next one.
 
 The outcome of a transfer that meets a reset is given in the next table.
 

@@ -427,24 +427,24 @@ reset, and time 0 with it, by one cycle.
 The register handshake must survive a reset of either domain alone. The
 held address, write flag and write data have no reset and are loaded
 only at the hclk edge that raises a request. A request cut by
-``hresetn`` can still reach the clk side, and its acknowledge is low
-again at most three clk periods after the cut (33.3 ns), or 55.6 ns
-with one clk period of wire on each of the two crossings. The slave
-trusts its own synchronizers only from the fourth hclk edge after
-release. Its next request then rises at least 90 ns after the cut (10 ns
-of input budget on ``hresetn`` and four hclk periods), and the
-acknowledge that the new transfer waits for is sampled no earlier than
-70 ns after the cut. A count of two edges would sample it from 30 ns,
-while the cut request's acknowledge can still be high, and the new
-transfer would complete on it.
+``hresetn`` can still reach the clk side. Its acknowledge is low again
+at most three clk periods (33.3 ns) after the request's fall reaches
+the clk synchronizer, and at the hclk synchronizer at most 40.2 ns after
+the cut (section 8.3). The slave trusts its own synchronizers only from
+the fourth hclk edge after release. Its next request then rises at least
+90 ns after the cut (10 ns of input budget on ``hresetn`` and four hclk
+periods), and the acknowledge that the new transfer waits for is sampled
+no earlier than 70 ns after the cut. A count of two edges would sample
+it from 30 ns, while the cut request's acknowledge can still be high,
+and the new transfer would complete on it.
 
 In the other direction, ``response_data`` has no reset and is loaded
 only at an access. After a reset of clk alone, the clk side serves the
 still-raised request again no earlier than 50 ns after the cut (5.6 ns
-to the first clk edge with ``rst_n`` high and four clk periods), while
-the hclk side takes ``hrdata`` on the cut acknowledge within 40 ns of
-its fall plus the acknowledge's crossing wire. This holds while that
-wire stays under 10 ns.
+to the first clk edge with ``rst_n`` high and four clk periods). The
+hclk side takes ``hrdata`` on the cut acknowledge at most 40 ns after
+the acknowledge's fall reaches its synchronizer, so that fall must
+arrive within 10 ns of the cut (section 8.3).
 
 The sign-off modes are given in the next table.
 
@@ -582,7 +582,8 @@ Packer register through header mux and crossbar     one cycle, up to       Selec
 to the write register beside the bank               2.2 mm of wire
 Trigger accept to qualified bit                     3 cycles of 4          Section 3.2
 Claim arbiter, and a bank's ready-segment refresh   one cycle each         Arbiter at the foot beside the crossbar
-Crossings between clk and hclk                      one clk period         Synchronized request and acknowledge, held data
+Synchronized request, acknowledge, ``clk_ready``    2 ns                   Section 8.3
+Held request word, ``response_data`` to ``hrdata``  one clk period         Section 8.3
 ==================================================  =====================  ======================================================
 
 A read has half a cycle. The address is taken at the rising edge and the
@@ -614,6 +615,51 @@ cycle at the slow corner. The arbiter and the
 holder table stand beside the crossbar, which the holder table steers,
 and next to the packers that ask for claims, so neither path carries a
 long wire.
+
+8.3 Crossings
+-------------
+
+Every path between clk and hclk ends at a two-flop synchronizer or at a
+word that is held while a request or acknowledge is in flight. Each is
+bounded by a maximum delay from the launching register's clock pin to
+the capturing pin, setup included, at every corner, and has no hold
+check. The case that needs the least delay on each crossing is given in
+the next table. The reset delays are those of the routed base of the
+frozen RTL at the slow corner (build of 2026-12-20).
+
+====================================  ===================================================  =================  ==========  ========
+Crossing                              Case                                                 Need               Bound       Margin
+====================================  ===================================================  =================  ==========  ========
+``request``                           Reset of hclk alone. The cut request's acknowledge   under 33.8 ns      2 ns        29.8 ns
+                                      must be low at the hclk synchronizer 70 ns after     with
+                                      the cut (section 6). It may take 33.3 ns on the clk  ``acknowledge``
+                                      side, and ``hresetn`` takes 2.9 ns to reach the
+                                      request register.
+``acknowledge``                       Reset of clk alone. The fall must reach the hclk     under 3.1 ns       2 ns        1.1 ns
+                                      synchronizer within 10 ns of the cut (section 6),
+                                      and ``rst_n`` takes 6.9 ns to reach the acknowledge
+                                      register.
+``clk_ready``                         Reset of clk alone. ``clk_ready`` must be low at     under 13.1 ns      2 ns        11.1 ns
+                                      the hclk synchronizer 20 ns after the cut, so that
+                                      an address phase 3 or more hclk edges after the cut
+                                      ends with ERROR. ``rst_n`` takes 6.9 ns to reach
+                                      its register.
+Request address, data and write flag  Normal transfer. The word is taken at the second     under 22.2 ns      11.111 ns   11.1 ns
+                                      clk edge after the request is first sampled, at
+                                      least two clk periods after launch.
+``response_data`` into ``hrdata``     Normal transfer. The word is taken at the second     under 40 ns        11.111 ns   28.9 ns
+                                      hclk edge after the acknowledge is first sampled,
+                                      at least two hclk periods after launch.
+====================================  ===================================================  =================  ==========  ========
+
+One bound does not serve all five. The acknowledge has 3.1 ns once its
+reset has arrived, while the held request word passes the register
+decode to 260 configuration registers, which takes 8.8 ns at the slow
+corner on the same base. The three synchronized bits therefore take
+2 ns and the held words one clk period. The reset reaches the
+acknowledge and ``clk_ready`` registers through their asynchronous
+clear, which the timer does not check, so that delay must be read again
+on every layout with the clear arcs enabled.
 
 9 Test
 ======
