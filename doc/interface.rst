@@ -364,6 +364,13 @@ domain has by then taken or dropped any request that the reset cut, and
 its acknowledge has returned low, so no part of a cut request can mix
 with the next one.
 
+Once the slave has seen the clk domain in reset, it sends no request
+until it has seen that domain ready at four hclk edges in a row. A
+request that the slave dropped with an ERROR can still be taken by the
+clk domain as it leaves a short reset, and the wait makes sure that its
+acknowledge is seen, and has returned low, before the next request
+rises. A transfer in that time waits, which adds at most 4 wait states.
+
 The outcome of a transfer that meets a reset is given in the next table.
 
 .. list-table::

@@ -41,6 +41,7 @@ module zsw_ahb (
   logic        clk_ready_synced;
   logic [3:0]  settle;
   logic        settled;
+  logic [3:0]  clk_up;
   logic        clk_down;
   logic        may_request;
   logic        selected;
@@ -76,7 +77,24 @@ module zsw_ahb (
 
   assign settled     = settle[3];
   assign clk_down    = settled & ~clk_ready_synced;
-  assign may_request = settled & clk_ready_synced & ~acknowledge_synced;
+
+  // A request dropped when the clk domain went into reset can still be
+  // taken there once it leaves reset, and its acknowledge would then
+  // complete the next transfer. After the slave has seen the clk domain
+  // in reset, it raises no request until it has seen it ready at four
+  // edges in a row, by which time such an acknowledge has reached the
+  // synchronizer.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      clk_up <= '1;
+    end else if (clk_down) begin
+      clk_up <= '0;
+    end else begin
+      clk_up <= {clk_up[2:0], 1'b1};
+    end
+  end
+
+  assign may_request = settled & clk_up[3] & clk_ready_synced & ~acknowledge_synced;
 
   // ======================================================================
   // Transfer decode
