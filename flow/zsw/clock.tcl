@@ -155,6 +155,101 @@ foreach {iterm root} $bank_clock_pins {
 }
 
 # ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Registers that take an input port or drive an output port, through
+# logic that holds no state. Clocks, resets and the test ports are left
+# out, since sign-off's port skew is that of the functional paths.
+proc port_path_registers {} {
+    set found {}
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[regexp {^(clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in.*|scan_out.*)$} [$bterm getName]]} continue
+        set work {}
+        foreach iterm [$net getITerms] {
+            lappend work $iterm
+        }
+        set seen {}
+        for {set index 0} {$index < [llength $work]} {incr index} {
+            set iterm [lindex $work $index]
+            set inst [$iterm getInst]
+            if {[dict exists $seen $inst] || [[$inst getMaster] isBlock]} continue
+            dict set seen $inst 1
+            if {[is_scan_flop $inst]} {
+                dict set found $inst 1
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                if {[$bterm getIoType] eq "INPUT" ? ![$pin isOutputSignal] : ![$pin isInputSignal]} continue
+                set next [$pin getNet]
+                if {$next eq "NULL"} continue
+                if {[$bterm getIoType] eq "INPUT"} {
+                    foreach sink [$next getITerms] {
+                        if {[$sink isInputSignal]} { lappend work $sink }
+                    }
+                } else {
+                    set driver [$next getFirstOutput]
+                    if {$driver ne "NULL"} { lappend work $driver }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Sign-off holds the registers on port paths to 500 ps of their mean
+# arrival, and the tree left readout registers in the north band 570 ps
+# late. A port register on an ungated leaf further than port_skew_goal
+# from the mean moves to the leaf, among the leaf_choices nearest it,
+# whose arrival lies nearest the mean.
+set port_registers [port_path_registers]
+set by_clock {}
+foreach register $port_registers {
+    set arrival [clock_arrival $register]
+    set source [clock_source [$register findITerm CLK]]
+    if {$arrival ne "" && $source ne ""} { dict lappend by_clock $source $arrival }
+}
+if {![dict exists $by_clock clk]} { fail "no clk register on a port path" }
+dict for {source values} $by_clock {
+    dict set mean_of $source [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set moved 0
+foreach register $port_registers {
+    set clock [$register findITerm CLK]
+    set arrival [clock_arrival $register]
+    set source [clock_source $clock 0]
+    if {$arrival eq "" || $source eq ""} continue
+    set mean [dict get $mean_of $source]
+    if {abs($arrival - $mean) <= $port_skew_goal} continue
+    lassign [$register getLocation] rx ry
+    set near {}
+    dict for {leaf facts} $leaves {
+        lassign $facts leaf_source leaf_arrival x y
+        if {$leaf_source ne $source} continue
+        lappend near [list [expr {abs($x - $rx) + abs($y - $ry)}] $leaf $leaf_arrival]
+    }
+    set best [expr {abs($arrival - $mean)}]
+    set chosen ""
+    foreach choice [lrange [lsort -integer -index 0 $near] 0 [expr {$leaf_choices - 1}]] {
+        lassign $choice - leaf leaf_arrival
+        if {abs($leaf_arrival - $mean) < $best} {
+            set best [expr {abs($leaf_arrival - $mean)}]
+            set chosen $leaf
+        }
+    }
+    if {$chosen eq ""} continue
+    $clock disconnect
+    $clock connect $chosen
+    incr moved
+}
+dict for {source values} $by_clock {
+    puts [format "port registers  %s: %d, mean arrival %.3f ns" $source [llength $values] [dict get $mean_of $source]]
+}
+puts "port registers  $moved moved to a leaf nearer their mean"
+
+# ----------------------------------------------------------------------
 # Timing repair at the slow and fast corners
 # ----------------------------------------------------------------------
 

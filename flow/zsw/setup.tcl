@@ -197,8 +197,11 @@ set hold_margin         0.15
 # tool has are added with that tool's own files.
 set clock_tree_options  {}
 
-# leaves near a bank clock pin among which the best-timed one clocks it
+# leaves near a bank clock pin or a port register among which the
+# best-timed one clocks it, and the offset from the port registers' mean
+# arrival beyond which a port register moves (ns), half sign-off's bound
 set leaf_choices        12
+set port_skew_goal      0.25
 
 # ----------------------------------------------------------------------
 # Routing and finishing
