@@ -154,6 +154,8 @@ place route gds handoff layout-ci:
 	@echo "flow/layout.mk is missing, so there is no layout to make" >&2; exit 1
 endif
 
+include eco/eco.mk
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
