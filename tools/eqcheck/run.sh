@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 # tools/eqcheck/run.sh NETLIST OUT_DIR STAGES_DIR [scan], from the
 # repository root. With scan, scan_en is held low and scan_out is taken off
-# both designs. Exits with eqcheck's code, so only 0 passes.
+# both designs. RTL_LIST names another file list than rtl/zsw.f, such as
+# a patched copy's. Exits with eqcheck's code, so only 0 passes.
 
 set -euo pipefail
 
@@ -12,13 +13,14 @@ netlist=$1
 out_dir=$2
 stages=$3
 kind=${4:-plain}
+file_list=${RTL_LIST:-rtl/zsw.f}
 here=$(cd "$(dirname "$0")" && pwd)
 
 kit=$PDK_ROOT/sky130A/libs.ref
 slow_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-for input in "$netlist" rtl/zsw.f "$stages"; do
+for input in "$netlist" "$file_list" "$stages"; do
     if [ ! -e "$input" ]; then
         echo "eqcheck run: $input is missing" >&2
         exit 5
@@ -36,7 +38,7 @@ mkdir -p "$work/in"
 # Reference and netlist
 # ----------------------------------------------------------------------
 
-sources=$(grep -v -e '^[[:space:]]*$' -e '^[[:space:]]*#' -e '^[[:space:]]*//' rtl/zsw.f)
+sources=$(grep -v -e '^[[:space:]]*$' -e '^[[:space:]]*#' -e '^[[:space:]]*//' "$file_list")
 remove=()
 if [ "$kind" = scan ]; then
     remove=(--remove-port scan_out)
