@@ -687,25 +687,30 @@ scan insertion rewires them.
 
 The later revision sets bit 31 of header word 1 of a segment that fills
 while its window goes on, and bit 30 of header word 1 of its
-continuation. It adds one flag flip-flop per channel in the header mux
-that feeds the crossbar. Banks, grid and clock tree stay frozen, at most
-150 cells may be added and at most 300 moved, and the new flip-flops
-join existing clock leaves and scan chains.
+continuation (*ZSW segment writer: interface*, section 12). The
+requirements expect one flag flip-flop per channel in the header mux that
+feeds the crossbar. The patch needs two, because a segment's bit 30 is
+known when it opens and its bit 31 when it fills, and both must still be
+held when its header word 1 takes the write slot, several cycles later
+behind data words. Banks, grid and clock tree stay frozen, at most 150
+cells may be added and at most 300 moved, and the new flip-flops join
+existing clock leaves and scan chains.
 
 The base revision prepares for this. It builds header word 1 in one
-register stage per channel at the foot of the spine beside row 0, with
-the two flag bits as separate constant inputs to that stage, so the ECO
-only replaces two constants per channel by the flag logic. The stage
-holds 24 scan flip-flops per channel (start time bits 47:32 and the
-sample count), 192 in all or about 5,000 um2.
+register stage per channel in the packer, with the two flag bits as
+separate constant inputs to that stage, so the ECO replaces two
+constants per channel by the flag logic. The stage holds 24 scan
+flip-flops per channel (start time bits 47:32 and the sample count), 192
+in all or about 5,000 um2.
 
-The lowest 200 um of the spine, beside row 0, is capped at 35% placement
-density. The region covers 233.8 x 200 = 46,760 um2, of which at least
-30,394 um2 stay free. The ECO adds at most about 1,300 um2 (8 scan
-flip-flops of 26 um2 and at most 142 other cells at an average of
-7.5 um2, between a two-input NAND and a two-input mux), about 4% of that
-free area, so the new cells can be legalized beside the registers
-that they change with few moves.
+The packers stand in the foot's strip at the top of the south band.
+The area 100 um deep below the routing channel's foot and 150 um to
+either side of the spine (533 x 100 um, about 53,300 um2) is capped at
+40% placement density and keeps at least 31,980 um2 free. The ECO adds
+at most about 1,400 um2 (16 scan flip-flops of 26 um2 and at most 134
+other cells at an average of 7.5 um2, between a two-input NAND and a
+two-input mux), about 4% of that free area, so the new cells can be
+legalized beside the registers that they change with few moves.
 
 The ECO is a script on the base's routed database. Its RTL change is a
 patch that the build applies to a copy, its netlist is proved equal to
