@@ -112,8 +112,8 @@ LM-7  rst_n released through the synchronizer at any  Minor     rst_n must be re
       trigger source's count.                                   edge k + 2 (interface, sections 3.2 and 4.1).   start time counts from edge k
                                                                                                                 + 2); constraints check
 
-BU-1  With the packers in the south band that band    Serious   The floorplan is solved again with the packers  open: runs 1 to 4; 48% not yet
-      ran at 80% density, and shrinking the core to             and header muxes at the foot of the spine, a    routed (runs/index.rst)
+BU-1  With the packers in the south band that band    Serious   The floorplan is solved again with the packers  open: runs 1 to 4 and 9; 48%
+      ran at 80% density, and shrinking the core to             and header muxes at the foot of the spine, a    not routed (specification 5.3)
       48% utilization made it 108%.                             150 um south band and a core of 1,600 x 2,034
                                                                 um (section 5).
 
