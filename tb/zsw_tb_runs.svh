@@ -330,6 +330,323 @@
     board.model.add_change(cut_cycle, ahb_response_cycle, settings);
   endtask
 
+  // ====================================================================
+  // Short clk resets under back-to-back register transfers
+  // ====================================================================
+
+  localparam int POOL = 14;
+
+  bit [11:0] pool_address[POOL] = '{REG_ID, REG_CONTROL, REG_WINDOW, REG_TRIGGER, REG_AGE, REG_STATUS,
+                                     REG_CHANNEL0, REG_CHANNEL0 + 12'd4, REG_CHANNEL0 + 12'd8,
+                                     REG_CHANNEL0 + 12'd12, REG_CHANNEL0 + 12'd16, REG_CHANNEL0 + 12'd20,
+                                     REG_CHANNEL0 + 12'd24, REG_CHANNEL0 + 12'd28};
+  bit [31:0] possible[POOL][16];      // values that a register may hold
+  int        possible_count[POOL];
+  int        stale_index[$];          // writes answered ERROR that may still land
+  bit [31:0] stale_value[$];
+  int        pulse_count;
+  bit        stream_running;
+  int        stream_served;
+  int        stream_errors;
+  int        stream_cut;
+
+  function automatic bit writable(int index);
+    return pool_address[index] != REG_ID && pool_address[index] != REG_STATUS;
+  endfunction
+
+  function automatic bit [31:0] pool_reset_value(int index);
+    if (pool_address[index] == REG_ID) return {24'h5A5301, 8'(2 * depth_pairs)};
+    if (pool_address[index] == REG_STATUS) return 32'h0000_0040;
+    return register_value(reset_config(), pool_address[index]);
+  endfunction
+
+  function automatic bit may_hold(int index, bit [31:0] value);
+    for (int k = 0; k < possible_count[index]; k++) if (possible[index][k] == value) return 1;
+    return 0;
+  endfunction
+
+  function automatic void add_possible(int index, bit [31:0] value);
+    if (may_hold(index, value)) return;
+    if (possible_count[index] == 16) begin
+      fail($sformatf("bench: more than 16 values possible in %03h", pool_address[index]));
+      return;
+    end
+    possible[index][possible_count[index]] = value;
+    possible_count[index]++;
+  endfunction
+
+  function automatic void set_register(int index, bit [31:0] value);
+    possible[index][0]    = value;
+    possible_count[index] = 1;
+  endfunction
+
+  // a value that no register may hold, so that a read of the wrong
+  // register or a lost write shows
+  function automatic bit [31:0] fresh_value(int index);
+    bit [31:0] value;
+    bit        taken;
+    do begin
+      value = register_value(apply_write(reset_config(), pool_address[index], rng.next()), pool_address[index]);
+      taken = 0;
+      for (int i = 0; i < POOL; i++) if (may_hold(i, value)) taken = 1;
+    end while (taken);
+    return value;
+  endfunction
+
+  // A reset clears every register, but a write answered ERROR before it
+  // may still land once the domain is out of reset.
+  function automatic void clear_registers();
+    for (int i = 0; i < POOL; i++) set_register(i, pool_reset_value(i));
+    foreach (stale_index[k]) add_possible(stale_index[k], stale_value[k]);
+  endfunction
+
+  function automatic bit in_list(bit [31:0] values[32], int count, bit [31:0] value);
+    for (int k = 0; k < count; k++) if (values[k] == value) return 1;
+    return 0;
+  endfunction
+
+  function automatic string value_list(bit [31:0] values[32], int count);
+    string text = "";
+    for (int k = 0; k < count; k++) text = {text, (k > 0) ? " or " : "", $sformatf("%08h", values[k])};
+    return text;
+  endfunction
+
+  typedef struct packed {
+    bit        write;
+    int        index;
+    bit [31:0] data;
+    longint    address_hclk;
+    bit        in_reset;
+    bit        settled;
+    longint    fall_hclk;
+    int        pulses;
+    int        slot;
+  } stream_op_t;
+
+  stream_op_t planned[$];
+  bit [31:0]  kept[2][16];              // register contents at each address phase
+  int         kept_count[2];
+
+  function automatic stream_op_t make_op(bit write, int index);
+    stream_op_t op = '0;
+    op.write = write;
+    op.index = index;
+    op.data  = write ? fresh_value(index) : 32'h0;
+    return op;
+  endfunction
+
+  // reads of every register, and writes each followed by a read-back
+  function automatic void plan_random_op();
+    int index = rng.range(0, POOL - 1);
+    if (writable(index) && rng.chance(50)) begin
+      planned.push_back(make_op(1, index));
+      planned.push_back(make_op(0, index));
+    end else begin
+      planned.push_back(make_op(0, index));
+    end
+  endfunction
+
+  task automatic drive_address(stream_op_t op);
+    hsel   = 1;
+    haddr  = pool_address[op.index];
+    htrans = 2'b10;
+    hwrite = op.write;
+    hsize  = 3'd2;
+  endtask
+
+  // called at the edge that takes the address phase, hclk_edge being known
+  // from the falling edge before it
+  function automatic void take_address(inout stream_op_t op, input longint edge_number, input int slot);
+    op.address_hclk = edge_number;
+    op.in_reset     = !rst_n && !test_mode;
+    op.settled      = board != null && cycle >= first_edge && edge_number >= e0_hclk + 4;
+    op.fall_hclk    = reset_fall_hclk;
+    op.pulses       = pulse_count;
+    op.slot         = slot;
+    kept[slot]       = possible[op.index];
+    kept_count[slot] = possible_count[op.index];
+  endfunction
+
+  // A transfer judged by the table of section 9.4 against the rst_n
+  // pulses that it met. A read must return a value that its own register
+  // held at some edge between its address phase and its response.
+  function automatic void judge(stream_op_t op, int outcome, bit [31:0] read_data, int waits,
+                                longint response_hclk);
+    bit [31:0] earlier[32];
+    int        earlier_count = 0;
+    bit        cut        = pulse_count != op.pulses;
+    bit        must_error = op.in_reset && op.address_hclk >= op.fall_hclk + 3;
+    bit        must_serve = op.settled && !cut;
+    string     what = $sformatf("read of %03h", pool_address[op.index]);
+
+    // response
+    if (op.write) what = $sformatf("write of %03h", pool_address[op.index]);
+    if (outcome > 1) fail($sformatf("%s near a short reset ended with outcome %0d", what, outcome));
+    if (must_error && outcome != 1) fail($sformatf("%s in reset ended with outcome %0d, not ERROR", what, outcome));
+    if (must_serve && outcome != 0) fail($sformatf("%s out of reset ended with outcome %0d, not OKAY", what, outcome));
+    if (must_serve && nominal_clocks() && waits > 14)
+      fail($sformatf("%s out of reset took %0d wait states", what, waits));
+    if (outcome == 0 && nominal_clocks() && waits < 4)
+      fail($sformatf("%s answered OKAY after %0d wait states", what, waits));
+    if (outcome == 0) stream_served++;
+    if (outcome == 1) stream_errors++;
+    if (cut) stream_cut++;
+
+    // register contents
+    if (op.write && outcome == 0) begin
+      for (int k = 0; k < possible_count[op.index]; k++) earlier[k] = possible[op.index][k];
+      earlier_count = possible_count[op.index];
+      set_register(op.index, op.data);
+      if (cut && response_hclk <= reset_fall_hclk + 3)
+        for (int k = 0; k < earlier_count; k++) add_possible(op.index, earlier[k]);
+    end else if (op.write && outcome == 1 && !must_error) begin
+      add_possible(op.index, op.data);
+      stale_index.push_back(op.index);
+      stale_value.push_back(op.data);
+    end else if (!op.write && outcome == 0) begin
+      for (int k = 0; k < kept_count[op.slot]; k++) earlier[k] = kept[op.slot][k];
+      earlier_count = kept_count[op.slot];
+      for (int k = 0; k < possible_count[op.index]; k++) begin
+        if (!in_list(earlier, earlier_count, possible[op.index][k])) begin
+          earlier[earlier_count] = possible[op.index][k];
+          earlier_count++;
+        end
+      end
+      if (!in_list(earlier, earlier_count, read_data)) begin
+        if (cut) what = {what, " cut by rst_n"};
+        fail($sformatf("%s reads %08h, expected %s", what, read_data, value_list(earlier, earlier_count)));
+      end
+    end
+
+    // a request served out of reset comes after any stale one
+    if (must_serve && outcome == 0) begin
+      stale_index.delete();
+      stale_value.delete();
+    end
+  endfunction
+
+  // Back-to-back transfers: the next address phase is driven in the data
+  // phase of the current transfer and taken at the edge that ends it.
+  // The planned transfers go first, then random ones while the stream runs.
+  task automatic transfer_stream();
+    stream_op_t current;
+    stream_op_t next;
+    bit         has_next;
+    longint     first_edge_number;
+    int         slot = 0;
+    if (planned.size() == 0 && stream_running) plan_random_op();
+    if (planned.size() == 0) return;
+    current = planned.pop_front();
+    @(negedge hclk);
+    drive_address(current);
+    first_edge_number = hclk_edge + 1;
+    @(posedge hclk);
+    take_address(current, first_edge_number, slot);
+    forever begin
+      bit [31:0] read_data;
+      bit        error_first = 0;
+      int        waits = 0;
+      int        outcome = 3;
+      longint    edge_number;
+      @(negedge hclk);
+      if (current.write) hwdata = current.data;
+      if (planned.size() == 0 && stream_running) plan_random_op();
+      has_next = planned.size() > 0;
+      if (has_next) begin
+        next = planned.pop_front();
+        drive_address(next);
+      end else begin
+        hsel   = 0;
+        htrans = 0;
+        hwrite = 0;
+        haddr  = 0;
+      end
+
+      // data phase
+      forever begin
+        if (hreadyout === 1'b1) begin
+          if (hresp === 1'b1 && !error_first) fail("ERROR response without its first cycle");
+          if (hresp !== 1'b1 && error_first) fail("ERROR response with hresp low in its second cycle");
+          outcome   = (hresp === 1'b1) ? 1 : 0;
+          read_data = hrdata;
+          break;
+        end
+        if (hresp === 1'b1) begin
+          if (error_first) fail("ERROR response longer than two cycles");
+          error_first = 1;
+        end else begin
+          if (error_first) fail("hresp fell inside an ERROR response");
+          waits++;
+        end
+        if (waits > 400) begin
+          fail($sformatf("no response to the access at %03h", pool_address[current.index]));
+          break;
+        end
+        @(negedge hclk);
+      end
+      edge_number = hclk_edge + 1;
+      @(posedge hclk);
+      judge(current, outcome, read_data, waits, edge_number);
+      if (!has_next) break;
+      slot = 1 - slot;
+      take_address(next, edge_number, slot);
+      current = next;
+    end
+    @(negedge hclk);
+    hwdata = 0;
+  endtask
+
+  // rst_n falls at any point and rises 0.6 to 5.0 ns after the first to
+  // fourth rising edge of clk that follows
+  task automatic short_pulses(int count);
+    for (int n = 0; n < count; n++) begin
+      int  width      = rng.range(1, 4);
+      real release_ns = 0.6 + 0.1 * rng.range(0, 44);
+      #(0.001 * rng.range(120_000, 1_100_000));
+      clk_reset_on(1);
+      pulse_count++;
+      clear_registers();
+      repeat (width - 1) @(posedge clk);
+      clk_reset_off(0, release_ns);
+    end
+    stream_running = 0;
+  endtask
+
+  // Every sample is invalid throughout, so that the writes cannot start a
+  // window and no epoch depends on the configuration.
+  task automatic short_resets(int count);
+    stimulus_off();
+    gap_left = 1_000_000_000;
+    wait_registers();
+    for (int i = 0; i < POOL; i++)
+      set_register(i, writable(i) ? register_value(settings, pool_address[i]) : pool_reset_value(i));
+    pulse_count = 0;
+    for (int i = 0; i < POOL; i++) begin
+      if (writable(i)) planned.push_back(make_op(1, i));
+      planned.push_back(make_op(0, i));
+    end
+    stream_running = 0;
+    transfer_stream();
+
+    // pulses against the stream
+    stream_running = 1;
+    stream_served  = 0;
+    stream_errors  = 0;
+    stream_cut     = 0;
+    fork
+      short_pulses(count);
+      transfer_stream();
+    join
+
+    // every register once more, served
+    wait_registers();
+    for (int i = 0; i < POOL; i++) planned.push_back(make_op(0, i));
+    transfer_stream();
+    note($sformatf("%0d short resets: %0d transfers served, %0d ERROR, %0d cut by rst_n", pulse_count,
+                   stream_served, stream_errors, stream_cut));
+    gap_left = 0;
+  endtask
+
   task automatic run_resets();
     bit [31:0] value;
     bit [31:0] window_value = {8'h0, 8'd9, 11'h0, 5'd5};
@@ -537,6 +854,9 @@
     expect_register(REG_TRIGGER, 32'h4000_3FFF);
     wait_cycles(500);
     audit(1);
+
+    // short resets of the clk domain under register transfers
+    short_resets(400);
   endtask
 
   // ====================================================================
