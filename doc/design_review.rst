@@ -17,7 +17,8 @@ could show with a failing case. The plan was then fixed. The finding
 on the latency count is LT-1. CP-1 records a later change of plan, with
 its reasoning. OP-6, OP-7, LM-6 and LM-7 came from a later reading of
 the plan and were each checked against the design with a directed test
-or an assertion.
+or an assertion. LM-8 came from a probe of the register handshake with
+random crossing delays, after the RTL freeze.
 
 Every finding is given in the next table. Sections named in it are those
 of *ZSW segment writer: specification*, and the interface document is
@@ -111,6 +112,13 @@ LM-7  rst_n released through the synchronizer at any  Minor     rst_n must be re
       with it time 0, by one cycle against the                  removal are timed. Time 0 is the pair taken at  followed by a window whose
       trigger source's count.                                   edge k + 2 (interface, sections 3.2 and 4.1).   start time counts from edge k
                                                                                                                 + 2); constraints check
+
+LM-8  A short reset of clk alone during back-to-    Serious   Once the slave has seen the clk domain in       closed: bench run resets
+      back register transfers lets the clk side                 reset, it raises no request until it has seen   (400 short rst_n pulses
+      take a request that the slave has already                 the domain ready at four hclk edges in a row,   against back-to-back
+      ended with ERROR, and its acknowledge                     so such an acknowledge is seen, and has         transfers; the slave before
+      completes the next transfer with the                      fallen, first (interface section 9.4,           the fix fails it)
+      previous register's data.                                 commit 2f78548).
 
 BU-1  With the packers in the south band that band    Serious   The floorplan is solved again with the packers  open: runs 1 to 4 and 9; 48%
       ran at 80% density, and shrinking the core to             and header muxes at the foot of the spine, a    not routed (specification 5.3)
