@@ -28,7 +28,7 @@ index 5091626..18a17bf 100644
          word = 0;
          for (int b = 0; b < 32; b++) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index 0c66675..ecaf039 100644
+index 4d46fa5..17af15c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -92,6 +92,12 @@ The checks below apply in every run.
@@ -59,20 +59,20 @@ index 0c66675..ecaf039 100644
  An accept qualifies a segment only from ``S + 3`` cycles after its first
  pair (section 6). Aging is taken to free a segment at some edge from the
  first edge at which it holds to 11 cycles later (section 7). An accept up to
-@@ -154,7 +168,7 @@ registers   Reset values, writable bits of every register, read-only and    9, 1
- registers   The same with ``hclk`` at 7.3 ns (``+hclk_ns=7.3``), faster      3.1, 9.1
+@@ -155,7 +169,7 @@ registers   The same with ``hclk`` at 7.3 ns (``+hclk_ns=7.3``), faster      3.1
              than ``clk``.
  resets      ``rst_n`` alone in mid-traffic three times: with a write in     3.2, 3.3, 3.4,   LM-2, LM-6,
--            flight, right after the address phase of a write, and with      4.1, 9.1, 9.4    LM-7
-+            flight, right after the address phase of a write, and with      4.1, 9.1, 9.4,   LM-7
-             reads, a write, unmapped accesses and wrong sizes during
+             flight, right after the address phase of a write, and with      4.1, 9.1, 9.3,   LM-7
+-            reads, a write, unmapped accesses and wrong sizes during        9.4
++            reads, a write, unmapped accesses and wrong sizes during        9.4, 12
              reset. ``rst_n`` rises 0.8 ns and 5.0 ns after a rising edge
              of ``clk`` and 1 ns after a falling one, and each release is
-@@ -171,14 +185,29 @@ resets      ``rst_n`` alone in mid-traffic three times: with a write in     3.2,
-             access after release reads TRIGGER, and the written register
-             then holds its old or its new value. Both resets pulsed with
-             ``test_mode`` high, which must leave both domains running.
-+            ``rst_n`` at eight edges of a window of three segments, from    12
+             followed by a window of one pair whose accept has no margin,
+@@ -182,14 +196,29 @@ resets      ``rst_n`` alone in mid-traffic three times: with a write in     3.2,
+             register held between its address phase and its response. An
+             OKAY needs at least 4 wait states, and a transfer that must
+             be served at most 14. The samples stay invalid throughout.
++            ``rst_n`` at eight edges of a window of three segments, from
 +            2 before to 90 after the opening of its continuation, each
 +            followed by a window of that channel that is no continuation
 +            and one that fills. ``hresetn`` pulsed across both fills of a
@@ -99,10 +99,10 @@ index 0c66675..ecaf039 100644
  banks       A window of nine segments fills bank 0 and goes on in bank 1;   5.2, 10          OP-3, OP-4,
              channels 1 to 7 then cross in one cycle and get banks 1 to 7.                    LM-3, LM-5, OP-7
              Every segment held until the pool is empty, then windows that
-@@ -292,6 +321,14 @@ The points below are known gaps of the bench.
-   40 ns after the cut acknowledge falls, and the clk side reloads
-   ``response_data`` no earlier than 50 ns after the cut. The bench does
-   not reach the edge of that margin.
+@@ -318,6 +347,14 @@ The points below are known gaps of the bench.
+ * A write answered ERROR near a short reset may or may not land, so the
+   bench accepts either value of its register until a transfer that must
+   be served has ended.
 +* The flags of a segment that a reset of the clk domain cuts are never
 +  seen, because the reset frees the segment before it is sent.
 +* A continuation is dropped only through an empty pool. The two-segment
@@ -242,18 +242,18 @@ index 4167e27..5327ac0 100644
        if (boards[i].qualify_latency > figure_qualify_latency)
          figure_qualify_latency = boards[i].qualify_latency;
 diff --git a/tb/zsw_tb_runs.svh b/tb/zsw_tb_runs.svh
-index c51f6c9..a695acc 100644
+index 4e21937..827ac46 100644
 --- a/tb/zsw_tb_runs.svh
 +++ b/tb/zsw_tb_runs.svh
-@@ -536,6 +536,7 @@
+@@ -853,6 +853,7 @@
      test_mode = 0;
      expect_register(REG_TRIGGER, 32'h4000_3FFF);
      wait_cycles(500);
 +    flag_resets();
      audit(1);
-   endtask
  
-@@ -638,9 +639,246 @@
+     // short resets of the clk domain under register transfers
+@@ -958,9 +959,246 @@
        trigger_period = 4;
      end
      close_patterns();
