@@ -143,6 +143,7 @@ $(XCHECK_DIR)/pass: $(XCHECK_STAMP)
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include checks/checks.mk
+include flow/eco.mk
 .PHONY: place route gds handoff
 place: layout-place
 route: layout-route
@@ -165,13 +166,15 @@ SIGNOFF_CONFIGS := $(wildcard signoff/zsw.toml signoff/zsw_eco.toml)
 .PHONY: signoff
 # The command's verdict first, then the project's own checks of what it
 # does not judge; every one of them runs even when another fails.
-signoff: gds handoff layout-power-sources equiv-finish xcheck
+signoff: gds handoff layout-power-sources equiv-finish xcheck eco-layout eco-equiv-finish
 	@test -n "$(SIGNOFF_CONFIGS)" || { echo "no sign-off configuration in signoff/" >&2; exit 1; }
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config || failed=1; done; \
 	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_finish || failed=1; \
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_finish || failed=1; \
 	$(MAKE) --no-print-directory placement-check CHECK_STAGE=6_finish || failed=1; \
+	$(MAKE) --no-print-directory eco-scan-sim || failed=1; \
+	$(MAKE) --no-print-directory eco-count || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------

@@ -92,7 +92,7 @@ $(ECO_EQUIV_DIR)/synth/pass: $(ECO_SYNTH_DIR)/zsw.v $(ECO_SRC)/copy.done $(ECO_E
 # The final database of the ECO carries scan, as the base does.
 eco-equiv-finish: $(ECO_EQUIV_DIR)/6_finish/pass
 
-$(ECO_EQUIV_DIR)/6_finish/zsw.v: $(ECO_DIR)/layout/6_finish/zsw.odb $(LAYOUT_NETLIST_FILES)
+$(ECO_EQUIV_DIR)/6_finish/zsw.v: $(ECO_LAYOUT_DIR)/6_finish/zsw.odb $(LAYOUT_NETLIST_FILES)
 	@mkdir -p $(@D)
 	$(call layout_netlist_recipe,$<,$@.new)
 	@$(call copy_if_changed,$@.new,$@)

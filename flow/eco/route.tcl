@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------
+# route.tcl  Incremental route, fill and database of the ECO
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/regions.tcl
+source $flow_dir/lib/antenna.tcl
+set_thread_count $threads
+set ::clock_tree_built 1
+open_stage 3_stitch {slow fast}
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set out $eco_dir/6_finish
+file mkdir $out
+
+# ----------------------------------------------------------------------
+# Global route of the changed nets
+# ----------------------------------------------------------------------
+
+# The earlier stages marked every net whose pins changed or moved. Their
+# old wires are removed inside an incremental session, which routes them
+# again at its end and leaves every other wire as it is.
+set names {}
+foreach net [[block] getNets] {
+    if {[marked $net eco_reroute]} {
+        lappend names [$net getName]
+    }
+}
+
+global_route -start_incremental
+set destroyed 0
+foreach name [lsort $names] {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+global_route -end_incremental
+puts "route  [llength $names] nets routed again, $destroyed of them had wires"
+
+# ----------------------------------------------------------------------
+# Detailed route and antennas
+# ----------------------------------------------------------------------
+
+# Wires of the base can shut a changed pin in, which stops the router
+# before it starts (DRT-0073). The wires of every net on the cells around
+# such a pin are then routed again with it, in a box that grows each round.
+proc unblock_pin {pin_name reach} {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin]} {
+        fail "cannot read the pin $pin_name"
+    }
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        fail "no cell $inst_name"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [dbu $reach]}]
+    set y0 [expr {[$box yMin] - [dbu $reach]}]
+    set x1 [expr {[$box xMax] + [dbu $reach]}]
+    set y1 [expr {[$box yMax] + [dbu $reach]}]
+    set nets {}
+    foreach other [[block] getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+        mark_reroute $net
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    puts "route  [dict size $nets] nets around $pin_name routed again"
+}
+
+proc route_changed_nets {} {
+    set out $::eco_dir/6_finish
+    for {set round 0} {$round < $::eco_access_rounds} {incr round} {
+        utl::teeStringBegin
+        set status [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$status} {
+            return
+        }
+        if {![regexp {DRT-0073\] No access point for (\S+) } $text -> pin_name]} {
+            fail "detailed route: $message"
+        }
+        unblock_pin $pin_name [expr {$::eco_access_reach * (1 << $round)}]
+    }
+    fail "detailed route: pins without access after $::eco_access_rounds rounds"
+}
+
+route_changed_nets
+
+# A gate still over an antenna ratio gets the base's strong buffer. The
+# buffer is legalized with every other cell locked, and its nets are
+# routed as the patch's were.
+for {set round 0} {$round < $eco_antenna_tries} {incr round} {
+    global_route -start_incremental
+    array unset before
+    foreach inst [[block] getInsts] {
+        set before([$inst getName]) 1
+    }
+    set antenna_fixes [buffer_antenna_gates]
+    if {!$antenna_fixes} {
+        global_route -end_incremental
+        break
+    }
+    set buffers {}
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {![info exists before([$inst getName])]} {
+            lappend buffers $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $buffers {
+        mark $inst eco_added
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    connect_supplies
+    global_route -end_incremental
+    route_changed_nets
+    puts "route  antenna round [expr {$round + 1}]: $antenna_fixes gates buffered"
+}
+
+# ----------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------
+
+filler_placement -prefix $eco_fill_prefix $fill_cells
+connect_supplies
+check_cell_placement
+set antenna_nets [check_antennas]
+check_supplies
+puts "route  antenna nets $antenna_nets"
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written before it.
+save_stage 6_finish
+
+# ----------------------------------------------------------------------
+# Parasitics, timing and hand-off netlist
+# ----------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_utilization
+
+write_verilog -remove_cells [concat $fill_cells $decap_cells [list $tap_cell]] $out/$design.v
+write_sdc $out/$design.sdc

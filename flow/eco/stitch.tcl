@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------
+# stitch.tcl  New flops on clock leaves and scan chains
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+read_physical_views
+read_db [stage_file 2_place odb]
+read_connections patched $patched_connections
+
+set new_flops {}
+foreach inst [added_cells] {
+    if {[is_scan_flop $inst]} {
+        lappend new_flops $inst
+    }
+}
+puts "stitch  [llength $new_flops] new flops"
+
+# ----------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------
+
+# Root of a clock pin: the port or the clock gate output that its net
+# comes from through the tree's buffers, as PORT or CELL/PIN.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [net_of $inst A]
+    }
+    return ""
+}
+
+# The same root in the patched netlist, where clocks come straight from
+# their port or gate.
+proc patched_clock_root {name} {
+    global pins driver
+    set net [dict get $pins(patched,$name) CLK]
+    if {![info exists driver(patched,$net)]} {
+        fail "the clock of $name has no driver in the patched netlist"
+    }
+    lassign $driver(patched,$net) kind cell pin
+    return [expr {$kind eq "port" ? $cell : "$cell/$pin"}]
+}
+
+proc distance {inst other} {
+    lassign [$inst getLocation] x y
+    lassign [$other getLocation] ox oy
+    return [expr {abs($x - $ox) + abs($y - $oy)}]
+}
+
+# ----------------------------------------------------------------------
+# Clock leaves and scan enable
+# ----------------------------------------------------------------------
+
+# A new flop takes the leaf net of the nearest flop of the base on the
+# same root, and that flop's scan enable, so no buffer is added to either
+# tree.
+set flops_by_root {}
+foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst] || [marked $inst eco_added]} continue
+    set root [clock_root [net_of $inst CLK]]
+    if {$root ne ""} {
+        dict lappend flops_by_root $root $inst
+    }
+}
+
+file mkdir $eco_dir/3_stitch
+set report [open $eco_dir/3_stitch/stitch.rpt w]
+foreach inst $new_flops {
+    set root [patched_clock_root [$inst getName]]
+    if {![dict exists $flops_by_root $root]} {
+        fail "no flop of the base is clocked from $root"
+    }
+    set nearest ""
+    foreach other [dict get $flops_by_root $root] {
+        set length [distance $inst $other]
+        if {$nearest eq "" || $length < $best} {
+            set nearest $other
+            set best $length
+        }
+    }
+    set leaf [net_of $nearest CLK]
+    set enable [net_of $nearest SCE]
+    [iterm_of $inst CLK] connect $leaf
+    [iterm_of $inst SCE] connect $enable
+    mark_reroute $leaf
+    mark_reroute $enable
+    puts $report [format "clock    %-60s %-30s %s %.1f um" [$inst getName] [$leaf getName] [$enable getName] [microns $best]]
+
+    # The patch joins a reset to whichever net of the base carries it.
+    # The nearest flop on the same reset lends its leaf instead.
+    foreach pin {RESET_B SET_B} {
+        set iterm [iterm_of $inst $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set reset_root [clock_root [$iterm getNet]]
+        set nearest_reset ""
+        foreach other [dict get $flops_by_root $root] {
+            set other_iterm [iterm_of $other $pin]
+            if {$other_iterm eq "NULL" || [clock_root [$other_iterm getNet]] ne $reset_root} continue
+            set length [distance $inst $other]
+            if {$nearest_reset eq "" || $length < $reset_best} {
+                set nearest_reset $other
+                set reset_best $length
+            }
+        }
+        if {$nearest_reset eq ""} continue
+        set old [$iterm getNet]
+        set reset_leaf [net_of $nearest_reset $pin]
+        if {$old ne $reset_leaf} {
+            $iterm disconnect
+            $iterm connect $reset_leaf
+            mark_reroute $old
+            mark_reroute $reset_leaf
+        }
+        puts $report [format "reset    %-60s %-30s %.1f um" [$inst getName] [$reset_leaf getName] [microns $reset_best]]
+    }
+    dict set domain_of [$inst getName] [clock_source [iterm_of $inst CLK]]
+}
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# chain number, clock domain and flop names, as the base's file lists them
+set chains {}
+set channel [open $base_chains]
+while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] ne "chain"} continue
+    lassign $line - number domain length
+    set names [lrange $line 4 end]
+    if {[llength $names] != $length} {
+        fail "chain $number lists [llength $names] flops for a length of $length"
+    }
+    dict set chains $number [list $domain $names]
+}
+close $channel
+
+# A new flop goes into the chain of its domain behind the nearest flop of
+# that chain, and the flop or port buffer that followed takes the new
+# flop's output.
+foreach inst $new_flops {
+    set domain [dict get $domain_of [$inst getName]]
+    set nearest ""
+    dict for {number chain} $chains {
+        lassign $chain chain_domain names
+        if {$chain_domain ne $domain} continue
+        foreach name $names {
+            set other [[block] findInst $name]
+            if {$other eq "NULL"} {
+                fail "flop $name of chain $number is not in the database"
+            }
+            set length [distance $inst $other]
+            if {$nearest eq "" || $length < $best} {
+                set nearest $other
+                set best $length
+                set at [list $number $name]
+            }
+        }
+    }
+    if {$nearest eq ""} {
+        fail "no chain on $domain for [$inst getName]"
+    }
+    lassign $at number name
+    lassign [dict get $chains $number] chain_domain names
+    set position [lsearch -exact $names $name]
+    set output [output_net $inst]
+    if {$position == [llength $names] - 1} {
+        set buffer [[block] findInst "scan_out_buffer_$number"]
+        if {$buffer eq "NULL"} {
+            fail "chain $number has no scan_out_buffer_$number"
+        }
+        set follower [iterm_of $buffer A]
+    } else {
+        set follower [iterm_of [[block] findInst [lindex $names [expr {$position + 1}]]] SCD]
+    }
+    # Hold repair may have put delay cells between the two flops, so the
+    # new flop takes the net that the follower had, delays and all.
+    set previous [$follower getNet]
+    if {$previous eq "NULL"} {
+        set previous [output_net $nearest]
+    }
+    [iterm_of $inst SCD] connect $previous
+    $follower disconnect
+    $follower connect $output
+    mark_reroute $previous
+    mark_reroute $output
+    dict set chains $number [list $chain_domain [linsert $names [expr {$position + 1}] [$inst getName]]]
+    puts $report [format "chain    %-60s chain %d behind %s" [$inst getName] $number $name]
+}
+close $report
+
+set channel [open $eco_dir/3_stitch/scan_chains.txt w]
+dict for {number chain} $chains {
+    lassign $chain domain names
+    puts $channel "chain $number $domain [llength $names] $names"
+    puts [format "scan chain %d  %-5s %6d flops" $number $domain [llength $names]]
+}
+close $channel
+
+save_stage 3_stitch
