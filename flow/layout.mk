@@ -82,9 +82,10 @@ $(LAYOUT_DIR)/5_2_route/zsw.odb: $(LAYOUT_DIR)/5_1_global/zsw.odb $(LAYOUT_ROOT)
 $(LAYOUT_DIR)/5_3_repair/zsw.odb: $(LAYOUT_DIR)/5_2_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/repair.tcl
 	$(call run_stage,5_3_repair,repair)
 
-# The repair stage after routing did not converge on the frozen RTL (run
-# 8): its reroute and antenna rounds ended with router violations, so the
-# finish reads the detailed route unless FINISH_FROM names the repair.
+# The repair stage after routing ends clean and repeats, but on run 8's
+# layout it left 398 slew violators at the slow corner and one setup
+# endpoint 36 ps short (run 11), so the finish reads the detailed route
+# unless FINISH_FROM names the repair.
 FINISH_FROM ?= 5_2_route
 export FINISH_FROM
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# repair.tcl  Slew, load and timing repair of the routed ZSW block
+# repair.tcl  Slew and load repair rounds on the routed ZSW block
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -28,9 +28,10 @@ proc read_extracted {} {
     }
 }
 
-# Violators of slew, capacitance and fanout at each corner, listed in a
-# report a corner and counted in the log.
+# Writes the violators of each corner to a report and returns the count
+# of pins over a slew or capacitance limit at the slow corner.
 proc report_limits {label} {
+    set result 0
     foreach corner {slow fast} {
         set file $::out/limits_${label}_$corner.rpt
         report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $file
@@ -44,9 +45,13 @@ proc report_limits {label} {
             }
         }
         close $handle
-        puts [format "limits  %-6s %-4s  slew %4d  capacitance %3d  fanout %3d" $label $corner \
+        puts [format "limits  %-8s %-4s  slew %4d  capacitance %3d  fanout %3d" $label $corner \
             [dict get $count slew] [dict get $count capacitance] [dict get $count fanout]]
+        if {$corner eq "slow"} {
+            set result [expr {[dict get $count slew] + [dict get $count capacitance]}]
+        }
     }
+    return $result
 }
 
 # The layout's constraints leave scan_en and test_mode free and time them
@@ -72,34 +77,43 @@ proc report_slack {label} {
 }
 
 # ----------------------------------------------------------------------
-# Cells before the repair
+# Changed cells and nets
 # ----------------------------------------------------------------------
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 
 proc cell_snapshot {} {
     set cells {}
     foreach inst [[block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set cells [$inst getName] [cell_state $inst]
     }
     return $cells
 }
 
 proc unchanged {snapshot inst} {
     set name [$inst getName]
-    return [expr {[dict exists $snapshot $name] &&
-                  [dict get $snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+    return [expr {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [cell_state $inst]}]
 }
 
-proc net_signature {net} {
-    set sum 0
-    foreach iterm [$net getITerms] {
-        incr sum [$iterm getId]
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set ids [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+        dict set signatures [$net getName] $ids
     }
-    return "[$net getITermCount] $sum"
+    return $signatures
 }
 
 # Only new, resized and moved cells are legalized: every other cell is
-# locked while the legalizer runs and released after it.
+# locked while the legalizer runs and released after it. New cells join
+# the fence nearest to them with room, or the legalizer would carry those
+# dropped in the channel to the nearest free rows.
 proc place_changed_cells {snapshot} {
+    join_regions
+    connect_supplies
     set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $snapshot $inst]} {
@@ -114,266 +128,152 @@ proc place_changed_cells {snapshot} {
     check_cell_placement
 }
 
-# ----------------------------------------------------------------------
-# Before
-# ----------------------------------------------------------------------
-
-read_extracted
-report_limits before
-report_slack before
-
-remove_fillers
-set before [cell_snapshot]
-set signatures {}
-foreach net [[block] getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-        dict set signatures [$net getName] [net_signature $net]
-    }
-}
-
-global_route -start_incremental
-
-# ----------------------------------------------------------------------
-# Stranded buffers
-# ----------------------------------------------------------------------
-
-# Each buffer or delay cell far from every pin of its nets moves to their
-# centre. The diodes on those nets were put in for the long wire that the
-# move removes, so they go too, and the antenna check after routing
-# decides anew.
-set moved 0
-set diodes {}
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![regexp {__(buf|clkbuf|dlygate|dlymetal)} [$master getName]]} continue
-    set xs {}
-    set ys {}
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        lappend nets $net
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst || [[$neighbour getMaster] getType] eq "CORE_ANTENNACELL"} continue
-            lassign [$other getAvgXY] found x y
-            if {!$found} {
-                lassign [$neighbour getLocation] x y
-            }
-            lappend xs $x
-            lappend ys $y
-        }
-        foreach bterm [$net getBTerms] {
-            lassign [$bterm getFirstPinLocation] found x y
-            if {$found} {
-                lappend xs $x
-                lappend ys $y
+# The wires of every net on a new, resized or moved cell, and of every
+# net whose pins changed, are removed, so that the router draws them anew
+# from the incremental guides.
+proc reroute_changed_nets {snapshot signatures} {
+    set changed {}
+    foreach inst [[block] getInsts] {
+        if {[unchanged $snapshot $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed [$net getName] $net
             }
         }
     }
-    if {[llength $nets] != 2 || ![llength $xs]} continue
-    lassign [inst_centre $inst] x y
-    set sorted_x [lsort -integer $xs]
-    set sorted_y [lsort -integer $ys]
-    set nearest_x [expr {min(max($x, [lindex $sorted_x 0]), [lindex $sorted_x end])}]
-    set nearest_y [expr {min(max($y, [lindex $sorted_y 0]), [lindex $sorted_y end])}]
-    if {abs($x - $nearest_x) + abs($y - $nearest_y) <= [dbu $stranded_distance]} continue
-
-    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    puts "repair  [$inst getName] moved [format %.0f [microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]] um"
-    $inst setLocation $centre_x $centre_y
-    $inst setPlacementStatus PLACED
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-        $group removeInst $inst
-    }
-    incr moved
-    foreach net $nets {
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {[[$neighbour getMaster] getType] eq "CORE_ANTENNACELL"} {
-                dict set diodes [$neighbour getName] $neighbour
-            }
+    dict for {name ids} [net_signatures] {
+        if {![dict exists $signatures $name] || [dict get $signatures $name] ne $ids} {
+            dict set changed $name [[block] findNet $name]
         }
     }
-}
-dict for {name diode} $diodes {
-    odb::dbInst_destroy $diode
-}
-puts "repair  $moved stranded cells moved, [dict size $diodes] diodes on their nets removed"
-
-# ----------------------------------------------------------------------
-# Slew, load and timing
-# ----------------------------------------------------------------------
-
-set_dont_use $eco_small_buffers
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-unset_dont_use $eco_small_buffers
-
-# Cells that were placed and routed stay where they are.
-functional_mode
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-layout_mode
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
-
-# ----------------------------------------------------------------------
-# Placement of the changed cells
-# ----------------------------------------------------------------------
-
-# New cells join the fences that join_regions gives them. A cell that was
-# placed before keeps the group it had, since it is locked where it stands.
-set free_cells [lmap inst [[block] getInsts] {
-    expr {[$inst getGroup] eq "NULL" && [unchanged $before $inst] ? $inst : [continue]}
-}]
-join_regions
-foreach inst $free_cells {
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-        $group removeInst $inst
-    }
-}
-connect_supplies
-place_changed_cells $before
-
-# ----------------------------------------------------------------------
-# Route the changed nets
-# ----------------------------------------------------------------------
-
-set touched {}
-foreach inst [[block] getInsts] {
-    if {[unchanged $before $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] $net
+    set removed 0
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
         }
     }
-}
-foreach net [[block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set name [$net getName]
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-        dict set touched $name $net
-    }
-}
-set rewired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-puts "repair  [dict size $touched] nets changed, $rewired wires removed"
-
-global_route -end_incremental
-
-# The incremental route closed to a few markers within five minutes and
-# then cycled between 7 and 50 of them beside bank 5's port 0 pins,
-# mostly on nets that the repair had not touched. Each round ends at a time limit, and the nets
-# at the markers left are rerouted from their guides in the next.
-proc marker_nets {report} {
-    set names {}
-    set handle [open $report]
-    foreach line [split [read $handle] "\n"] {
-        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-            dict set names $name 1
-        }
-    }
-    close $handle
-    return [dict keys $names]
+    puts "repair  [dict size $changed] nets changed, $removed wires removed"
 }
 
 proc route_violations {report} {
+    if {![file exists $report]} {
+        fail "the router wrote no report $report"
+    }
     set handle [open $report]
     set count [regexp -all -line {^violation type} [read $handle]]
     close $handle
     return $count
 }
 
-detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_time_limit $eco_route_time
-set route_violations [route_violations $out/drc.rpt]
-for {set round 0} {$route_violations > 0 && $round < $eco_reroute_rounds} {incr round} {
-    set cleared 0
-    foreach name [marker_nets $out/drc.rpt] {
-        set net [[block] findNet [string map {\\ ""} $name]]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+proc report_changes {snapshot} {
+    set added {}
+    set resized 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match *fill_* $master]} continue
+        if {![dict exists $snapshot $name]} {
+            dict incr added $master
+        } elseif {[lindex [dict get $snapshot $name] 0] ne $master} {
+            incr resized
         }
     }
-    puts "repair  $route_violations router violations, $cleared nets at them rerouted"
-    detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_time_limit $eco_reroute_time
-    set route_violations [route_violations $out/drc.rpt]
-}
-puts "repair  router violations $route_violations"
-
-# ----------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------
-
-set antenna_nets [check_antennas]
-for {set round 0} {$antenna_nets > 0 && $round < $eco_antenna_rounds} {incr round} {
-    set placed [cell_snapshot]
-    global_route -start_incremental
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    place_changed_cells $placed
-    global_route -end_incremental
-    detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_time_limit $eco_reroute_time
-    set antenna_nets [check_antennas]
+    puts "repair  cells added: [lsort -stride 2 -index 1 -integer -decreasing $added]"
+    puts "repair  [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized"
 }
 
-# Diodes cannot mend the nets into bank pins, so their gates get strong
-# buffers as in the route stage.
-if {$antenna_nets > 0} {
-    set placed [cell_snapshot]
-    global_route -start_incremental
-    set antenna_fixes [buffer_antenna_gates]
-    connect_supplies
-    place_changed_cells $placed
-    global_route -end_incremental
-    detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_time_limit $eco_reroute_time
-    puts "repair  $antenna_fixes gates buffered against antennas"
+proc repair_limits {} {
+    set_dont_use $::eco_small_buffers
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+    unset_dont_use $::eco_small_buffers
 }
 
 # ----------------------------------------------------------------------
-# Fill, checks and database
-# ----------------------------------------------------------------------
-
-filler_placement $fill_cells
-connect_supplies
-check_cell_placement
-check_supplies
-set antenna_nets [check_antennas]
-puts "repair  antenna nets $antenna_nets"
-
-set added {}
-set resized 0
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[string match *fill_* $master]} continue
-    if {![dict exists $before $name]} {
-        dict incr added $master
-    } elseif {[lindex [dict get $before $name] 0] ne $master} {
-        incr resized
-    }
-}
-puts "repair  cells added: [lsort -stride 2 -index 1 -integer -decreasing $added]"
-puts "repair  [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized"
-
-# The router's patches are lost in extraction, so the database and the
-# DEF are written first.
-save_stage 5_3_repair
-
-# ----------------------------------------------------------------------
-# After
+# Before
 # ----------------------------------------------------------------------
 
 read_extracted
-report_limits after
-report_slack after
+set violators [report_limits before]
+report_slack before
+
+# ----------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------
+
+for {set round 1} {$round <= $eco_rounds && $violators > 0} {incr round} {
+    remove_fillers
+    set before [cell_snapshot]
+    set signatures [net_signatures]
+    global_route -start_incremental
+
+    # slew and load
+    repair_limits
+
+    # Timing is repaired only where the new wires broke it. Hold cells go
+    # where the repair finds room, which can be far from their loads, so
+    # slew and load are repaired once more after them.
+    functional_mode
+    if {[worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    }
+    layout_mode
+    if {[worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+        repair_limits
+    }
+
+    # placement and routes of the changed cells
+    place_changed_cells $before
+    reroute_changed_nets $before $signatures
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_$round.rpt -verbose 1
+
+    # The router cures antennas with diodes and jumpers at the end of its
+    # own run. repair_antennas inside an incremental session judges the
+    # global routes instead, where it found 906 faults on a clean detailed
+    # route and its 355 diodes left the router at 477 violations. The nets
+    # that the router leaves run into bank pins or over banks, where no
+    # row is near for a diode, so their gates get strong buffers as in the
+    # route stage.
+    set antenna_nets [check_antennas]
+    for {set pass 1} {$antenna_nets > 0 && $pass <= $eco_antenna_rounds} {incr pass} {
+        set placed [cell_snapshot]
+        set placed_signatures [net_signatures]
+        global_route -start_incremental
+        set antenna_fixes [buffer_antenna_gates]
+        place_changed_cells $placed
+        reroute_changed_nets $placed $placed_signatures
+        global_route -end_incremental
+        detailed_route -output_drc $out/drc_$round.rpt -verbose 1
+        set antenna_nets [check_antennas]
+        puts "repair  round $round  $antenna_fixes gates buffered against antennas, $antenna_nets antenna nets left"
+    }
+    set route_violations [route_violations $out/drc_$round.rpt]
+    puts "repair  round $round  router violations $route_violations  antenna nets $antenna_nets"
+    if {$route_violations > 0} {
+        fail "$route_violations router violations after round $round"
+    }
+
+    filler_placement $fill_cells
+    connect_supplies
+    report_changes $before
+
+    read_extracted
+    set violators [report_limits round_$round]
+    report_slack round_$round
+}
+
+# ----------------------------------------------------------------------
+# Checks and database
+# ----------------------------------------------------------------------
+
+check_cell_placement
+check_supplies
+save_stage 5_3_repair
+
 functional_mode
 report_checks -path_delay max -group_path_count 3 -format end -digits 3
 layout_mode

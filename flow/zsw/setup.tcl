@@ -242,8 +242,7 @@ set extraction_rules [list \
 
 # Slew and load are repaired with 10% in hand, because the new nets are
 # judged on estimates until they are routed and extracted. Setup and hold
-# keep 50 ps. On the same layout this stage read setup 0.09 ns and hold
-# 0.02 ns below sign-off.
+# are repaired only where a round leaves them below 0, and then to 50 ps.
 set eco_slew_margin     10
 set eco_cap_margin      10
 set eco_setup_margin    0.05
@@ -257,14 +256,9 @@ set eco_small_buffers {
     sky130_fd_sc_hd__clkbuf_1  sky130_fd_sc_hd__clkbuf_2  sky130_fd_sc_hd__clkbuf_4
 }
 
-# A buffer or delay cell that stands further than this (um) from every
-# pin of its nets goes back among them. Hold repair left the delay cells
-# of bank 1's port 0 in the read gap above the bank, 430 um from both
-# their register and their pin.
-set stranded_distance   200.0
+# Repair rounds, each routed and extracted before the next, and rounds of
+# antenna buffers after each detailed route. The detailed route has no
+# time limit, so that the stage gives the same layout at the same thread
+# count.
+set eco_rounds          2
 set eco_antenna_rounds  3
-
-# detailed routing: seconds for the first round and for each reroute
-set eco_route_time      480
-set eco_reroute_time    240
-set eco_reroute_rounds  3
