@@ -203,16 +203,4 @@ set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks clk] -to [get_
 # request into the clk synchronizer
 set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_registers.u_request_sync.first_stage*/D}]
 
-# scan_en and test_mode carry a budget against each clock for that clock's
-# registers, and every sign-off mode holds them constant, so they cross
-# nothing. In the layout's free mode their trees to the other clock's
-# registers are left out, or the 10,700-pin scan_en tree would be held to
-# the held words' bound, which it missed by 0.165 ns at global routing.
-if {$zsw_mode eq "layout"} {
-    # test controls: the clk budget does not apply to hclk registers
-    set_false_path -setup -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]
-    # test controls: the hclk budget does not apply to clk registers
-    set_false_path -setup -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
-}
-
 unset zsw_mode

@@ -202,8 +202,8 @@ proc port_path_registers {} {
 # Sign-off holds the registers on port paths to 500 ps of their mean
 # arrival, and the tree left readout registers in the north band 570 ps
 # late. A port register on an ungated leaf further than port_skew_goal
-# from the mean moves to the level of the leaf, among the leaf_choices
-# nearest it, whose arrival lies nearest the mean.
+# from the mean moves to the leaf, among the leaf_choices nearest it,
+# whose arrival lies nearest the mean.
 set port_registers [port_path_registers]
 set by_clock {}
 foreach register $port_registers {
@@ -216,7 +216,6 @@ dict for {source values} $by_clock {
     dict set mean_of $source [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 set moved 0
-set moving {}
 foreach register $port_registers {
     set clock [$register findITerm CLK]
     set arrival [clock_arrival $register]
@@ -241,33 +240,14 @@ foreach register $port_registers {
         }
     }
     if {$chosen eq ""} continue
-    dict lappend moving $chosen $register
+    $clock disconnect
+    $clock connect $chosen
     incr moved
-}
-
-# The moved registers of each chosen leaf get a copy of its buffer among
-# them, driven from the same net, so that the leaf's own load and slew
-# stay as the tree built them. Added to the leaves, they pushed 62 clock
-# pins over sign-off's 150 ps at the typical corner.
-set copies 0
-dict for {leaf registers} $moving {
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    set buffer [new_cell [[$leaf_buffer getMaster] getName] port_clock_$copies [central_location $registers]]
-    set net [new_net port_clock_${copies}_net]
-    $net setSigType CLOCK
-    [iterm_of $buffer A] connect [[iterm_of $leaf_buffer A] getNet]
-    [iterm_of $buffer X] connect $net
-    foreach register $registers {
-        set clock [iterm_of $register CLK]
-        $clock disconnect
-        $clock connect $net
-    }
-    incr copies
 }
 dict for {source values} $by_clock {
     puts [format "port registers  %s: %d, mean arrival %.3f ns" $source [llength $values] [dict get $mean_of $source]]
 }
-puts "port registers  $moved moved onto $copies copies of leaf buffers timed nearer their mean"
+puts "port registers  $moved moved to a leaf nearer their mean"
 
 # ----------------------------------------------------------------------
 # Timing repair at the slow and fast corners
