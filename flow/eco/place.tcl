@@ -69,7 +69,9 @@ proc count_inside {insts boxes} {
 # row that it may use. The mean alone fell over a bank where a net had a
 # hold buffer far away. New cells that wait on other new cells start in a
 # later round. Clock, reset and scan pins pull nothing, since the stitch
-# stage joins them to the nearest leaf of their tree.
+# stage joins them to the nearest leaf of their tree. The register boxes
+# beside the bank pins are no anchor while another cell is: they hold
+# only their registers, and channel 6's flags found no room in one.
 proc anchor_cell {inst} {
     set cells {}
     foreach iterm [$inst getITerms] {
@@ -98,13 +100,18 @@ proc anchor_cell {inst} {
     set mx [expr {$sx / [llength $cells]}]
     set my [expr {$sy / [llength $cells]}]
     set best ""
-    foreach cell $cells {
-        lassign [$cell getLocation] x y
-        set distance [expr {abs($x - $mx) + abs($y - $my)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set anchor $cell
+    foreach pass {boxes any} {
+        foreach cell $cells {
+            set group [$cell getGroup]
+            if {$pass eq "boxes" && $group ne "NULL" && [regexp {^(write|read)_} [$group getName]]} continue
+            lassign [$cell getLocation] x y
+            set distance [expr {abs($x - $mx) + abs($y - $my)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set anchor $cell
+            }
         }
+        if {$best ne ""} break
     }
     return $anchor
 }
@@ -245,6 +252,29 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# A unit's fence can be split into boxes, and a small box beside a bank
+# row had no room for channel 6's flags. A cell that finds no room moves
+# to the largest box of its unit's fence.
+proc roomiest_sibling {group} {
+    if {![regexp {^(.*)_\d+$} [$group getName] -> unit]} {
+        return $group
+    }
+    set best $group
+    set best_area -1
+    foreach other [[block] getGroups] {
+        if {![string match ${unit}_* [$other getName]] || [$other getRegion] eq "NULL"} continue
+        set area 0
+        foreach box [[$other getRegion] getBoundaries] {
+            set area [expr {$area + double([$box dx]) * [$box dy]}]
+        }
+        if {$area > $best_area} {
+            set best_area $area
+            set best $other
+        }
+    }
+    return $best
+}
+
 set_placement_padding -masters $padded_cells -left 1 -right 1
 for {set round 1} {$round <= $eco_place_rounds} {incr round} {
     dict for {inst point} $start_points {
@@ -276,6 +306,14 @@ for {set round 1} {$round <= $eco_place_rounds} {incr round} {
     }
     foreach inst $failed {
         clear_window $inst [expr {1 << $round}]
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            set sibling [roomiest_sibling $group]
+            if {$sibling ne $group} {
+                $group removeInst $inst
+                $sibling addInst $inst
+            }
+        }
     }
     puts "place  round $round: [llength $failed] cells found no room nearby, their windows grow"
 }

@@ -52,7 +52,7 @@ set eco_pull_fanout      16
 set eco_tree_pins        {CLK RESET_B SET_B SCD SCE}
 set eco_window           10.0
 set eco_window_rows      2
-set eco_max_displacement 50.0
+set eco_max_displacement 150.0
 set eco_place_rounds     5
 
 # Drive of a new cell whose output nets span more than a length (um), from
