@@ -31,12 +31,18 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 9b   Histories in the spine                   placement       -0.324    -3.509    n/a        n/a         n/a    48.3%
 9c   Banks turned, landscape die              global route    -1.162    -13.19    n/a        51,657      n/a    48.5%
 9d   9a, claim box in the band                global route    -0.455    -3.331    n/a        15,985      n/a    47.7%
+10a  Ties split, bank clock leaves             GDS, timing     +0.481    0.0       -0.026     103 edges   0      37.3%
+10b  Handshake fix, port registers moved      GDS, sign-off   +0.138    0.0       +0.133     20 edges    0      37.5%
+10c  Leaf buffer copies                       detailed route  n/a       n/a       n/a        0 edges     56     37.4%
+11   Post-route repair stage on run 8         repair, slack   -0.036    n/a       +0.125     n/a         0      37.3%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r03_routing.rst``, ``r04_depth_40.rst``, ``r05_detailed_route.rst``,
 ``r06_first_signoff.rst``, ``r07_rtl_freeze.rst``,
-``r08_signoff_frozen.rst`` and ``r09_partitions_48.rst``. Run 4's WNS and hold are after the clock
+``r08_signoff_frozen.rst``, ``r09_partitions_48.rst``,
+``r10_trees_and_release.rst``, ``r11_repair_stage.rst`` and
+``r12_header_flag_eco.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -44,4 +50,5 @@ detailed routing, and its placed WNS is -0.272 ns. The overflow of runs
 6 to 8 is gcell edges short after repair at global routing, which
 detailed routing then closed. Run 9's WNS and TNS are placed figures, and
 its overflow is gcell edges short at the end of global routing, which
-failed. Utilization is the placed figure.
+failed. Runs 10a, 10b and 11 give sign-off's figures; 10b is the
+delivered base. Run 10c's DRC column is the router's violation count. Utilization is the placed figure.
