@@ -35,6 +35,7 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 10b  Handshake fix, port registers moved      GDS, sign-off   +0.138    0.0       +0.133     20 edges    0      37.5%
 10c  Leaf buffer copies                       detailed route  n/a       n/a       n/a        0 edges     56     37.4%
 11   Post-route repair stage on run 8         repair, slack   -0.036    n/a       +0.125     n/a         0      37.3%
+12   Header-flag ECO on run 10b               GDS, sign-off   -0.666    -2.142    +0.121     n/a         2      37.5%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -50,5 +51,6 @@ detailed routing, and its placed WNS is -0.272 ns. The overflow of runs
 6 to 8 is gcell edges short after repair at global routing, which
 detailed routing then closed. Run 9's WNS and TNS are placed figures, and
 its overflow is gcell edges short at the end of global routing, which
-failed. Runs 10a, 10b and 11 give sign-off's figures; 10b is the
-delivered base. Run 10c's DRC column is the router's violation count. Utilization is the placed figure.
+failed. Runs 10a, 10b, 11 and 12 give sign-off's figures; 10b is the
+delivered base and 12 its ECO revision, whose DRC column is sign-off's
+markers. Run 10c's DRC column is the router's violation count. Utilization is the placed figure.
