@@ -82,11 +82,11 @@ $(LAYOUT_DIR)/5_2_route/zsw.odb: $(LAYOUT_DIR)/5_1_global/zsw.odb $(LAYOUT_ROOT)
 $(LAYOUT_DIR)/5_3_repair/zsw.odb: $(LAYOUT_DIR)/5_2_route/zsw.odb $(LAYOUT_ROOT)/flow/zsw/repair.tcl
 	$(call run_stage,5_3_repair,repair)
 
-# The repair stage after routing ends clean and repeats, but on run 8's
-# layout it left 398 slew violators at the slow corner and one setup
-# endpoint 36 ps short (run 11), so the finish reads the detailed route
-# unless FINISH_FROM names the repair.
-FINISH_FROM ?= 5_2_route
+# The repair stage after routing moves stray hold cells back to their
+# pins and sizes up overloaded clock leaves in one routed round (run 13).
+# Its slew and load repair rounds are off (setup.tcl, eco_rounds). The
+# finish reads the detailed route instead when FINISH_FROM=5_2_route.
+FINISH_FROM ?= 5_3_repair
 export FINISH_FROM
 
 $(LAYOUT_DIR)/6_finish/zsw.odb: $(LAYOUT_DIR)/$(FINISH_FROM)/zsw.odb $(LAYOUT_ROOT)/flow/zsw/finish.tcl

@@ -439,6 +439,119 @@ proc split_fences {} {
     puts "regions  $split regions split into one box each"
 }
 
+# The boxes that split_fences made of one fence become one fence again
+# for legalization on a routed layout. Some boxes are thin strips beside a
+# bank row, and the cells that repair adds or grows in one (foot_2 at 103%
+# of its rows in run 13) then find room in the boxes beside it.
+proc rejoin_fences {names} {
+    foreach name $names {
+        set parts {}
+        foreach group [[block] getGroups] {
+            if {[regexp "^${name}_\\d+\$" [$group getName]] && [$group getRegion] ne "NULL"} {
+                lappend parts $group
+            }
+        }
+        if {[llength $parts] < 2} continue
+        set boxes {}
+        set members {}
+        foreach group $parts {
+            set region [$group getRegion]
+            foreach box [$region getBoundaries] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            foreach inst [$group getInsts] {
+                $group removeInst $inst
+                lappend members $inst
+            }
+            odb::dbGroup_destroy $group
+            odb::dbRegion_destroy $region
+        }
+        make_fence $name $boxes $members
+        puts "regions  [llength $parts] boxes of $name joined again, [llength $members] cells"
+    }
+}
+
+# Hold repair's cells go where a fence has room, which left one driving
+# bank 0's write data and a scan input 460 um from both its driver and its
+# loads (run 10: 6.0 ns of slew, 382 fF and the one antenna fault), and 48
+# hold cells in all with no pin of theirs within 100 um. Each hold cell
+# with no pin within hold_cell_reach moves to the median of its pins, and
+# leaves a fence that does not hold that point, so that it joins the
+# nearest fence with room when it is legalized. Antenna diodes do not
+# count as pins, and those on the moved cells' nets are removed, since
+# they stand along the old wires and would hold the new ones there; the
+# routed nets are checked for antennas again.
+#
+# Tried and left out (run 13): moving the cells of setup repair as well
+# took setup to -1.13 ns, where a remapped gate left its load behind, and
+# leaving other hold cells' pins out of the median, so that a chain would
+# follow its ends, took it to -1.63 ns.
+proc relocate_hold_cells {} {
+    set reach [dbu $::hold_cell_reach]
+    set moved 0
+    set diodes {}
+    foreach inst [[block] getInsts] {
+        if {![string match hold* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [inst_centre $inst] cx cy
+        set xs {}
+        set ys {}
+        set nearest ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [[$cell getMaster] getName] eq $::antenna_cell} continue
+                lassign [$other getAvgXY] ok x y
+                if {!$ok} {
+                    lassign [inst_centre $cell] x y
+                }
+                lappend xs $x
+                lappend ys $y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+        }
+        if {$nearest eq "" || $nearest <= $reach} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set middle [expr {[llength $xs] / 2}]
+        set master [$inst getMaster]
+        $inst setLocation [expr {[lindex $xs $middle] - [$master getWidth] / 2}] \
+                          [expr {[lindex $ys $middle] - [$master getHeight] / 2}]
+        lassign [$inst getLocation] x y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {[[$cell getMaster] getName] eq $::antenna_cell} {
+                    dict set diodes [$cell getName] $cell
+                }
+            }
+        }
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            set inside 0
+            foreach box [[$group getRegion] getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                $group removeInst $inst
+            }
+        }
+        incr moved
+    }
+    dict for {name cell} $diodes {
+        odb::dbInst_destroy $cell
+    }
+    puts "regions  $moved hold cells with no pin within $::hold_cell_reach um moved to the middle of their pins, [dict size $diodes] diodes removed"
+}
+
 # A cell that repair, scan or the tree puts down joins the nearest fence
 # with room for it, or the legalizer would carry it to the nearest free
 # rows, which can be the spine hundreds of microns away. A cell that

@@ -7,7 +7,7 @@ source $flow_dir/lib/regions.tcl
 source $flow_dir/lib/antenna.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
-open_stage 5_2_route {slow fast}
+open_stage 5_2_route {slow typical fast}
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use
@@ -15,13 +15,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_cells -left 1 -right 1
 set out $layout_dir/5_3_repair
 file mkdir $out
+rejoin_fences $rejoined_fences
 
 # ----------------------------------------------------------------------
 # Extraction and reports
 # ----------------------------------------------------------------------
 
+# The typical corner is read too, because sign-off holds clock pins to
+# their slew limit there.
 proc read_extracted {} {
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
         extract_parasitics -ext_model_file [dict get $::extraction_rules $corner]
         write_spef $::out/$::design.$corner.spef
         read_spef -corner $corner $::out/$::design.$corner.spef
@@ -114,6 +117,7 @@ proc net_signatures {} {
 proc place_changed_cells {snapshot} {
     join_regions
     connect_supplies
+    report_regions
     set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $snapshot $inst]} {
@@ -121,11 +125,35 @@ proc place_changed_cells {snapshot} {
             lappend locked $inst
         }
     }
+    set before {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set before $inst [$inst getLocation]
+        }
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_cell_placement
+
+    # the cells that legalization carried furthest, for the log
+    set moves {}
+    dict for {inst point} $before {
+        lassign $point x0 y0
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance > [dbu 50]} {
+            set group [$inst getGroup]
+            lappend moves [list $distance [$inst getName] [expr {$group eq "NULL" ? "-" : [$group getName]}] \
+                [microns $x0] [microns $y0]]
+        }
+    }
+    puts "repair  [llength $moves] changed cells moved over 50 um by legalization"
+    foreach move [lrange [lsort -integer -decreasing -index 0 $moves] 0 19] {
+        lassign $move distance name group x0 y0
+        puts [format "repair    %-28s %-10s from %8.1f %8.1f by %6.1f um" $name $group $x0 $y0 [microns $distance]]
+    }
 }
 
 # The wires of every net on a new, resized or moved cell, and of every
@@ -185,6 +213,63 @@ proc report_changes {snapshot} {
     puts "repair  [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized"
 }
 
+# Sign-off holds every clock pin to 150 ps at the typical corner. The port
+# registers that the tree stage moves onto nearer-timed leaves load some
+# leaves past it (62 pins on five clkbuf_8 and clkbuf_4 leaves in run 10),
+# so each leaf driver with a register or bank clock pin over
+# clock_slew_goal at the typical corner takes the next larger clock
+# buffer. The goal is set on clock paths only while the pins are read, and
+# the SDC's design limit put back after.
+proc clock_slew_pins {} {
+    set file $::out/clock_slew.rpt
+    set_max_transition -clock_path $::clock_slew_goal [all_clocks]
+    report_check_types -max_slew -corner typical -violators > $file
+    set_max_transition -clock_path $::design_slew_limit [all_clocks]
+    set pins {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $handle
+    return $pins
+}
+
+proc upsize_clock_leaves {} {
+    set drivers {}
+    foreach name [clock_slew_pins] {
+        set iterm [[block] findITerm [string map {\\ ""} $name]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        # register and bank clock pins, as sign-off counts them, and not
+        # the tree's own buffers
+        if {[[$iterm getMTerm] getName] ni $::clock_sink_pins} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+    }
+    set resized 0
+    set largest 0
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $::clock_buffers $master]
+        if {$index < 0 || $index == [llength $::clock_buffers] - 1} {
+            incr largest
+            puts "repair  clock driver $name ($master) has no larger clock buffer"
+            continue
+        }
+        replace_cell $name [lindex $::clock_buffers [expr {$index + 1}]]
+        incr resized
+    }
+    puts "repair  [dict size $drivers] clock drivers with a sink over [format %.3f $::clock_slew_goal] ns at the typical corner, $resized resized, $largest at the largest buffer"
+}
+
 proc repair_limits {} {
     set_dont_use $::eco_small_buffers
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
@@ -203,26 +288,39 @@ report_slack before
 # Repair rounds
 # ----------------------------------------------------------------------
 
-for {set round 1} {$round <= $eco_rounds && $violators > 0} {incr round} {
+# The first round only moves stray hold cells and sizes clock leaves, and
+# is routed and extracted before slew and load are repaired: the repair
+# reads the extracted wires, which for a moved cell's nets would still be
+# the old long ones.
+set rounds [list moves {*}[lrepeat $eco_rounds repair]]
+set round 0
+foreach kind $rounds {
+    incr round
+    if {$kind eq "repair" && $violators == 0} break
     remove_fillers
     set before [cell_snapshot]
     set signatures [net_signatures]
     global_route -start_incremental
 
-    # slew and load
-    repair_limits
-
-    # Timing is repaired only where the new wires broke it. Hold cells go
-    # where the repair finds room, which can be far from their loads, so
-    # slew and load are repaired once more after them.
-    functional_mode
-    if {[worst_slack -max] < 0} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-    }
-    layout_mode
-    if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+    if {$kind eq "moves"} {
+        relocate_hold_cells
+        upsize_clock_leaves
+    } else {
         repair_limits
+
+        # Timing is repaired only where the new wires broke it, that is
+        # below the stage's setup margin, which allows for its optimism.
+        # Hold cells go where the repair finds room, which can be far from
+        # their loads, so slew and load are repaired once more after them.
+        functional_mode
+        if {[worst_slack -max] < $eco_setup_margin} {
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+        }
+        layout_mode
+        if {[worst_slack -min] < 0} {
+            repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+            repair_limits
+        }
     }
 
     # placement and routes of the changed cells
@@ -252,7 +350,7 @@ for {set round 1} {$round <= $eco_rounds && $violators > 0} {incr round} {
         puts "repair  round $round  $antenna_fixes gates buffered against antennas, $antenna_nets antenna nets left"
     }
     set route_violations [route_violations $out/drc_$round.rpt]
-    puts "repair  round $round  router violations $route_violations  antenna nets $antenna_nets"
+    puts "repair  round $round ($kind)  router violations $route_violations  antenna nets $antenna_nets"
     if {$route_violations > 0} {
         fail "$route_violations router violations after round $round"
     }

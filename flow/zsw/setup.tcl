@@ -241,12 +241,28 @@ set extraction_rules [list \
 ]
 
 # Slew and load are repaired with 10% in hand, because the new nets are
-# judged on estimates until they are routed and extracted. Setup and hold
-# are repaired only where a round leaves them below 0, and then to 50 ps.
+# judged on estimates until they are routed and extracted. Hold is
+# repaired only where a round leaves it below 0, and then to 50 ps. Setup
+# is repaired below 100 ps, because the stage read +0.014 ns where
+# sign-off read -0.036 ns on the same layout (run 11).
 set eco_slew_margin     10
 set eco_cap_margin      10
-set eco_setup_margin    0.05
+set eco_setup_margin    0.10
 set eco_hold_margin     0.05
+
+# A hold cell with no pin within this reach (um) is moved back to its pins.
+set hold_cell_reach     100.0
+
+# Fences that placement splits into one region a box, joined again
+# before legalization after placement.
+set rejoined_fences     {foot north}
+
+# Clock pins: the goal at the typical corner is 10% inside sign-off's
+# 150 ps, on register and bank clock pins; the design limit is the SDC's
+# set_max_transition.
+set clock_slew_goal     0.135
+set clock_sink_pins     {CLK clk0 clk1}
+set design_slew_limit   0.75
 
 # With the small buffers, repair strung chains of up to 14 of them along
 # the long nets and took functional setup from -0.07 to -1.50 ns, so it
@@ -256,9 +272,12 @@ set eco_small_buffers {
     sky130_fd_sc_hd__clkbuf_1  sky130_fd_sc_hd__clkbuf_2  sky130_fd_sc_hd__clkbuf_4
 }
 
-# Repair rounds, each routed and extracted before the next, and rounds of
-# antenna buffers after each detailed route. The detailed route has no
-# time limit, so that the stage gives the same layout at the same thread
-# count.
-set eco_rounds          2
+# Repair rounds after the moves round, each routed and extracted before
+# the next, and rounds of antenna buffers after each detailed route. The
+# detailed route has no time limit, so that the stage gives the same
+# layout at the same thread count. None by default: on run 10's layout the
+# repair round needed 394 antenna buffers after its route, left 14
+# antenna nets and stopped on the region check (run 13); on run 8's layout
+# it cost 36 ps of setup (run 11).
+set eco_rounds          0
 set eco_antenna_rounds  3
