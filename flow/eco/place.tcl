@@ -74,21 +74,35 @@ proc count_inside {insts boxes} {
 # only their registers, and channel 6's flags found no room in one.
 proc anchor_cell {inst} {
     set cells {}
+    set base_cells {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[[$iterm getMTerm] getName] in $::eco_tree_pins} continue
         set others [$net getITerms]
         if {[llength $others] > $::eco_pull_fanout} continue
+        set base_net [expr {![string match $::eco_prefix* [$net getName]]}]
         foreach other $others {
             set cell [$other getInst]
             if {$cell ne $inst && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
                 lappend cells $cell
+                if {$base_net && [$other isOutputSignal] && ![$iterm isOutputSignal]} {
+                    lappend base_cells $cell
+                }
             }
         }
     }
     if {![llength $cells]} {
         return ""
+    }
+    # A new cell that reads a net of the base from afar loads the base's
+    # driver with the long wire: one that stood 348 um from its base net
+    # slowed a base path by 0.8 ns (run 12), and one 250 um from a nand2_1
+    # of the base took a flag path to -0.38 ns (run 13). The drivers of the
+    # base nets that it reads pull first, so that the long wires fall on
+    # the ECO's own nets, whose cells are sized for them.
+    if {[llength $base_cells]} {
+        set cells $base_cells
     }
     set sx 0
     set sy 0

@@ -61,6 +61,11 @@ set eco_place_rounds     5
 # at the slow corner than with drive 2 alone.
 set eco_drive_spans      {20.0 2}
 
+# Drive of a new cell by the span of its output nets as placed (um), and
+# the most that a cell reading a base net takes.
+set eco_final_spans      {20.0 2 100.0 4}
+set eco_base_drive       2
+
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------

@@ -206,4 +206,157 @@ dict for {number chain} $chains {
 }
 close $channel
 
+# ----------------------------------------------------------------------
+# Sizes for the spans as placed
+# ----------------------------------------------------------------------
+
+# The sizes by span, taken from the start points, left nand2_1 cells on
+# 250 um of wire on channel 6's flag paths once legalized, which missed
+# setup by 0.19 ns in the route stage's own timing (run 13); placement
+# estimates saw 0.49 ns to spare there, so sizing for timing on them
+# changed nothing. Each new cell is sized again for the span of its
+# output nets from where it now stands, by eco_final_spans, and a cell
+# that reads a base net takes no more than eco_base_drive, so as not to
+# load the base. A resized cell is legalized in place with the fill under
+# it taken out; one that finds no room within eco_max_displacement takes
+# its old size back.
+set added [added_cells]
+set masters {}
+foreach inst $added {
+    dict set masters $inst [list [$inst getMaster] [$inst getLocation]]
+}
+proc output_span {inst} {
+    set span 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {max($span, [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]])}]
+    }
+    return $span
+}
+proc reads_base_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in $::eco_tree_pins} continue
+        if {![string match $::eco_prefix* [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach inst $added {
+    if {[is_scan_flop $inst]} continue
+    set wanted 1
+    foreach {length drive} $eco_final_spans {
+        if {[output_span $inst] > $length} {
+            set wanted $drive
+        }
+    }
+    if {[reads_base_net $inst]} {
+        set wanted [expr {min($wanted, $eco_base_drive)}]
+    }
+    if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> function drive] || $drive >= $wanted} continue
+    set bigger [[ord::get_db] findMaster "${function}_$wanted"]
+    if {$bigger ne "NULL"} {
+        $inst swapMaster $bigger
+    }
+}
+
+set resized {}
+foreach inst $added {
+    if {[$inst getMaster] ne [lindex [dict get $masters $inst] 0]} {
+        lappend resized $inst
+    }
+}
+if {[llength $resized]} {
+    set reach [dbu $eco_window]
+    set row [dbu $row_height]
+    set fill_rows {}
+    foreach fill [[block] getInsts] {
+        if {[[$fill getMaster] getName] in $fill_cells} {
+            dict lappend fill_rows [expr {[lindex [$fill getLocation] 1] / $row}] $fill
+        }
+    }
+    set fill_removed 0
+    foreach inst $resized {
+        set box [$inst getBBox]
+        set index [expr {[$box yMin] / $row}]
+        if {![dict exists $fill_rows $index]} continue
+        set kept {}
+        foreach fill [dict get $fill_rows $index] {
+            set other [$fill getBBox]
+            if {[$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach} {
+                odb::dbInst_destroy $fill
+                incr fill_removed
+            } else {
+                lappend kept $fill
+            }
+        }
+        dict set fill_rows $index $kept
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    set restored 0
+    for {set try 0} {$try < 4} {incr try} {
+        utl::teeStringBegin
+        set status [catch {detailed_placement} message]
+        set text [utl::teeStringEnd]
+        set failed {}
+        if {$status} {
+            set failed [lmap {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $text] {[block] findInst $name}]
+            if {![llength $failed]} {
+                fail "legalization of the resized cells: $message"
+            }
+        } else {
+            foreach inst $resized {
+                lassign [lindex [dict get $masters $inst] 1] x0 y0
+                lassign [$inst getLocation] x y
+                if {abs($x - $x0) + abs($y - $y0) > [dbu $eco_max_displacement]} {
+                    lappend failed $inst
+                }
+            }
+        }
+        if {![llength $failed]} break
+        foreach inst $failed {
+            lassign [dict get $masters $inst] old_master point
+            $inst swapMaster $old_master
+            $inst setLocation {*}$point
+            incr restored
+        }
+    }
+    if {$try == 4} {
+        fail "legalization of the resized cells did not end"
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_cell_placement
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            mark_reroute [$iterm getNet]
+        }
+    }
+    puts "stitch  [llength $resized] new cells sized up for their spans as placed, $restored of them back to their size for want of room,\
+          $fill_removed fill cells removed"
+} else {
+    puts "stitch  0 new cells sized up for their spans as placed"
+}
+connect_supplies
+
 save_stage 3_stitch
