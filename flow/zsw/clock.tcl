@@ -8,6 +8,12 @@ source $flow_dir/lib/regions.tcl
 set_thread_count $threads
 open_stage 3_place {slow fast}
 
+# The boxes that placement made regions of their own are joined again, so
+# that the legalizer finds room for the tree's, repair's and hold cells
+# in the boxes beside a full one: a full box beside bank row 0 sent hold
+# cells 460 um away (run 10).
+rejoin_fences $rejoined_fences
+
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_cells -left 1 -right 1

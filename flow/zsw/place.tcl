@@ -60,10 +60,12 @@ connect_supplies
 
 # Repair keeps a margin on slew and load, because the routes that the
 # channel and the bands force are longer than the placement estimates and
-# slew is not repaired again after global routing.
+# slew is not repaired again after global routing, and buffers every net
+# longer than repair_wire_length.
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_wire_length
 connect_supplies
 join_regions
 report_regions

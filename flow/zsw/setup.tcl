@@ -185,8 +185,13 @@ set clock_layers        met3-met5
 # Clock tree and timing repair
 # ----------------------------------------------------------------------
 
-set repair_slew_margin  20
-set repair_cap_margin   20
+# Margins and wire length of the placement's repair. With 20% and no
+# length, 1,635 nets stayed over 600 um at placement, and 671 nets broke
+# the slew limit at the slow corner once routed, most of them single-load
+# nets of repair's own buffers routed 866 to 1,609 um (runs 10 and 11).
+set repair_slew_margin  40
+set repair_cap_margin   40
+set repair_wire_length  800
 set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew      0.15
