@@ -5,6 +5,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/regions.tcl
 source $flow_dir/lib/antenna.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/ports.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
 open_stage 5_2_route {slow typical fast}
@@ -288,11 +290,12 @@ report_slack before
 # Repair rounds
 # ----------------------------------------------------------------------
 
-# The first round only moves stray hold cells and sizes clock leaves, and
-# is routed and extracted before slew and load are repaired: the repair
-# reads the extracted wires, which for a moved cell's nets would still be
-# the old long ones.
-set rounds [list moves {*}[lrepeat $eco_rounds repair]]
+# The first round moves stray hold cells and port registers that stand
+# far from their clock's mean, and the second sizes up clock leaves that
+# are then overloaded. Each is routed and extracted before the next, and
+# before slew and load are repaired: the repair reads the extracted wires,
+# which for a moved cell's nets would still be the old long ones.
+set rounds [list moves leaves {*}[lrepeat $eco_rounds repair]]
 set round 0
 foreach kind $rounds {
     incr round
@@ -304,6 +307,10 @@ foreach kind $rounds {
 
     if {$kind eq "moves"} {
         relocate_hold_cells
+        functional_mode
+        move_port_registers
+        layout_mode
+    } elseif {$kind eq "leaves"} {
         upsize_clock_leaves
     } else {
         repair_limits
