@@ -36,14 +36,20 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 10c  Leaf buffer copies                       detailed route  n/a       n/a       n/a        0 edges     56     37.4%
 11   Post-route repair stage on run 8         repair, slack   -0.036    n/a       +0.125     n/a         0      37.3%
 12   Header-flag ECO on run 10b               GDS, sign-off   -0.666    -2.142    +0.121     n/a         2      37.5%
+13a  Moves round on run 10b                   partial run     pass      0.0       pass       n/a         n/a    37.5%
+13b  13a with the moved nets' diodes removed  repair          +0.315    n/a       +0.062     n/a         0      37.5%
+14   Placement margins, fences joined         GDS, sign-off   +0.417    0.0       +0.037     0 edges     0      38.8%
+15a  Port registers moved, on run 14          partial run     +0.409    0.0       +0.035     n/a         0      38.8%
+15b  15a rebuilt from placement               GDS, sign-off   +0.442    0.0       +0.067     0 edges     0      38.8%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r03_routing.rst``, ``r04_depth_40.rst``, ``r05_detailed_route.rst``,
 ``r06_first_signoff.rst``, ``r07_rtl_freeze.rst``,
 ``r08_signoff_frozen.rst``, ``r09_partitions_48.rst``,
-``r10_trees_and_release.rst``, ``r11_repair_stage.rst`` and
-``r12_header_flag_eco.rst``. Run 4's WNS and hold are after the clock
+``r10_trees_and_release.rst``, ``r11_repair_stage.rst``,
+``r12_header_flag_eco.rst``, ``r13_moves_round.rst``,
+``r14_placement_margins.rst`` and ``r15_port_registers.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -51,6 +57,11 @@ detailed routing, and its placed WNS is -0.272 ns. The overflow of runs
 6 to 8 is gcell edges short after repair at global routing, which
 detailed routing then closed. Run 9's WNS and TNS are placed figures, and
 its overflow is gcell edges short at the end of global routing, which
-failed. Runs 10a, 10b, 11 and 12 give sign-off's figures; 10b is the
-delivered base and 12 its ECO revision, whose DRC column is sign-off's
-markers. Run 10c's DRC column is the router's violation count. Utilization is the placed figure.
+failed. Runs 10a, 10b, 11 and 12 give sign-off's figures; 10b was the
+delivered base until run 15b, and 12 its ECO revision, whose DRC column
+is sign-off's markers. Run 10c's DRC column is the router's violation count. Run
+13b's figures are the repair stage's own, and its DRC column the
+router's count; 13a's and 15a's are sign-off's partial runs (13a was
+stopped before its report, with slack passing in both modes). Runs 14
+and 15b give sign-off's figures; 15b is the delivered base.
+Utilization is the placed figure.

@@ -48,17 +48,21 @@ except = [
     "_28513_",
     "_28514_",
     "_28516_",
-    "_28517_",
     "_28518_",
-    "hold123967",
-    "load_slew117512",
-    "load_slew117513",
-    "load_slew117627",
-    "load_slew117630",
-    "load_slew117672",
-    "load_slew117673",
-    "load_slew117683",
-    "load_slew117684",
+    "load_slew119640",
+    "load_slew119775",
+    "load_slew119792",
+    "load_slew119793",
+    "load_slew119931",
+    "load_slew119934",
+    "load_slew119935",
+    "load_slew119948",
+    "load_slew120016",
+    "load_slew120017",
+    "load_slew120032",
+    "load_slew120033",
+    "remap125457",
+    "remap125458",
     # new flip-flops, each on the leaf net of its nearest flip-flop
     "g_channel[0].u_packer.continuation_flag$_DFFE_PP0P_",
     "g_channel[0].u_packer.fill_flag$_DFFE_PP0P_",
