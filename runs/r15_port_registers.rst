@@ -20,7 +20,9 @@ Run 15a took the stage to run 14's routed database. Run 15b is the
 layout that ``make`` then rebuilt from the floorplan, because the new
 script file is an input of every stage; its placement is identical to
 run 14's (the same DEF), but the tree builder gave 685 clock buffers
-where run 14's gave 724. All stages ran at 8 threads.
+where run 14's gave 724. Two later reruns of the clock stage on 15b's
+placement, with the same scripts, gave 724 again, so the tree of 15b
+is not what a rebuild gives every time. All stages ran at 8 threads.
 
 Results
 =======
