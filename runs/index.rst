@@ -63,5 +63,8 @@ is sign-off's markers. Run 10c's DRC column is the router's violation count. Run
 13b's figures are the repair stage's own, and its DRC column the
 router's count; 13a's and 15a's are sign-off's partial runs (13a was
 stopped before its report, with slack passing in both modes). Runs 14
-and 15b give sign-off's figures; 15b is the delivered base.
+and 15b give sign-off's figures; 15b is the delivered base. Runs 13, 14
+and 15a ran their stages outside ``make``, without the tool's own
+options file, so that run 14's tree is not the one that ``make`` builds
+(their records say more).
 Utilization is the placed figure.

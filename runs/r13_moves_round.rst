@@ -9,7 +9,10 @@ Run 13: repair after routing on run 10's layout
 Run 13 took the post-route repair stage (``flow/zsw/repair.tcl``, ``make
 layout-repair``) to run 10's routed database, the delivered base of
 runs 10 to 12, to burn down the failures that sign-off found there by
-class. All tries ran at 8 threads on the same routed database.
+class. All tries ran at 8 threads on the same routed database, outside
+``make`` and without the place-and-route tool's own options
+(``tools/pnr/options.tcl``), which set the tree builder's options and
+the cost of timing repair; the moves round calls neither.
 
 Causes read from run 10
 =======================

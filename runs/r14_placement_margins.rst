@@ -20,7 +20,13 @@ netlist, with two changes at their source (commit ``409920a``):
   was full, and hold cells went 460 um away.
 
 The repair stage after routing was 13b's moves round (commit
-``e1469e0``). All stages ran at 8 threads.
+``e1469e0``). All stages ran at 8 threads, but outside ``make`` and
+without the place-and-route tool's own options
+(``tools/pnr/options.tcl``): the tree builder had neither ``-no_timing``
+nor ``-max_skew``, and timing repair lacked the tool's area-per-period
+setting. Placement gave the same DEF as with the options (run 15b), but
+the tree (724 clock buffers) and everything after it differ from what
+``make`` builds; run 15b gives those figures.
 
 Stages
 ======

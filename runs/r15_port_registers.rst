@@ -18,11 +18,14 @@ that are then overloaded. Both rounds are routed and extracted.
 
 Run 15a took the stage to run 14's routed database. Run 15b is the
 layout that ``make`` then rebuilt from the floorplan, because the new
-script file is an input of every stage; its placement is identical to
-run 14's (the same DEF), but the tree builder gave 685 clock buffers
-where run 14's gave 724. Two later reruns of the clock stage on 15b's
-placement, with the same scripts, gave 724 again, so the tree of 15b
-is not what a rebuild gives every time. All stages ran at 8 threads.
+script file is an input of every stage. Its placement is identical to
+run 14's (the same DEF), but its tree is not: runs 14 and 15a ran the
+stages outside ``make``, without the place-and-route tool's own options
+(``tools/pnr/options.tcl``), so their tree builder had neither
+``-no_timing`` nor ``-max_skew`` and gave 724 clock buffers, where the
+``make`` build gave 685. A rerun of the clock stage on 15b's placement
+with the options gave the same DEF as 15b, and two reruns without them
+gave 724 buffers again. All stages ran at 8 threads.
 
 Results
 =======
@@ -50,8 +53,10 @@ The clock skew, insertion delay and bank clock pins come from ``make
 targets``. The stage finds 272 port registers on clk where sign-off
 counts 288, and on run 14's route its mean lay 0.13 ns above
 sign-off's, which may be why 15a moved registers toward a later
-arrival than sign-off measures from; on 15b's tree the spread was
-smaller before the moves (4.226 to 4.720 ns in the stage's timing).
+arrival than sign-off measures from; the registers that sign-off
+counts beyond these were not found on the timing graph either. On 15b's
+tree the spread was smaller before the moves (4.226 to 4.720 ns in the
+stage's timing).
 
 On 15a the leaves round did not keep clock-pin slew: sign-off found 37
 pins up to 156.3 ps (worst u_readout.rd_data[30], a port register), which
