@@ -41,6 +41,7 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 14   Placement margins, fences joined         GDS, sign-off   +0.417    0.0       +0.037     0 edges     0      38.8%
 15a  Port registers moved, on run 14          partial run     +0.409    0.0       +0.035     n/a         0      38.8%
 15b  15a rebuilt from placement               GDS, sign-off   +0.442    0.0       +0.067     0 edges     0      38.8%
+15c  Release 1.0 from a clean checkout        GDS, release    +0.442    0.0       +0.067     0 edges     0      38.8%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -63,7 +64,9 @@ is sign-off's markers. Run 10c's DRC column is the router's violation count. Run
 13b's figures are the repair stage's own, and its DRC column the
 router's count; 13a's and 15a's are sign-off's partial runs (13a was
 stopped before its report, with slack passing in both modes). Runs 14
-and 15b give sign-off's figures; 15b is the delivered base. Runs 13, 14
+and 15b give sign-off's figures; 15b is the delivered base, and 15c
+the same layout rebuilt by ``make signoff`` from a clean checkout of
+release 1.0 (commit ``74dba86``). Runs 13, 14
 and 15a ran their stages outside ``make``, without the tool's own
 options file, so that run 14's tree is not the one that ``make`` builds
 (their records say more).

@@ -125,3 +125,37 @@ base: ``make targets`` (utilization 38.76% placed and 43.29% final),
 (PASS, 8 chains), ``make equiv-finish`` (EQUIVALENT) and ``make
 xcheck`` (PASS). ``make handoff`` built and read back every view of
 both revisions; ``doc/integration.rst`` carries its figures.
+
+Release 1.0 from a clean checkout
+=================================
+
+Commit ``74dba86`` was cloned into an empty folder, with an empty build
+folder, and ``make signoff`` was run there: synthesis, the layout, its
+GDS, the hand-off views, the ECO, both sign-offs and the project's own
+checks. Synthesis, placement and the clock stage gave the same files as
+run 15b's build, and the final DEF of the base was byte-identical to
+15b's. Both revisions were then judged by ``signoff run --release``.
+
+The verdicts and the project's checks are given in the next table.
+
+==========================  ============================================
+Run                         Result
+==========================  ============================================
+make signoff, ``zsw``       SIGNOFF OPEN, 27 checks passed; placement,
+                            electrical and goals open
+make signoff, ``zsw_eco``   SIGNOFF OPEN, 28 checks passed; the same open
+--release, ``zsw``          SIGNOFF FAIL, 27 checks passed; placement,
+                            electrical and goals failed as open items
+--release, ``zsw_eco``      SIGNOFF FAIL, 28 checks passed; the same
+make scan-sim               SCAN PASS, 8 chains, 3,162 shifts
+make eco-scan-sim           SCAN PASS, 8 chains, 3,180 shifts
+make targets                FAIL: utilization 43.29%, clk skew 0.823 ns
+make placement-check        PASS, 134,878 instances
+make eco-count              PASS, 150 added, 0 moved, 53 removed
+==========================  ============================================
+
+The record check passes here (27 checks on ``zsw`` and 28 on ``zsw_eco``,
+against 26 and 27 in the judging of 15b with ``--record``, where it has
+nothing to compare), so the figures are those of ``runs/signoff.csv``.
+``make signoff`` ends with an error, from ``make targets``. The two ``--release`` runs ran
+beside the sign-offs of ``make signoff`` with 5 cores each.
