@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/regions.tcl
+source $flow_dir/lib/sizing.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
 open_stage 4_clock {slow fast}
@@ -34,10 +35,13 @@ global_route -congestion_iterations $route_iterations -congestion_report_file $o
 # Slew and load were repaired with margin at placement. Repairing them
 # again on the global routes added 1,300 to 4,100 buffers, most of them in
 # the repeater band and the read gap beside it, and the route after it
-# failed every time, so only timing is repaired here.
+# failed every time. Nets that the global routes take round the crowded
+# spine and south band get stronger drivers instead, which keep their
+# nets, before hold is repaired.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+upsize_slew_drivers $route_slew_margin $out/limit_pins.rpt
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement

@@ -7,6 +7,7 @@ source $flow_dir/lib/regions.tcl
 source $flow_dir/lib/antenna.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/ports.tcl
+source $flow_dir/lib/sizing.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
 open_stage 5_2_route {slow typical fast}
@@ -291,15 +292,16 @@ report_slack before
 # ----------------------------------------------------------------------
 
 # The first round moves stray hold cells and port registers that stand
-# far from their clock's mean, and the second sizes up clock leaves that
-# are then overloaded. Each is routed and extracted before the next, and
+# far from their clock's mean, the second sizes up clock leaves that are
+# then overloaded, and an optional third sizes up the drivers of nets
+# over the slew limit. Each is routed and extracted before the next, and
 # before slew and load are repaired: the repair reads the extracted wires,
 # which for a moved cell's nets would still be the old long ones.
-set rounds [list moves leaves {*}[lrepeat $eco_rounds repair]]
+set rounds [list moves leaves {*}[lrepeat $eco_size_round sizes] {*}[lrepeat $eco_rounds repair]]
 set round 0
 foreach kind $rounds {
     incr round
-    if {$kind eq "repair" && $violators == 0} break
+    if {$kind in {sizes repair} && $violators == 0} continue
     remove_fillers
     set before [cell_snapshot]
     set signatures [net_signatures]
@@ -312,6 +314,16 @@ foreach kind $rounds {
         layout_mode
     } elseif {$kind eq "leaves"} {
         upsize_clock_leaves
+    } elseif {$kind eq "sizes"} {
+        upsize_slew_drivers $eco_slew_margin $out/limit_pins.rpt
+        buffer_slew_nets $eco_slew_margin $out/limit_pins.rpt
+
+        # Stronger drivers make some paths faster, so hold is repaired
+        # where the sizing broke it.
+        layout_mode
+        if {[worst_slack -min] < 0} {
+            repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+        }
     } else {
         repair_limits
 

@@ -269,6 +269,30 @@ set clock_slew_goal     0.135
 set clock_sink_pins     {CLK clk0 clk1}
 set design_slew_limit   0.75
 
+# Drivers of nets over the slew limit on the global routes are sized up
+# one drive strength a pass, for at most size_passes passes, with
+# route_slew_margin percent in hand, since the extracted routes load them
+# more than the global routes' estimate (run 15b: 543 pins over at global
+# routing and 893 once routed). Tie cells, delay cells and diodes keep
+# their size. In run 16b this sized 1,426 drivers, most of them in the
+# first pass, and the repair stage then found 97 pins over at the slow
+# corner, where it had found 893 in run 15b.
+set size_passes         4
+set route_slew_margin   30
+set eco_fixed_cells {
+    sky130_fd_sc_hd__conb_*     sky130_fd_sc_hd__dlygate*   sky130_fd_sc_hd__dlymetal*
+    sky130_fd_sc_hd__diode_*    sky130_fd_sc_hd__clkdlybuf*
+}
+
+# A sizing round after routing as well, with eco_slew_margin in hand,
+# which then buffers the nets whose drivers are at the largest size. Its
+# route did not close either time, so it is off: on run 15b's layout it
+# sized 448 drivers and the route of their 768 nets ended with 1,533
+# violations (run 16a); on run 16b's it sized 54 drivers and added 65
+# buffers, and the route still had 54 violations at the spine's west edge
+# beside the read gap of rows 2 and 3 after 17 minutes (run 16c).
+set eco_size_round      0
+
 # With the small buffers, repair strung chains of up to 14 of them along
 # the long nets and took functional setup from -0.07 to -1.50 ns, so it
 # may use only the larger ones.
