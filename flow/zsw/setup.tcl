@@ -226,6 +226,17 @@ set route_adjustments {
     met5  0.10
 }
 set route_iterations    150
+
+# Cells mirrored before global routing. The router's contact onto the
+# SET_B pin of this flip-flop stood 0.13 um beside the cell's own contact
+# there, and the two made one contact 0.30 um long against the kit's
+# 0.17 um (ct.1_b, two markers at x = 733.8 um, y = 1,780.4 um in run 16b's
+# sign-off). Mirrored on the routed layout, or with only its reset net
+# routed again, the incremental route in the crowded spine stayed at 29
+# to 278 violations (runs 16g and 16h), so it is mirrored before routing.
+set mirrored_cells {
+    {u_segment_manager.time_count[11]$_DFF_PP1_}
+}
 set antenna_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin      30
 set antenna_buffer      sky130_fd_sc_hd__buf_8
