@@ -84,7 +84,7 @@ proc route_changed_nets {} {
     set out $::eco_dir/6_finish
     for {set round 0} {$round < $::eco_access_rounds} {incr round} {
         utl::teeStringBegin
-        set status [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+        set status [catch {detailed_route -output_drc $out/drc.rpt -verbose 1 {*}$::eco_route_options} message]
         set text [utl::teeStringEnd]
         if {!$status} {
             return

@@ -75,4 +75,8 @@ set eco_base_drive       2
 set eco_access_reach     2.0
 set eco_access_rounds    6
 set eco_antenna_tries    3
+
+# Further options of the ECO's detailed route. Those that only the
+# place-and-route tool has are added with that tool's own files.
+set eco_route_options    {}
 set eco_fill_prefix      eco_fill_
