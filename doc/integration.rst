@@ -61,15 +61,15 @@ registers, not from the clock pin. The Liberty views carry the block's
 clock insertion delay as its clock tree path, so the chip balances its
 own registers against that arrival when it builds its trees. The
 insertion of a rising edge at the registers is given in the next table,
-from the Liberty views of run 15's hand-off build at a transition of 0.1 ns
+from the Liberty views of run 16's hand-off build (16i) at a transition of 0.1 ns
 at the clock pin.
 
 =============  =================  =================
 Corner         clk                hclk
 =============  =================  =================
-ss_100C_1v60   3.397 to 4.256 ns  0.659 to 0.669 ns
-tt_025C_1v80   1.860 to 2.348 ns  0.386 to 0.393 ns
-ff_n40C_1v95   1.208 to 1.534 ns  0.268 to 0.273 ns
+ss_100C_1v60   3.426 to 4.298 ns  0.663 to 0.671 ns
+tt_025C_1v80   1.874 to 2.352 ns  0.388 to 0.394 ns
+ff_n40C_1v95   1.221 to 1.540 ns  0.269 to 0.273 ns
 =============  =================  =================
 
 4 Resets
@@ -171,10 +171,10 @@ The block has one supply net and one ground net, VPWR and VGND, whose
 pins are given in section 2. Its own static IR drop, from the ends of
 its met5 straps to its cells, is held to 3% of the supply on each rail
 (54 mV at 1.80 V) at the workload's power, with each bank counted at
-8 mW. Run 15 measured 0.314% (5.66 mV) on VPWR and 0.363% (6.53 mV) on
-VGND on the delivered base (15b). The workload drew 187.2 mW at
-tt_025C_1v80 in run 15, about 104 mA from the 1.80 V supply; in run 10
-the banks took 103.9 mW of 187.6 mW.
+8 mW. Run 16 measured 0.315% (5.66 mV) on VPWR and 0.364% (6.54 mV) on
+VGND on the delivered base (16i). The workload drew 187.2 mW at
+tt_025C_1v80 in run 16i, about 104 mA from the 1.80 V supply, of which
+the banks took 103.9 mW.
 
 The drop on the chip's grid down to the strap ends adds to the block's
 own. The chip's IR budget must therefore leave the block its 3%, so
@@ -261,19 +261,19 @@ check fails there.
 8.3 Results of the hand-off build
 ---------------------------------
 
-The hand-off views of ``zsw`` were built from run 15's final database
-(15b), the delivered base. All figures of this section come from that build.
+The hand-off views of ``zsw`` were built from run 16's final database
+(16i), the delivered base. All figures of this section come from that build.
 The sizes of the views are given in the next table.
 
 ===========  ================================  ===================================
 View         File                              Size
 ===========  ================================  ===================================
-Layout       zsw.gds                           99.9 MB
+Layout       zsw.gds                           98.4 MB
 Abstract     zsw.lef                           168 kB, 366 signal pins
-Netlist      zsw.v                             7.2 MB, 42,211 instances, 8 banks
-Parasitics   zsw_ss_100C_1v60.spef             117.9 MB
-             zsw_tt_025C_1v80.spef             113.6 MB
-             zsw_ff_n40C_1v95.spef             108.0 MB
+Netlist      zsw.v                             7.2 MB, 42,082 instances, 8 banks
+Parasitics   zsw_ss_100C_1v60.spef             116.2 MB
+             zsw_tt_025C_1v80.spef             112.0 MB
+             zsw_ff_n40C_1v95.spef             106.6 MB
 Timing       zsw_ss_100C_1v60.lib              0.92 MB
              zsw_tt_025C_1v80.lib              1.08 MB
              zsw_ff_n40C_1v95.lib              1.08 MB
@@ -289,26 +289,26 @@ hold the insertion delay of section 3.
 =============  ============================  ============================  ===========================  ==============================
 Corner         Clock to output, latest       Clock to output, earliest     Setup, largest               Hold, largest
 =============  ============================  ============================  ===========================  ==============================
-ss_100C_1v60   7.163 ns (rd_data[29], clk)   1.650 ns (hrdata[23], hclk)   4.238 ns (haddr[11], hclk)   2.998 ns (trg_time[2], clk)
-tt_025C_1v80   3.846 ns (rd_data[29], clk)   0.888 ns (hrdata[23], hclk)   1.930 ns (haddr[11], hclk)   1.670 ns (trg_time[2], clk)
-ff_n40C_1v95   2.466 ns (rd_data[29], clk)   0.590 ns (hrdata[23], hclk)   1.064 ns (haddr[11], hclk)   1.113 ns (trg_time[7], clk)
+ss_100C_1v60   7.191 ns (rd_data[29], clk)   1.652 ns (hrdata[23], hclk)   4.241 ns (haddr[11], hclk)   2.883 ns (trg_time[12], clk)
+tt_025C_1v80   3.854 ns (rd_data[29], clk)   0.889 ns (hrdata[23], hclk)   1.931 ns (haddr[11], hclk)   1.624 ns (trg_time[12], clk)
+ff_n40C_1v95   2.469 ns (rd_data[29], clk)   0.591 ns (hrdata[23], hclk)   1.062 ns (haddr[11], hclk)   1.081 ns (trg_time[12], clk)
 =============  ============================  ============================  ===========================  ==============================
 
 The worst slack of the hand-off set alone (netlist, each corner's
 parasitics and the written constraints, timed in OpenROAD) is given in
 the next table. Sign-off extracts its own parasitics and read setup
-+0.442 ns at ss_100C_1v60 and hold +0.067 ns at ff_n40C_1v95 on the same
++0.439 ns at ss_100C_1v60 and hold +0.099 ns at ff_n40C_1v95 on the same
 layout.
 
 =============  ==============  =============  ===================  ==================
 Corner         Setup, func     Hold, func     Setup, scan_shift    Hold, scan_shift
 =============  ==============  =============  ===================  ==================
-ss_100C_1v60   +0.600 ns       +0.454 ns      +18.294 ns           +0.454 ns
-tt_025C_1v80   +3.246 ns       +0.189 ns      +18.733 ns           +0.189 ns
-ff_n40C_1v95   +4.222 ns       +0.087 ns      +18.872 ns           +0.087 ns
+ss_100C_1v60   +0.392 ns       +0.455 ns      +18.286 ns           +0.455 ns
+tt_025C_1v80   +3.172 ns       +0.212 ns      +18.753 ns           +0.212 ns
+ff_n40C_1v95   +4.207 ns       +0.117 ns      +18.885 ns           +0.117 ns
 =============  ==============  =============  ===================  ==================
 
-Of the drivers in the netlist, 475 have no parasitics, and none of them
+Of the drivers in the netlist, 474 have no parasitics, and none of them
 drives a load. They are the banks' unused read data of the write ports,
 the unused outputs of tie cells and a few antenna buffers whose outputs
 are open.
@@ -347,11 +347,11 @@ rest on that view and are estimates:
 
 - the timing of the paths into and out of the banks at ss_100C_1v60
   and ff_n40C_1v95, which is part of every slack figure of section 8.3
-  and of runs 8 to 15,
+  and of runs 8 to 16,
 - the clock insertion delay of section 3 and the clock-to-output
   times of section 8.3 at ss_100C_1v60 and ff_n40C_1v95, to the extent
   that the banks' clock pins load the clock tree,
-- the power of section 7 (the banks' 103.9 mW of run 10), and
+- the power of section 7 (the banks' 103.9 mW of run 16i), and
 - the IR drop of section 7, where each bank is counted at 8 mW.
 
 Every output comes from a register, and every input reaches a register

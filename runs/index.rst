@@ -42,6 +42,15 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 15a  Port registers moved, on run 14          partial run     +0.409    0.0       +0.035     n/a         0      38.8%
 15b  15a rebuilt from placement               GDS, sign-off   +0.442    0.0       +0.067     0 edges     0      38.8%
 15c  Release 1.0 from a clean checkout        GDS, release    +0.442    0.0       +0.067     0 edges     0      38.8%
+16a  Sizing round after routing, on 15b       repair stopped  n/a       n/a       n/a        n/a         1,533  38.8%
+16b  Drivers sized on the global routes       GDS, sign-off   +0.443    0.0       +0.066     41 edges    2      38.8%
+16c  16b, sizes and buffers after routing     repair stopped  n/a       n/a       n/a        n/a         54     38.8%
+16d  16b, read band across the spine          repair stage    -0.021    -0.021    +0.114     20 edges    0      n/a
+16e  16b, 40% in hand, buffers on global      global route    -1.662    -2.158    +0.100     n/a         n/a    38.8%
+16f  16b, sizes alone after routing           repair stopped  n/a       n/a       n/a        n/a         96     38.8%
+16g  16b, flip-flop mirrored after routing    repair stopped  n/a       n/a       n/a        n/a         34     38.8%
+16h  16b, its reset net routed again          repair stopped  n/a       n/a       n/a        n/a         246    38.8%
+16i  16b, flip-flop mirrored before routing   GDS, sign-off   +0.439    0.0       +0.099     42 edges    0      38.8%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -50,7 +59,8 @@ The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r08_signoff_frozen.rst``, ``r09_partitions_48.rst``,
 ``r10_trees_and_release.rst``, ``r11_repair_stage.rst``,
 ``r12_header_flag_eco.rst``, ``r13_moves_round.rst``,
-``r14_placement_margins.rst`` and ``r15_port_registers.rst``. Run 4's WNS and hold are after the clock
+``r14_placement_margins.rst``, ``r15_port_registers.rst`` and
+``r16_route_sizing.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -70,4 +80,11 @@ release 1.0 (commit ``74dba86``). Runs 13, 14
 and 15a ran their stages outside ``make``, without the tool's own
 options file, so that run 14's tree is not the one that ``make`` builds
 (their records say more).
+Runs 16b and 16i give sign-off's figures, and their DRC column is
+sign-off's markers; 16i is the delivered base. The overflow of runs 16b
+to 16i is gcell edges short after repair at global routing, which
+detailed routing then closed. The DRC column of the stopped runs 16a,
+16c and 16f to 16h is the router's violation count when it was stopped,
+and 16d's figures are its repair stage's own. Run 16d's placed
+utilization was not measured.
 Utilization is the placed figure.
