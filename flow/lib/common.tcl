@@ -63,8 +63,25 @@ proc read_constraints {} {
     }
 }
 
+# Wire values for estimates, then each via's resistance as the kit gives
+# it, both for estimates (kilohm, the Liberty unit) and in the database's
+# technology, which extraction reads.
 proc set_wire_values {} {
     source $::platform_dir/setRC.tcl
+    set_cut_resistances
+    dict for {layer ohms} $::cut_resistances {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+}
+
+proc set_cut_resistances {} {
+    dict for {layer ohms} $::cut_resistances {
+        set cut [[ord::get_db_tech] findLayer $layer]
+        if {$cut eq "NULL"} {
+            fail "no cut layer $layer for its resistance"
+        }
+        $cut setResistance $ohms
+    }
 }
 
 # ----------------------------------------------------------------------

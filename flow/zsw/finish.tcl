@@ -23,10 +23,14 @@ save_stage 6_finish
 # Parasitics and timing
 # ----------------------------------------------------------------------
 
-# The timer sees the extracted wires only once the SPEF is read back.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+# The timer sees the extracted wires only once the SPEF is read back. Each
+# corner takes its own extraction rules; the slow corner's SPEF, at which
+# the clock tree targets are judged, is the one kept.
+foreach corner {fast slow} {
+    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+    write_spef $out/$design.spef
+    read_spef -corner $corner $out/$design.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

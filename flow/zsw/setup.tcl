@@ -247,6 +247,16 @@ set decap_cells         {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky13
 # Repair after routing
 # ----------------------------------------------------------------------
 
+# Resistance of one cut of each via layer (ohm): the kit's typical values,
+# those of its SPICE models (rcl1, rcvia to rcvia4), which sign-off's
+# extraction also takes. The technology LEF gives the cut layers none, so
+# the flow's extraction left the vias out, and the platform's estimates
+# take 0.38 and 0.006 ohm for via3 and via4. Run 16i's routed clock tree
+# read 0.764 ns of skew at the slow corner on the finish stage's SPEF
+# (the platform's rules, no vias), 0.881 ns with the slow corner's rules
+# and these values, and 1.023 ns on sign-off's own extraction.
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # Extraction rules of the sign-off corners: maximum RC at the slow corner,
 # nominal at the typical one and minimum RC at the fast one.
 set rcx_dir             $::env(PDK_ROOT)/sky130A/libs.tech/openlane

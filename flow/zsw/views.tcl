@@ -20,6 +20,7 @@ if {$corner eq ""} { fail "no Liberty for corner $corner_name" }
 read_physical_views
 read_timing_views $corner
 read_db $::env(HANDOFF_DB)
+set_cut_resistances
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------
