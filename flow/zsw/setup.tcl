@@ -227,16 +227,22 @@ set route_adjustments {
 }
 set route_iterations    150
 
-# Cells mirrored before global routing. The router's contact onto the
-# SET_B pin of this flip-flop stood 0.13 um beside the cell's own contact
-# there, and the two made one contact 0.30 um long against the kit's
-# 0.17 um (ct.1_b, two markers at x = 733.8 um, y = 1,780.4 um in run 16b's
-# sign-off). Mirrored on the routed layout, or with only its reset net
-# routed again, the incremental route in the crowded spine stayed at 29
-# to 278 violations (runs 16g and 16h), so it is mirrored before routing.
-set mirrored_cells {
-    {u_segment_manager.time_count[11]$_DFF_PP1_}
+# Contacts that the cells' layouts hold and the kit's LEF abstracts leave
+# out, by master, as rectangles in the cell's frame (um). The first port
+# of SET_B of the set flip-flops is an li1 strip that a contact joins to
+# the pin's met1 strap; the layout has that contact and the abstract does
+# not. Twice the router drew its own contact onto it, and the two made
+# one contact 0.30 um long against the kit's 0.17 um (ct.1_b, two markers
+# each on u_segment_manager.time_count[11] in run 16b's sign-off and on
+# u_registers.threshold[7] in run 17a's, both sdfstp_2). Mirroring the
+# one cell before routing cleared 16b's; the contact is now blocked on
+# every instance from global routing until the final database is written.
+set hidden_contacts {
+    sky130_fd_sc_hd__sdfstp_1 {{6.64 1.445 6.81 1.615}}
+    sky130_fd_sc_hd__sdfstp_2 {{6.64 1.445 6.81 1.615}}
+    sky130_fd_sc_hd__sdfstp_4 {{6.64 1.445 6.81 1.615}}
 }
+
 set antenna_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin      30
 set antenna_buffer      sky130_fd_sc_hd__buf_8
