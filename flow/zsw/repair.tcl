@@ -319,9 +319,11 @@ foreach kind $rounds {
         buffer_slew_nets $eco_slew_margin $out/limit_pins.rpt
 
         # Stronger drivers make some paths faster, so hold is repaired
-        # where the sizing broke it.
+        # where the sizing left it within the repair's margin: run 17c's
+        # round took the input buffer of scan_in[1] to buf_6 and left its
+        # path to the first scan flip-flop 1 ps.
         layout_mode
-        if {[worst_slack -min] < 0} {
+        if {[worst_slack -min] < $eco_hold_margin} {
             repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
         }
     } else {

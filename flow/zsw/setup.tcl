@@ -313,12 +313,14 @@ set eco_fixed_cells {
 
 # A sizing round after routing as well, with eco_slew_margin in hand,
 # which then buffers the nets whose drivers are at the largest size. Its
-# route did not close either time, so it is off: on run 15b's layout it
-# sized 448 drivers and the route of their 768 nets ended with 1,533
-# violations (run 16a); on run 16b's it sized 54 drivers and added 65
-# buffers, and the route still had 54 violations at the spine's west edge
-# beside the read gap of rows 2 and 3 after 17 minutes (run 16c).
-set eco_size_round      0
+# route did not close on run 15b's layout, where it sized 448 drivers and
+# the route of their 768 nets ended with 1,533 violations (run 16a), nor
+# on run 16b's, where it sized 54 drivers, added 65 buffers and still had
+# 54 violations at the spine's west edge after 17 minutes (run 16c). With
+# the vias' resistance in the estimates, the global routes' sizing left 46
+# pins over at the slow corner (run 17a), and the round sized 19 drivers,
+# buffered 7 nets with 13 buffers, and its route closed with none (17b).
+set eco_size_round      1
 
 # With the small buffers, repair strung chains of up to 14 of them along
 # the long nets and took functional setup from -0.07 to -1.50 ns, so it
