@@ -36,6 +36,14 @@ foreach entry [report_lines $eco_dir/1_patch/patch.rpt added] {
     }
 }
 set flops [lsort $flops]
+set moved {}
+foreach entry [report_lines $eco_dir/3_stitch/base_sized.rpt sized] {
+    lassign $entry name old new sites rows
+    if {$sites != 0 || $rows != 0} {
+        lappend moved [plain $name]
+    }
+}
+set moved [lsort $moved]
 
 proc toml_list {names} {
     return [join [lmap name $names {format {    "%s",} $name}] "\n"]
@@ -50,12 +58,12 @@ set text "# --------------------------------------------------------------------
 \[frozen\]
 start = \"$base_def\"
 keep  = \[\"ports\", \"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"\]
-reason = \"The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. No cell of the base moves. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch.\"
+reason = \"The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch.\"
 except = \[
     # cells of the old cones that the patch left without a load
 [toml_list $removed]
     # new flip-flops, each on the leaf net of its nearest flip-flop
-[toml_list $flops]
+[toml_list $flops][expr {[llength $moved] ? "\n    # base drivers of changed nets, sized up and moved by the legalizer\n[toml_list $moved]" : ""}]
 \]
 "
 
@@ -70,4 +78,4 @@ if {[file exists $out_file]} {
 set channel [open $out_file w]
 puts -nonewline $channel $text
 close $channel
-puts "frozen: wrote $out_file with [llength $removed] removed cells and [llength $flops] flops"
+puts "frozen: wrote $out_file with [llength $removed] removed cells, [llength $flops] flops and [llength $moved] moved cells"

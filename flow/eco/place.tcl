@@ -268,9 +268,13 @@ foreach inst [[block] getInsts] {
 
 # A unit's fence can be split into boxes, and a small box beside a bank
 # row had no room for channel 6's flags. A cell that finds no room moves
-# to the largest box of its unit's fence.
+# to the largest box of its unit's fence. Only the fences of
+# rejoined_fences are split so; channel_7 is a unit of its own, and
+# taking channel_0 to channel_7 for boxes of one fence sent a cell of
+# channel 7 to channel 3's fence on run 17b's base, where it found no
+# room within reach in any round.
 proc roomiest_sibling {group} {
-    if {![regexp {^(.*)_\d+$} [$group getName] -> unit]} {
+    if {![regexp {^(.*)_\d+$} [$group getName] -> unit] || $unit ni $::rejoined_fences} {
         return $group
     }
     set best $group

@@ -167,9 +167,13 @@ save_stage 6_finish
 # Parasitics, timing and hand-off netlist
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+# Each corner takes its own extraction rules; the slow corner's SPEF is
+# the one kept.
+foreach corner {fast slow} {
+    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+    write_spef $out/$design.spef
+    read_spef -corner $corner $out/$design.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

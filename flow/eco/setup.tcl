@@ -66,6 +66,11 @@ set eco_drive_spans      {20.0 2}
 set eco_final_spans      {20.0 2 100.0 4}
 set eco_base_drive       2
 
+# Margin (percent) inside the slew and load limits to which the drivers of
+# the changed nets are sized on placement estimates, as the base's own
+# sizing on its global routes (route_slew_margin).
+set eco_branch_margin    30
+
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------

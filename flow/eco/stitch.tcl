@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/sizing.tcl
 set_thread_count $threads
 
 read_physical_views
@@ -218,7 +219,8 @@ close $channel
 # output nets from where it now stands, by eco_final_spans, and a cell
 # that reads a base net takes no more than eco_base_drive, so as not to
 # load the base. A resized cell is legalized in place with the fill under
-# it taken out; one that finds no room within eco_max_displacement takes
+# it taken out; one that finds no room within eco_max_displacement gets a
+# window twice as large, for up to eco_place_rounds rounds, and then takes
 # its old size back.
 set added [added_cells]
 set masters {}
@@ -272,8 +274,89 @@ foreach inst $added {
     }
 }
 
-set resized {}
+# ----------------------------------------------------------------------
+# Drivers of the changed nets
+# ----------------------------------------------------------------------
+
+# A new cell may read a base net far from the net's driver: in run 16i a
+# flip-flop of channel 6 drove a new a221o 330 um away, and its pin broke
+# the capacitance limit at the slow corner, with 34 more pins over the
+# slew limit on the changed nets than in the base. The nets that the
+# patch changed are judged on placement estimates with eco_branch_margin
+# percent in hand, and the driver of each net over a limit takes the next
+# drive strength of its family, for up to size_passes passes; a new cell
+# that reads a base net may then pass eco_base_drive, and the base net's
+# driver is judged again in the next pass. Base drivers sized so are
+# legalized below with the new cells that grew; one that moves is listed
+# for the frozen table.
+read_timing_views {slow fast}
+read_constraints
+set_wire_values
+set families [cell_families]
+
+set changed_nets {}
 foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in $eco_tree_pins} continue
+        dict set changed_nets [$net getName] $net
+    }
+}
+set goal [expr {$design_slew_limit * (1.0 - $eco_branch_margin / 100.0)}]
+set base_sized {}
+set new_sized 0
+for {set pass 1} {$pass <= $size_passes} {incr pass} {
+    estimate_parasitics -placement
+    set_max_transition $goal [current_design]
+    set file $eco_dir/3_stitch/limits_$pass
+    set drivers {}
+    foreach name [concat [limit_pins slew slow ${file}_slew.rpt] [limit_pins capacitance slow ${file}_capacitance.rpt]] {
+        set iterm [[block] findITerm [string map {\\ ""} $name]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $changed_nets [$net getName]]} continue
+        set output [$net getFirstOutput]
+        if {$output ne "NULL"} {
+            dict set drivers [[$output getInst] getName] [$output getInst]
+        }
+    }
+    set_max_transition $design_slew_limit [current_design]
+    set sized 0
+    set kept 0
+    dict for {name inst} $drivers {
+        set cell_name [[$inst getMaster] getName]
+        set larger ""
+        if {[regexp {^(.*)_(\d+)$} $cell_name -> family drive] && [dict exists $families $family]} {
+            set family_cells [dict get $families $family]
+            set position [lsearch -exact $family_cells $cell_name]
+            if {$position >= 0 && $position < [llength $family_cells] - 1} {
+                set larger [lindex $family_cells [expr {$position + 1}]]
+            }
+        }
+        set is_new [expr {$inst in $added}]
+        if {$larger eq ""} {
+            puts "stitch  kept $name ($cell_name): the largest of its family"
+            incr kept
+            continue
+        }
+        if {!$is_new && ![dict exists $base_sized $inst]} {
+            dict set masters $inst [list [$inst getMaster] [$inst getLocation]]
+            dict set base_sized $inst $cell_name
+        }
+        replace_cell $name $larger
+        incr sized
+        if {$is_new} {
+            incr new_sized
+        }
+    }
+    puts "stitch  pass $pass: [dict size $drivers] drivers of changed nets over [format %.3f $goal] ns or their load limit, $sized sized up, $kept kept"
+    if {$sized == 0} break
+}
+puts "stitch  [dict size $base_sized] base drivers and $new_sized new cells sized up for the limits"
+
+set resized {}
+foreach inst [concat $added [dict keys $base_sized]] {
     if {[$inst getMaster] ne [lindex [dict get $masters $inst] 0]} {
         lappend resized $inst
     }
@@ -287,33 +370,47 @@ if {[llength $resized]} {
             dict lappend fill_rows [expr {[lindex [$fill getLocation] 1] / $row}] $fill
         }
     }
+    # Fill goes within eco_window of a resized cell in its row, and, for
+    # a cell that finds no room, within a window twice as wide and
+    # eco_window_rows rows above and below, twice as many each round.
     set fill_removed 0
-    foreach inst $resized {
-        set box [$inst getBBox]
-        set index [expr {[$box yMin] / $row}]
-        if {![dict exists $fill_rows $index]} continue
-        set kept {}
-        foreach fill [dict get $fill_rows $index] {
-            set other [$fill getBBox]
-            if {[$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach} {
-                odb::dbInst_destroy $fill
-                incr fill_removed
-            } else {
-                lappend kept $fill
+    proc clear_fill {inst scale} {
+        global fill_rows row reach fill_removed masters
+        lassign [lindex [dict get $masters $inst] 1] x y
+        set width [[$inst getMaster] getWidth]
+        set rows [expr {$scale == 1 ? 0 : $scale / 2 * $::eco_window_rows}]
+        set x0 [expr {$x - $scale * $reach}]
+        set x1 [expr {$x + $width + $scale * $reach}]
+        for {set index [expr {$y / $row - $rows}]} {$index <= $y / $row + $rows} {incr index} {
+            if {![dict exists $fill_rows $index]} continue
+            set kept {}
+            foreach fill [dict get $fill_rows $index] {
+                set other [$fill getBBox]
+                if {[$other xMax] > $x0 && [$other xMin] < $x1} {
+                    odb::dbInst_destroy $fill
+                    incr fill_removed
+                } else {
+                    lappend kept $fill
+                }
             }
+            dict set fill_rows $index $kept
         }
-        dict set fill_rows $index $kept
     }
+    foreach inst $resized {
+        clear_fill $inst 1
+    }
+    # Locked cells are kept by name, since fill among them may go.
     set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked [$inst getName]
         }
     }
     set_placement_padding -masters $padded_cells -left 1 -right 1
     set restored 0
-    for {set try 0} {$try < 4} {incr try} {
+    set tries [expr {$eco_place_rounds + 2}]
+    for {set try 0} {$try < $tries} {incr try} {
         utl::teeStringBegin
         set status [catch {detailed_placement} message]
         set text [utl::teeStringEnd]
@@ -335,16 +432,23 @@ if {[llength $resized]} {
         if {![llength $failed]} break
         foreach inst $failed {
             lassign [dict get $masters $inst] old_master point
-            $inst swapMaster $old_master
             $inst setLocation {*}$point
-            incr restored
+            if {$try < $eco_place_rounds} {
+                clear_fill $inst [expr {2 << $try}]
+            } else {
+                $inst swapMaster $old_master
+                incr restored
+            }
         }
     }
-    if {$try == 4} {
+    if {$try == $tries} {
         fail "legalization of the resized cells did not end"
     }
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach name $locked {
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     check_cell_placement
     foreach inst $resized {
@@ -352,11 +456,22 @@ if {[llength $resized]} {
             mark_reroute [$iterm getNet]
         }
     }
-    puts "stitch  [llength $resized] new cells sized up for their spans as placed, $restored of them back to their size for want of room,\
+    puts "stitch  [llength $resized] cells sized up, $restored of them back to their size for want of room,\
           $fill_removed fill cells removed"
 } else {
     puts "stitch  0 new cells sized up for their spans as placed"
 }
+# Base drivers sized up, as NAME OLD NEW and their move in sites and rows
+set channel [open $eco_dir/3_stitch/base_sized.rpt w]
+dict for {inst old_name} $base_sized {
+    if {[[$inst getMaster] getName] eq $old_name} continue
+    lassign [lindex [dict get $masters $inst] 1] x0 y0
+    lassign [$inst getLocation] x y
+    puts $channel [list sized [$inst getName] $old_name [[$inst getMaster] getName] \
+        [expr {($x - $x0) / [dbu $site_width]}] [expr {($y - $y0) / [dbu $row_height]}]]
+}
+close $channel
+
 connect_supplies
 
 save_stage 3_stitch
