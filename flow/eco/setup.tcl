@@ -67,9 +67,11 @@ set eco_final_spans      {20.0 2 100.0 4}
 set eco_base_drive       2
 
 # Margin (percent) inside the slew and load limits to which the drivers of
-# the changed nets are sized on placement estimates, as the base's own
-# sizing on its global routes (route_slew_margin).
-set eco_branch_margin    30
+# the changed nets are sized on placement estimates. With 30%, the base's
+# own margin on its global routes, a base a22oi_1 whose net the estimates
+# put under 0.525 ns was routed round to 0.771 ns on run 17d's base; with
+# 40% it was sized, with 26 base drivers in all and 17 of them moved.
+set eco_branch_margin    40
 
 # ----------------------------------------------------------------------
 # Routing and fill
