@@ -13,7 +13,7 @@ ECO_BASE_CHAINS  := $(ECO_BASE_DIR)/3_place/scan_chains.txt
 ECO_BASE_NETLIST ?= $(ZSW_NETLIST)
 ECO_CHAINS       := $(ECO_LAYOUT_DIR)/3_stitch/scan_chains.txt
 
-ECO_SCRIPTS      := $(LAYOUT_ROOT)/flow/eco/setup.tcl $(LAYOUT_ROOT)/flow/eco/cones.tcl $(FLOW_SCRIPTS) $(LAYOUT_VIEWS)
+ECO_SCRIPTS      := $(LAYOUT_ROOT)/flow/eco/setup.tcl $(LAYOUT_ROOT)/flow/eco/cones.tcl $(FLOW_SCRIPTS) $(BANK_VIEWS)
 
 export ECO_LAYOUT_DIR ECO_BASE_DB ECO_BASE_CHAINS
 

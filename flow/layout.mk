@@ -25,8 +25,6 @@ BANK         := sky130_sram_2kbyte_1rw1r_32x512_8
 FLOW_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/lib/*.tcl) $(LAYOUT_ROOT)/flow/zsw/setup.tcl \
                 $(addprefix $(LAYOUT_ROOT)/,$(PNR_TOOL_FILES))
 BANK_VIEWS   := $(VIEWS_DIR)/$(BANK).lef $(VIEWS_DIR)/$(BANK).lib
-CELL_LEF     := $(VIEWS_DIR)/sky130_fd_sc_hd_merged.lef
-LAYOUT_VIEWS := $(BANK_VIEWS) $(CELL_LEF)
 
 export ZSW_NETLIST ZSW_SDC LAYOUT_DIR PLATFORM_DIR VIEWS_DIR PDK_ROOT FLOW_HOME
 
@@ -59,19 +57,11 @@ $(VIEWS_DIR)/$(BANK).lef: $(SRAM_DIR)/lef/$(BANK).lef
 	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
 	    -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-# The kit's abstract of the set flip-flops leaves out a contact of SET_B
-# that their layouts hold, so the run-time copy of the cells' LEF adds it
-# (flow/lib/cell_lef.awk, which fails unless it adds all three).
-$(CELL_LEF): $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_ROOT)/flow/lib/cell_lef.awk
-	@mkdir -p $(@D)
-	awk -f $(LAYOUT_ROOT)/flow/lib/cell_lef.awk $< > $@.new
-	mv $@.new $@
-
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-$(LAYOUT_DIR)/1_floorplan/zsw.odb: $(ZSW_NETLIST) $(ZSW_SDC) $(LAYOUT_VIEWS) $(FLOW_SCRIPTS) $(LAYOUT_ROOT)/flow/zsw/floorplan.tcl
+$(LAYOUT_DIR)/1_floorplan/zsw.odb: $(ZSW_NETLIST) $(ZSW_SDC) $(BANK_VIEWS) $(FLOW_SCRIPTS) $(LAYOUT_ROOT)/flow/zsw/floorplan.tcl
 	$(call run_stage,1_floorplan,floorplan)
 
 $(LAYOUT_DIR)/2_pdn/zsw.odb: $(LAYOUT_DIR)/1_floorplan/zsw.odb $(LAYOUT_ROOT)/flow/zsw/pdn.tcl
@@ -114,7 +104,7 @@ $(VIEWS_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 
 # A pattern over the layout folder, so that the ECO revision's finish
 # gets its GDS by the same rule.
-%/6_finish/zsw.gds: %/6_finish/zsw.odb $(VIEWS_DIR)/sky130hd.lyt $(LAYOUT_VIEWS) $(LAYOUT_ROOT)/flow/lib/merge_gds.py
+%/6_finish/zsw.gds: %/6_finish/zsw.odb $(VIEWS_DIR)/sky130hd.lyt $(BANK_VIEWS) $(LAYOUT_ROOT)/flow/lib/merge_gds.py
 	$(KLAYOUT) -zz -rd def_file=$*/6_finish/zsw.def -rd lyt=$(VIEWS_DIR)/sky130hd.lyt -rd top=zsw \
 	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(BANK).gds" \
 	    -rd out=$@ -r $(LAYOUT_ROOT)/flow/lib/merge_gds.py > $*/6_finish/merge_gds.log 2>&1 \
@@ -142,7 +132,7 @@ REVISION_DIR.zsw_eco := $(ECO_LAYOUT_DIR)
 
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func scan_shift
-VIEW_INPUTS  := $(LAYOUT_VIEWS) $(wildcard $(LAYOUT_ROOT)/flow/lib/*.tcl) $(LAYOUT_ROOT)/flow/zsw/setup.tcl \
+VIEW_INPUTS  := $(BANK_VIEWS) $(wildcard $(LAYOUT_ROOT)/flow/lib/*.tcl) $(LAYOUT_ROOT)/flow/zsw/setup.tcl \
                 $(addprefix $(LAYOUT_ROOT)/constraints/,zsw.sdc zsw_func.sdc zsw_scan_shift.sdc)
 
 # $(call corner_views,REVISION,CORNER): parasitics and Liberty
@@ -233,7 +223,7 @@ layout-power-sources: $(POWER_TOML)
 # The pin tables of the integration notes, from the final DEF. The file
 # is committed, and rewritten only when its content changes.
 PIN_TABLE := $(LAYOUT_ROOT)/doc/integration_pins.inc
-$(PIN_TABLE): $(LAYOUT_DIR)/6_finish/zsw.odb $(LAYOUT_VIEWS) $(LAYOUT_ROOT)/flow/zsw/pin_table.tcl
+$(PIN_TABLE): $(LAYOUT_DIR)/6_finish/zsw.odb $(BANK_VIEWS) $(LAYOUT_ROOT)/flow/zsw/pin_table.tcl
 	PIN_DEF=$(LAYOUT_DIR)/6_finish/zsw.def PIN_TABLE=$(LAYOUT_DIR)/6_finish/integration_pins.inc \
 	$(OPENROAD) -no_init -no_splash -exit -log $(LAYOUT_DIR)/6_finish/pin_table.log \
 	    $(LAYOUT_ROOT)/flow/zsw/pin_table.tcl > /dev/null \

@@ -28,6 +28,10 @@ foreach net [[block] getNets] {
     }
 }
 
+# The base's router saw the contacts that the cells' abstracts lack as
+# blockages, and so does the ECO's.
+block_hidden_contacts
+
 global_route -start_incremental
 set destroyed 0
 foreach name [lsort $names] {
@@ -156,6 +160,7 @@ puts "route  antenna nets $antenna_nets"
 
 # Extraction drops the router's patches, so the database and the DEF are
 # written before it.
+unblock_hidden_contacts
 save_stage 6_finish
 
 # ----------------------------------------------------------------------

@@ -265,3 +265,56 @@ proc report_utilization {} {
         [expr {100.0 * $cells / $free}] $cells $core_area $macros]
 }
 
+# ----------------------------------------------------------------------
+# Contacts missing from the cells' abstracts
+# ----------------------------------------------------------------------
+
+# Contacts that a cell's layout holds and its LEF abstract leaves out are
+# blocked on the contact layer over every instance, so that the router
+# draws none of its own onto them. hidden_contacts gives each master's
+# rectangles in its own frame (um); they are laid over each instance by
+# its orientation.
+proc block_hidden_contacts {} {
+    set layer [[ord::get_db_tech] findLayer mcon]
+    set count 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $::hidden_contacts [$master getName]]} continue
+        set box [$inst getBBox]
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        set orient [$inst getOrient]
+        foreach rect [dict get $::hidden_contacts [$master getName]] {
+            lassign [lmap value $rect {dbu $value}] x0 y0 x1 y1
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+            }
+            if {$orient ni {R0 MX MY R180}} {
+                fail "[$inst getName] stands $orient, for which no contact is laid"
+            }
+            odb::dbObstruction_create [block] $layer \
+                [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+            incr count
+        }
+    }
+    puts "contacts  $count hidden contacts blocked"
+}
+
+# The blockages go before the final database is written: the cells' own
+# layouts hold the contacts.
+proc unblock_hidden_contacts {} {
+    set layer [[ord::get_db_tech] findLayer mcon]
+    set count 0
+    foreach obstruction [[block] getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+            odb::dbObstruction_destroy $obstruction
+            incr count
+        }
+    }
+    puts "contacts  $count blockages of hidden contacts removed"
+}
+

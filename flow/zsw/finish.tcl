@@ -17,6 +17,7 @@ file mkdir $out
 
 # Extraction drops the router's patches, so the database and the DEF are
 # written before it.
+unblock_hidden_contacts
 save_stage 6_finish
 
 # ----------------------------------------------------------------------

@@ -30,6 +30,7 @@ foreach {layer adjustment} $route_adjustments {
 # Global route and repair
 # ----------------------------------------------------------------------
 
+block_hidden_contacts
 global_route -congestion_iterations $route_iterations -congestion_report_file $out/congestion.rpt
 
 # Slew and load were repaired with margin at placement. Repairing them

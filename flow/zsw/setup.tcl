@@ -18,16 +18,7 @@ set views_dir     $::env(VIEWS_DIR)
 set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
-# The cells' LEF is a run-time copy of the kit's with one contact more in
-# the set flip-flops' SET_B (flow/lib/cell_lef.awk). The kit's abstract
-# leaves out the contact that joins that pin's first li1 strip to its met1
-# strap, and three times the router drew its own contact onto it, which
-# made one contact 0.30 um long against the kit's 0.17 um (ct.1_b: on an
-# sdfstp_2 placed MY in run 16b and another in runs 17a and 17b, and in
-# 17b also on an sdfstp_4 placed MX and an sdfstp_1 placed R180). An mcon
-# blockage over that contact on every such cell did not stop it: the
-# router's access via still overlapped it (run 17d).
-set cell_lef      $views_dir/sky130_fd_sc_hd_merged.lef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set bank_master   sky130_sram_2kbyte_1rw1r_32x512_8
 set bank_lef      $views_dir/$bank_master.lef
 set bank_lib      $views_dir/$bank_master.lib
@@ -235,6 +226,22 @@ set route_adjustments {
     met5  0.10
 }
 set route_iterations    150
+
+# Contacts that the cells' layouts hold and the kit's LEF abstracts leave
+# out, by master, as rectangles in the cell's frame (um). The first port
+# of SET_B of the set flip-flops is an li1 strip that a contact joins to
+# the pin's met1 strap; the layout has that contact and the abstract does
+# not. Twice the router drew its own contact onto it, and the two made
+# one contact 0.30 um long against the kit's 0.17 um (ct.1_b, two markers
+# each on u_segment_manager.time_count[11] in run 16b's sign-off and on
+# u_registers.threshold[7] in run 17a's, both sdfstp_2). Mirroring the
+# one cell before routing cleared 16b's; the contact is now blocked on
+# every instance from global routing until the final database is written.
+set hidden_contacts {
+    sky130_fd_sc_hd__sdfstp_1 {{6.64 1.445 6.81 1.615}}
+    sky130_fd_sc_hd__sdfstp_2 {{6.64 1.445 6.81 1.615}}
+    sky130_fd_sc_hd__sdfstp_4 {{6.64 1.445 6.81 1.615}}
+}
 
 set antenna_cell        sky130_fd_sc_hd__diode_2
 set antenna_margin      30
