@@ -318,3 +318,26 @@ proc unblock_hidden_contacts {} {
     puts "contacts  $count blockages of hidden contacts removed"
 }
 
+
+# ----------------------------------------------------------------------
+# Cells mirrored in their rows
+# ----------------------------------------------------------------------
+
+# Each named cell is mirrored about its vertical axis where it stands,
+# which keeps it on its sites and rails, so that the router reaches its
+# pins from other points.
+proc mirror_cells {names} {
+    set flipped {R0 MY MY R0 MX R180 R180 MX}
+    foreach name $names {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            fail "no cell $name to mirror"
+        }
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        $inst setOrient [dict get $flipped [$inst getOrient]]
+        $inst setLocation $x $y
+        puts "mirror  $name to [$inst getOrient] at [microns $x] [microns $y]"
+    }
+}

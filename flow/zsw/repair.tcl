@@ -291,8 +291,8 @@ report_slack before
 # Repair rounds
 # ----------------------------------------------------------------------
 
-# The first round moves stray hold cells and port registers that stand
-# far from their clock's mean, the second sizes up clock leaves that are
+# The first round mirrors the cells of mirrored_cells and moves stray
+# hold cells and port registers that stand far from their clock's mean, the second sizes up clock leaves that are
 # then overloaded, and an optional third sizes up the drivers of nets
 # over the slew limit. Each is routed and extracted before the next, and
 # before slew and load are repaired: the repair reads the extracted wires,
@@ -308,6 +308,7 @@ foreach kind $rounds {
     global_route -start_incremental
 
     if {$kind eq "moves"} {
+        mirror_cells $mirrored_cells
         relocate_hold_cells
         functional_mode
         move_port_registers

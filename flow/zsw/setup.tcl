@@ -231,16 +231,29 @@ set route_iterations    150
 # out, by master, as rectangles in the cell's frame (um). The first port
 # of SET_B of the set flip-flops is an li1 strip that a contact joins to
 # the pin's met1 strap; the layout has that contact and the abstract does
-# not. Twice the router drew its own contact onto it, and the two made
-# one contact 0.30 um long against the kit's 0.17 um (ct.1_b, two markers
-# each on u_segment_manager.time_count[11] in run 16b's sign-off and on
-# u_registers.threshold[7] in run 17a's, both sdfstp_2). Mirroring the
-# one cell before routing cleared 16b's; the contact is now blocked on
-# every instance from global routing until the final database is written.
+# not. The router drew its own contact onto it, and the two made one
+# contact 0.30 um long against the kit's 0.17 um (ct.1_b, on an sdfstp_2
+# placed MY in run 16b and another in run 17a, and in run 17b also on an
+# sdfstp_4 placed MX and an sdfstp_1 placed R180). The contact is blocked
+# on every instance from global routing until the final database is
+# written. The router's access via onto the strip still passed through
+# the blockage on one cell in run 17d; that cell is mirrored (below).
 set hidden_contacts {
     sky130_fd_sc_hd__sdfstp_1 {{6.64 1.445 6.81 1.615}}
     sky130_fd_sc_hd__sdfstp_2 {{6.64 1.445 6.81 1.615}}
     sky130_fd_sc_hd__sdfstp_4 {{6.64 1.445 6.81 1.615}}
+}
+
+# Set flip-flops that the repair stage's first round mirrors in their
+# rows, routing their nets again. Through the blockage above, the
+# router's access via onto SET_B's first strip of this cell still
+# overlapped the cell's own contact there (ct.1_b, two markers in run
+# 17d's sign-off); mirrored, the router reaches the pin from other points.
+# A copy of the cell LEF with the contact changed the placement and left
+# a worse layout (run 17f), and mirroring before global routing would
+# route the whole block anew, so the cell turns after routing.
+set mirrored_cells {
+    {u_registers.threshold[7]$_DFFE_PP1P_}
 }
 
 set antenna_cell        sky130_fd_sc_hd__diode_2
