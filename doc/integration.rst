@@ -61,15 +61,15 @@ registers, not from the clock pin. The Liberty views carry the block's
 clock insertion delay as its clock tree path, so the chip balances its
 own registers against that arrival when it builds its trees. The
 insertion of a rising edge at the registers is given in the next table,
-from the Liberty views of run 16's hand-off build (16i) at a transition of 0.1 ns
+from the Liberty views of run 17's hand-off build (17h) at a transition of 0.1 ns
 at the clock pin.
 
 =============  =================  =================
 Corner         clk                hclk
 =============  =================  =================
-ss_100C_1v60   3.426 to 4.298 ns  0.663 to 0.671 ns
-tt_025C_1v80   1.874 to 2.352 ns  0.388 to 0.394 ns
-ff_n40C_1v95   1.221 to 1.540 ns  0.269 to 0.273 ns
+ss_100C_1v60   3.026 to 3.649 ns  0.649 to 0.661 ns
+tt_025C_1v80   1.671 to 2.010 ns  0.377 to 0.384 ns
+ff_n40C_1v95   1.101 to 1.331 ns  0.259 to 0.264 ns
 =============  =================  =================
 
 4 Resets
@@ -171,9 +171,9 @@ The block has one supply net and one ground net, VPWR and VGND, whose
 pins are given in section 2. Its own static IR drop, from the ends of
 its met5 straps to its cells, is held to 3% of the supply on each rail
 (54 mV at 1.80 V) at the workload's power, with each bank counted at
-8 mW. Run 16 measured 0.315% (5.66 mV) on VPWR and 0.364% (6.54 mV) on
-VGND on the delivered base (16i). The workload drew 187.2 mW at
-tt_025C_1v80 in run 16i, about 104 mA from the 1.80 V supply, of which
+8 mW. Run 17 measured 0.423% (7.61 mV) on VPWR and 0.369% (6.64 mV) on
+VGND on the delivered base (17h). The workload drew 186.1 mW at
+tt_025C_1v80 in run 17h, about 103 mA from the 1.80 V supply, of which
 the banks took 103.9 mW.
 
 The drop on the chip's grid down to the strap ends adds to the block's
@@ -209,7 +209,8 @@ Netlist      zsw.v                             Written from the routed database 
 
 Parasitics   zsw_ss_100C_1v60.spef,            Extracted from the routed database with the kit's rules for each
              zsw_tt_025C_1v80.spef,            corner: maximum RC at ss_100C_1v60, nominal at tt_025C_1v80 and
-             zsw_ff_n40C_1v95.spef             minimum RC at ff_n40C_1v95
+             zsw_ff_n40C_1v95.spef             minimum RC at ff_n40C_1v95, and the kit's resistance of each via
+                                               cut (from run 17 on; the views of earlier runs had none)
 
 Timing       zsw_ss_100C_1v60.lib,             One Liberty cell ``zsw`` per corner, written in mode ``func`` in
              zsw_tt_025C_1v80.lib,             a session that loads only that corner and its own parasitics.
@@ -261,23 +262,24 @@ check fails there.
 8.3 Results of the hand-off build
 ---------------------------------
 
-The hand-off views of ``zsw`` were built from run 16's final database
-(16i), the delivered base. All figures of this section come from that build.
+The hand-off views of ``zsw`` were built from run 17's final database
+(17h) by ``make signoff`` from a clean checkout of commit ``d1b99a0``,
+the delivered base. All figures of this section come from that build.
 The sizes of the views are given in the next table.
 
 ===========  ================================  ===================================
 View         File                              Size
 ===========  ================================  ===================================
-Layout       zsw.gds                           98.4 MB
+Layout       zsw.gds                           90.0 MB
 Abstract     zsw.lef                           168 kB, 366 signal pins
-Netlist      zsw.v                             7.2 MB, 42,082 instances, 8 banks
-Parasitics   zsw_ss_100C_1v60.spef             116.2 MB
-             zsw_tt_025C_1v80.spef             112.0 MB
-             zsw_ff_n40C_1v95.spef             106.6 MB
+Netlist      zsw.v                             7.0 MB, 40,200 instances, 8 banks
+Parasitics   zsw_ss_100C_1v60.spef             100.7 MB
+             zsw_tt_025C_1v80.spef             97.1 MB
+             zsw_ff_n40C_1v95.spef             92.8 MB
 Timing       zsw_ss_100C_1v60.lib              0.92 MB
              zsw_tt_025C_1v80.lib              1.08 MB
-             zsw_ff_n40C_1v95.lib              1.08 MB
-Constraints  zsw_func.sdc, zsw_scan_shift.sdc  180 kB each
+             zsw_ff_n40C_1v95.lib              1.07 MB
+Constraints  zsw_func.sdc, zsw_scan_shift.sdc  177 kB each
 ===========  ================================  ===================================
 
 The worst arcs of the Liberty views over the functional pins are given
@@ -289,26 +291,26 @@ hold the insertion delay of section 3.
 =============  ============================  ============================  ===========================  ==============================
 Corner         Clock to output, latest       Clock to output, earliest     Setup, largest               Hold, largest
 =============  ============================  ============================  ===========================  ==============================
-ss_100C_1v60   7.191 ns (rd_data[29], clk)   1.652 ns (hrdata[23], hclk)   4.241 ns (haddr[11], hclk)   2.883 ns (trg_time[12], clk)
-tt_025C_1v80   3.854 ns (rd_data[29], clk)   0.889 ns (hrdata[23], hclk)   1.931 ns (haddr[11], hclk)   1.624 ns (trg_time[12], clk)
-ff_n40C_1v95   2.469 ns (rd_data[29], clk)   0.591 ns (hrdata[23], hclk)   1.062 ns (haddr[11], hclk)   1.081 ns (trg_time[12], clk)
+ss_100C_1v60   6.969 ns (rd_data[2], clk)    1.650 ns (hrdata[3], hclk)    4.482 ns (haddr[8], hclk)    2.378 ns (smp_data[23], clk)
+tt_025C_1v80   3.730 ns (rd_data[2], clk)    0.882 ns (hrdata[3], hclk)    2.098 ns (haddr[8], hclk)    1.366 ns (smp_data[23], clk)
+ff_n40C_1v95   2.367 ns (rd_data[2], clk)    0.583 ns (hrdata[3], hclk)    1.195 ns (haddr[8], hclk)    0.902 ns (smp_data[124], clk)
 =============  ============================  ============================  ===========================  ==============================
 
 The worst slack of the hand-off set alone (netlist, each corner's
 parasitics and the written constraints, timed in OpenROAD) is given in
 the next table. Sign-off extracts its own parasitics and read setup
-+0.439 ns at ss_100C_1v60 and hold +0.099 ns at ff_n40C_1v95 on the same
++0.119 ns at ss_100C_1v60 and hold +0.122 ns at ff_n40C_1v95 on the same
 layout.
 
 =============  ==============  =============  ===================  ==================
 Corner         Setup, func     Hold, func     Setup, scan_shift    Hold, scan_shift
 =============  ==============  =============  ===================  ==================
-ss_100C_1v60   +0.392 ns       +0.455 ns      +18.286 ns           +0.455 ns
-tt_025C_1v80   +3.172 ns       +0.212 ns      +18.753 ns           +0.212 ns
-ff_n40C_1v95   +4.207 ns       +0.117 ns      +18.885 ns           +0.117 ns
+ss_100C_1v60   +0.012 ns       +0.389 ns      +17.870 ns           +0.389 ns
+tt_025C_1v80   +2.791 ns       +0.201 ns      +18.549 ns           +0.201 ns
+ff_n40C_1v95   +4.020 ns       +0.128 ns      +18.771 ns           +0.128 ns
 =============  ==============  =============  ===================  ==================
 
-Of the drivers in the netlist, 474 have no parasitics, and none of them
+Of the drivers in the netlist, 417 have no parasitics, and none of them
 drives a load. They are the banks' unused read data of the write ports,
 the unused outputs of tie cells and a few antenna buffers whose outputs
 are open.
@@ -347,11 +349,11 @@ rest on that view and are estimates:
 
 - the timing of the paths into and out of the banks at ss_100C_1v60
   and ff_n40C_1v95, which is part of every slack figure of section 8.3
-  and of runs 8 to 16,
+  and of runs 8 to 17,
 - the clock insertion delay of section 3 and the clock-to-output
   times of section 8.3 at ss_100C_1v60 and ff_n40C_1v95, to the extent
   that the banks' clock pins load the clock tree,
-- the power of section 7 (the banks' 103.9 mW of run 16i), and
+- the power of section 7 (the banks' 103.9 mW of run 17h), and
 - the IR drop of section 7, where each bank is counted at 8 mW.
 
 Every output comes from a register, and every input reaches a register

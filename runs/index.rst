@@ -51,6 +51,15 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 16g  16b, flip-flop mirrored after routing    repair stopped  n/a       n/a       n/a        n/a         34     38.8%
 16h  16b, its reset net routed again          repair stopped  n/a       n/a       n/a        n/a         246    38.8%
 16i  16b, flip-flop mirrored before routing   GDS, sign-off   +0.439    0.0       +0.099     42 edges    0      38.8%
+17a  Kit's via resistances, per-corner RC     GDS, sign-off   +0.238    0.0       +0.116     0 edges     2      38.5%
+17b  17a with the sizing round after routing  GDS, sign-off   +0.235    0.0       +0.053     0 edges     6      38.5%
+17c  SET_B contacts blocked, sizing round     repair stage    +0.144    0.0       +0.001     0 edges     0      38.5%
+17d  17c, hold repaired after the round       GDS, sign-off   +0.119    0.0       +0.122     0 edges     2      38.5%
+17e  17a, bank port registers moved           repair stage    +0.135    n/a       -0.040     n/a         0      38.5%
+17f  Cell LEF with the SET_B contact, clean   partial run     pass      0.0       pass       0 edges     n/a    38.7%
+17g  17d, one set flip-flop mirrored after    partial run     +0.119    0.0       +0.122     0 edges     0      38.5%
+     routing
+17h  17g from a clean checkout                GDS, sign-off   +0.119    0.0       +0.122     0 edges     0      38.5%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -59,8 +68,8 @@ The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r08_signoff_frozen.rst``, ``r09_partitions_48.rst``,
 ``r10_trees_and_release.rst``, ``r11_repair_stage.rst``,
 ``r12_header_flag_eco.rst``, ``r13_moves_round.rst``,
-``r14_placement_margins.rst``, ``r15_port_registers.rst`` and
-``r16_route_sizing.rst``. Run 4's WNS and hold are after the clock
+``r14_placement_margins.rst``, ``r15_port_registers.rst``,
+``r16_route_sizing.rst`` and ``r17_vias_and_contacts.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -87,4 +96,13 @@ detailed routing then closed. The DRC column of the stopped runs 16a,
 16c and 16f to 16h is the router's violation count when it was stopped,
 and 16d's figures are its repair stage's own. Run 16d's placed
 utilization was not measured.
+Runs 17a, 17b, 17d, 17g and 17h give sign-off's figures, and their DRC
+column is sign-off's markers; 17h is the delivered base, built by
+``make signoff`` from a clean checkout, and 17g its scratch build with
+the same final DEF, judged by four groups only. Run 17f was judged by
+sign-off's slack and electrical groups, and its DRC was not run; its
+placement differed from 17d's. Runs 17c and 17e give their repair
+stage's own figures and the router's violation count. From run 17 on,
+the flow's extraction holds the vias' resistance, and overflow is gcell
+edges short after repair at global routing.
 Utilization is the placed figure.

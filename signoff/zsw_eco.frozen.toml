@@ -7,7 +7,7 @@
 [frozen]
 start = "build/layout/6_finish/zsw.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. No cell of the base moves. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch."
+reason = "The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch."
 except = [
     # cells of the old cones that the patch left without a load
     "_27676_",
@@ -48,21 +48,17 @@ except = [
     "_28513_",
     "_28514_",
     "_28516_",
+    "_28517_",
     "_28518_",
-    "load_slew119640",
-    "load_slew119775",
-    "load_slew119792",
-    "load_slew119793",
-    "load_slew119931",
-    "load_slew119934",
-    "load_slew119935",
-    "load_slew119948",
-    "load_slew120016",
-    "load_slew120017",
-    "load_slew120032",
-    "load_slew120033",
-    "remap125457",
-    "remap125458",
+    "load_slew110158",
+    "load_slew110178",
+    "load_slew110179",
+    "load_slew110320",
+    "load_slew110334",
+    "load_slew110335",
+    "load_slew110396",
+    "load_slew110397",
+    "load_slew110409",
     # new flip-flops, each on the leaf net of its nearest flip-flop
     "g_channel[0].u_packer.continuation_flag$_DFFE_PP0P_",
     "g_channel[0].u_packer.fill_flag$_DFFE_PP0P_",
@@ -80,4 +76,22 @@ except = [
     "g_channel[6].u_packer.fill_flag$_DFFE_PP0P_",
     "g_channel[7].u_packer.continuation_flag$_DFFE_PP0P_",
     "g_channel[7].u_packer.fill_flag$_DFFE_PP0P_",
+    # base drivers of changed nets, sized up and moved by the legalizer
+    "_21330_",
+    "_21370_",
+    "_27401_",
+    "_27424_",
+    "_27483_",
+    "_27536_",
+    "_27680_",
+    "_28166_",
+    "_28275_",
+    "_28397_",
+    "_28401_",
+    "_28407_",
+    "g_channel[0].u_packer.entry_start[30]$_DFFE_PP_",
+    "g_channel[0].u_packer.entry_start[31]$_DFFE_PP_",
+    "g_channel[0].u_packer.newest$_DFFE_PP0P_",
+    "g_channel[1].u_packer.newest$_DFFE_PP0P_",
+    "g_channel[2].u_packer.newest$_DFFE_PP0P_",
 ]
