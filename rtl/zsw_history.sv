@@ -12,12 +12,14 @@ module zsw_history
   input  logic              in_valid,
   input  pair_t             in_data,
 
-  // Stages
-  output logic [STAGES-1:0] stage_valid,
+  // Last stage
+  output logic              out_valid,
   output pair_t             out_data
 );
 
   // Valid bits
+  logic [STAGES-1:0] stage_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -55,6 +57,7 @@ module zsw_history
     end
   end
 
-  assign out_data = g_stage[STAGES-1].data;
+  assign out_valid = stage_valid[STAGES-1];
+  assign out_data  = g_stage[STAGES-1].data;
 
 endmodule
