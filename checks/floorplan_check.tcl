@@ -117,32 +117,43 @@ foreach inst [[block] getInsts] {
 }
 verdict [expr {$intruders == 0}] "$intruders cells inside the bank halos"
 
-# rows across the spine at every height, for the history columns and the
-# placement check
-set spine_x0 [$core xMin]
-set spine_x1 [$core xMax]
-foreach inst [bank_instances] {
-    set box [$inst getBBox]
-    if {[bank_index $inst] % 2} {
-        set spine_x1 [expr {min($spine_x1, [$box xMin])}]
-    } else {
-        set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+# routing channel: no row, cell or met4 strap in the spine beside bank
+# rows 0 and 1, but for the strap ends that feed the rows next to it
+set in_channel 0
+set channel_rows 0
+set channel_straps 0
+set keep [dbu $strap_keepout]
+foreach channel [channel_boxes] {
+    lassign $channel x0 y0 x1 y1
+    foreach inst [[block] getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+            incr in_channel
+        }
+    }
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr channel_rows
+        }
+    }
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
+                if {[$wire xMax] > $x0 && [$wire xMin] < $x1 &&
+                    [$wire yMax] > $y0 + $keep && [$wire yMin] < $y1 - $keep} {
+                    incr channel_straps
+                }
+            }
+        }
     }
 }
-set spine_x [expr {($spine_x0 + $spine_x1) / 2}]
-set heights {}
-set crossing {}
-foreach row [[block] getRows] {
-    set box [$row getBBox]
-    dict set heights [$box yMin] 1
-    if {[$box xMin] < $spine_x && [$box xMax] > $spine_x} {
-        dict set crossing [$box yMin] 1
-    }
-}
-verdict [expr {[dict size $crossing] == [dict size $heights]}] \
-    "rows across the spine at [dict size $crossing] of [dict size $heights] heights"
+verdict [expr {$in_channel == 0 && $channel_rows == 0 && $channel_straps == 0}] \
+    "routing channel clear: $in_channel cells, $channel_rows rows, $channel_straps met4 straps"
 
-# low-density area in the middle band, kept for the header ECO
+# low-density area at the spine's foot, kept for the header ECO
 set partial 0
 foreach blockage [[block] getBlockages] {
     if {[$blockage isSoft] || ([$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100)} {

@@ -1,5 +1,5 @@
 diff --git a/rtl/zsw.sv b/rtl/zsw.sv
-index 95ad02a..05be5eb 100644
+index 471af4a..56ac22a 100644
 --- a/rtl/zsw.sv
 +++ b/rtl/zsw.sv
 @@ -193,6 +193,7 @@ module zsw
@@ -78,7 +78,7 @@ index 7eaf2f7..8834867 100644
    // Header word 1 is built when header word 0 of the same segment takes
    // the slot, and no other header word can come between the two.
 diff --git a/rtl/zsw_window.sv b/rtl/zsw_window.sv
-index 9c4502c..df5bb88 100644
+index c49e4fe..ed91bae 100644
 --- a/rtl/zsw_window.sv
 +++ b/rtl/zsw_window.sv
 @@ -26,7 +26,8 @@ module zsw_window
@@ -90,8 +90,8 @@ index 9c4502c..df5bb88 100644
 +  output logic                   fill
  );
  
-   // Valid bits
-@@ -103,7 +104,6 @@ module zsw_window
+   // Reach of a crossing
+@@ -90,7 +91,6 @@ module zsw_window
    logic last_stored;
    logic start;
    logic going_on;

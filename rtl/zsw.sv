@@ -188,7 +188,7 @@ module zsw
     logic              pair_valid;
     pair_t             pair_data;
     logic              crossing;
-    logic              history_valid;
+    logic [STAGES-1:0] history_valid;
     pair_t             history_data;
     logic              append;
     logic              segment_end;
@@ -213,15 +213,15 @@ module zsw
       .scan_en     (scan_en),
       .in_valid    (pair_valid),
       .in_data     (pair_data),
-      .out_valid   (history_valid),
+      .stage_valid (history_valid),
       .out_data    (history_data)
     );
 
     zsw_window u_window (
       .clk           (clk),
       .rst_n         (clk_rst_n),
-      .in_valid      (pair_valid),
       .crossing      (crossing),
+      .history_valid (history_valid),
       .pre_pairs     (pre_pairs),
       .post_pairs    (post_pairs),
       .pending       (pending[c]),
@@ -241,7 +241,7 @@ module zsw
       .clk           (clk),
       .rst_n         (clk_rst_n),
       .scan_en       (scan_en),
-      .pair_valid    (history_valid),
+      .pair_valid    (history_valid[STAGES-1]),
       .pair_data     (history_data),
       .pair_time     (pair_time),
       .open_segment  (open_segment[c]),

@@ -12,14 +12,12 @@ module zsw_history
   input  logic              in_valid,
   input  pair_t             in_data,
 
-  // Last stage
-  output logic              out_valid,
+  // Stages
+  output logic [STAGES-1:0] stage_valid,
   output pair_t             out_data
 );
 
   // Valid bits
-  logic [STAGES-1:0] stage_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -57,7 +55,6 @@ module zsw_history
     end
   end
 
-  assign out_valid = stage_valid[STAGES-1];
-  assign out_data  = g_stage[STAGES-1].data;
+  assign out_data = g_stage[STAGES-1].data;
 
 endmodule

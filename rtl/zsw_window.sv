@@ -7,9 +7,9 @@ module zsw_window
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // Pedestal stage
-  input  logic                   in_valid,
+  // Flags beside the history
   input  logic                   crossing,
+  input  logic [STAGES-1:0]      history_valid,
 
   // Configuration
   input  logic [4:0]             pre_pairs,
@@ -28,19 +28,6 @@ module zsw_window
   output logic                   append,
   output logic                   segment_end
 );
-
-  // Valid bits
-  // The window keeps its own copy of the history's valid bits, so that it
-  // can stand beside the packer, away from the history's stages.
-  logic [STAGES-1:0] history_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_valid <= '0;
-    end else begin
-      history_valid <= {history_valid[STAGES-2:0], in_valid};
-    end
-  end
 
   // Reach of a crossing
   // The crossing at the pedestal stage marks the pairs up to pre_pairs

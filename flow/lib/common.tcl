@@ -133,19 +133,32 @@ proc bank_index {inst} {
     return $index
 }
 
-# Middle band between bank rows 1 and 2, as its bottom and top in dbu.
-proc middle_band {} {
+# Spine between the bank columns from channel_foot_depth below the top of
+# the south band, which is a halo below bank row 0, to the top of bank
+# row 1, in dbu, as the two parts of the routing channel below and above
+# the repeater band. The band is repeater_band_height of rows around the
+# middle of the read gap between rows 0 and 1.
+proc channel_boxes {} {
+    set x0 ""
     foreach inst [bank_instances] {
         set box [$inst getBBox]
         switch [bank_index $inst] {
-            2 { set bottom [$box yMax] }
-            4 { set top [$box yMin] }
+            0 { set x0 [$box xMax]; set bottom [$box yMin]; set gap_bottom [$box yMax] }
+            1 { set x1 [$box xMin] }
+            2 { set top [$box yMax]; set gap_top [$box yMin] }
         }
     }
-    if {![info exists bottom] || ![info exists top]} {
-        fail "banks 2 and 4 are needed to find the middle band"
+    if {$x0 eq "" || ![info exists x1] || ![info exists top]} {
+        fail "banks 0 to 2 are needed to find the routing channel"
     }
-    return [list $bottom $top]
+    set core_y0 [[[block] getCoreArea] yMin]
+    set row [dbu $::row_height]
+    set y0 [expr {$core_y0 + (($bottom - [dbu $::bank_halo] - [dbu $::channel_foot_depth] - $core_y0) / $row) * $row}]
+    set middle [expr {($gap_bottom + $gap_top) / 2}]
+    set band_rows [expr {round($::repeater_band_height / $::row_height)}]
+    set band_y0 [expr {$core_y0 + (($middle - $core_y0) / $row - $band_rows / 2) * $row}]
+    set band_y1 [expr {$band_y0 + $band_rows * $row}]
+    return [list [list $x0 $y0 $x1 $band_y0] [list $x0 $band_y1 $x1 $top]]
 }
 
 # ----------------------------------------------------------------------

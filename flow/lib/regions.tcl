@@ -9,21 +9,16 @@
 # Region of a named instance, or "" for a cell that the flat netlist left
 # without a module path. Configuration registers stand with the unit that
 # reads them: a channel's own (pedestal and threshold, 12 bits a channel,
-# and its enable) with its front end, where the threshold's adder follows
+# and its enable) in that channel, where the threshold's adder follows
 # them, and the trigger window and the age limit in the north, where
-# adders of about 8 ns follow them. The rest stand at the west end beside
-# the register read mux, which reads them all: with the window limits at
-# the packers, smoothing took the write data muxes of the channels'
-# registers into the middle band, and 400 nets crossed the history
-# columns. The window builders keep their own copy of the history's valid
-# bits, so they stand with the packers. The readout keeps to the north
-# band beside its pins.
+# adders of about 8 ns follow them. The timestamp's pair count, which the
+# packers read, and the segment pool, which the claim arbiter reads in the
+# same cycle, stand at the foot.
 proc region_of_name {name} {
     set name [string map {\\ ""} $name]
     switch -regexp -matchvar match -- $name {
-        {^g_channel\[(\d+)\]\.u_frontend\.}                    { return channel_[lindex $match 1] }
-        {^g_channel\[(\d+)\]\.u_history\.}                     { return history_[lindex $match 1] }
-        {^g_channel\[\d+\]\.u_(?:window|packer)\.}              { return foot }
+        {^g_channel\[(\d+)\]\.u_(?:frontend|history|window)\.} { return channel_[lindex $match 1] }
+        {^g_channel\[\d+\]\.u_packer\.}                       { return foot }
         {^u_crossbar\.g_bank\[(\d+)\]\.}                      { return write_[lindex $match 1] }
         {^u_crossbar\.}                                       { return foot }
         {^u_bank_claim\.}                                     { return foot }
@@ -31,7 +26,7 @@ proc region_of_name {name} {
         {^u_timestamp\.}                                      { return foot }
         {^g_bank\[(\d+)\]\.u_bank\.read_data}                 { return read_[lindex $match 1] }
         {^u_segment_manager\.}                                { return north }
-        {^u_readout\.}                                        { return readout }
+        {^u_readout\.}                                        { return north }
         {^u_registers\.(?:pedestal|threshold)\[(\d+)\]}       { return channel_[expr {[lindex $match 1] / 12}] }
         {^u_registers\.channel_enable\[(\d+)\]}               { return channel_[lindex $match 1] }
         {^u_registers\.(?:trigger_before|trigger_after|age_samples)\[} { return north }
@@ -196,12 +191,21 @@ proc votes_of {inst direction label_array fanout_limit} {
     return $votes
 }
 
-# Logic with wires into two or more channels' front ends (the registers'
-# shared write data and decodes) takes the channel with most of them, so
-# that it stays in the south band. Counted for the packers' region, as
-# when the foot stood between the channels, it drew 200 write data muxes
-# of the pedestal and threshold registers into the middle band (run 18a).
+# Logic with wires into two or more channels serves them all (bank claims,
+# shared decodes), so there the channels' votes count for the foot as
+# well, which lies between the channels.
 proc tally_votes {votes} {
+    set channel_votes 0
+    set channels 0
+    dict for {region count} $votes {
+        if {[string match channel_* $region]} {
+            incr channel_votes $count
+            incr channels
+        }
+    }
+    if {$channels >= 2} {
+        dict incr votes foot $channel_votes
+    }
     return $votes
 }
 
@@ -554,9 +558,9 @@ proc relocate_hold_cells {} {
 # stands on rows outside every fence stays free while those rows have
 # room, as do repeaters on the buses between regions. Repair after global
 # routing once dropped over a thousand buffers on the few free rows of the
-# read gap beside the spine. A cell in a bank's halo, where there are no
-# rows, joins the nearest fence too. A fence counts as full at fence_fill
-# of its rows.
+# read gap beside the channel. A cell in the routing channel or a bank's
+# halo, where there are no rows, joins the nearest fence too. A fence counts as full at
+# fence_fill of its rows.
 proc join_regions {{fence_fill 0.9}} {
     set places {}
     set fenced {}
@@ -578,6 +582,7 @@ proc join_regions {{fence_fill 0.9}} {
         lappend fenced [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
+    lappend fenced {*}[channel_boxes]
     set core [[block] getCoreArea]
     set free_count 0
     foreach rect [subtract_boxes [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] $fenced] {

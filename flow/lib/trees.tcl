@@ -74,13 +74,14 @@ proc build_reset_tree {source iterms fanout prefix} {
         lappend trunks $trunk
     }
 
-    # a root for the trunks below, in and above the middle band, driven by
-    # the reset gate, so that one wire a root passes each spine
-    lassign [middle_band] middle_y0 middle_y1
+    # a root for the trunks below, beside and above the routing channel,
+    # driven by the reset gate, so that one wire a root passes it
+    lassign [lindex [channel_boxes] 0] - channel_y0
+    lassign [lindex [channel_boxes] end] - - - channel_y1
     set zones {}
     foreach trunk $trunks {
         lassign [$trunk getLocation] x y
-        dict lappend zones [expr {$y < $middle_y0 ? "south" : ($y > $middle_y1 ? "north" : "middle")}] $trunk
+        dict lappend zones [expr {$y < $channel_y0 ? "south" : ($y > $channel_y1 ? "north" : "middle")}] $trunk
     }
     set root_count 0
     dict for {zone members} $zones {

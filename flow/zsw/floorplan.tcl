@@ -31,8 +31,9 @@ set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 puts "core [microns $core_x0] [microns $core_y0] [microns $core_x1] [microns $core_y1]"
-puts [format "bands: south %.2f um, middle %.2f um, north %.2f um" \
-    $south_band_height $write_gap_height $north_band_height]
+puts [format "bands: south %.2f um, north %.2f um; %.1f%% utilization at the measured %.0f um2" \
+    $south_band_height $north_band_height \
+    [expr {100 * $placed_cell_area / ($core_width * $core_height - 8 * $bank_width * $bank_height)}] $placed_cell_area]
 
 # ----------------------------------------------------------------------
 # Banks
@@ -83,6 +84,43 @@ foreach inst $banks {
     puts [format "bank %d  row %d  column %d  %-4s  x %9.3f  y %9.3f  top %9.3f" \
         $index $row $column $orient [microns $x] [microns $y] [microns [expr {$y + $height}]]]
 }
+
+# ----------------------------------------------------------------------
+# Routing channel
+# ----------------------------------------------------------------------
+
+# Each row that crosses a part of the channel is made again as the two
+# pieces on either side of it.
+set cut_rows 0
+foreach channel [channel_boxes] {
+    lassign $channel channel_x0 channel_y0 channel_x1 channel_y1
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $channel_y1 || [$box yMax] <= $channel_y0} continue
+        if {[$box xMin] >= $channel_x1 || [$box xMax] <= $channel_x0} continue
+        set name    [$row getName]
+        set site    [$row getSite]
+        set orient  [$row getOrient]
+        set spacing [$row getSpacing]
+        set x0      [$box xMin]
+        set x1      [$box xMax]
+        set y       [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($channel_x0 - $x0) / $spacing}]
+        if {$west_sites > 0} {
+            odb::dbRow_create [block] ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $spacing
+        }
+        set east_x [expr {$x0 + (($channel_x1 - $x0 + $spacing - 1) / $spacing) * $spacing}]
+        set east_sites [expr {($x1 - $east_x) / $spacing}]
+        if {$east_sites > 0} {
+            odb::dbRow_create [block] ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+        }
+        incr cut_rows
+    }
+    puts [format "channel  %.2f %.2f %.2f %.2f um" [microns $channel_x0] [microns $channel_y0] \
+        [microns $channel_x1] [microns $channel_y1]]
+}
+puts "channel  $cut_rows rows cut"
 
 # ----------------------------------------------------------------------
 # Taps
@@ -234,78 +272,61 @@ set pin_boxes {}
 for {set index 0} {$index < 8} {incr index} {
     set boxes(write_$index) [list [beside_pins $index din0* $write_box_depth]]
     set boxes(read_$index)  [list [beside_pins $index dout1* $read_box_depth]]
-    lappend pin_boxes {*}$boxes(write_$index) {*}$boxes(read_$index)
+    lappend pin_boxes {*}$boxes(write_$index)
 }
 
-# South band: the west end (AHB-Lite slave, registers, reset
-# synchronizer) at the west edge, and the channels' front ends side by
-# side under the spine, channel 0 west to 7 east.
-set height [expr {$south_top - $cy0}]
-set west_width [expr {$need(west) / $region_density / $height}]
-set boxes(west) [subtract_boxes [list [snap_box [list $cx0 $cy0 [expr {$cx0 + $west_width}] $south_top]]] $pin_boxes]
-
-# Each slice is widened by what the write registers' boxes of banks 0 and
-# 1 take from it, and the row of slices is centred on the spine again.
-proc slices_from {x} {
-    upvar need need
-    set slices {}
-    for {set channel 0} {$channel < 8} {incr channel} {
-        set wanted [expr {$need(channel_$channel) / $::region_density}]
-        set right [expr {$x + $wanted / $::height}]
-        for {set pass 0} {$pass < 8} {incr pass} {
-            set free [box_area [subtract_boxes [list [list $x $::cy0 $right $::south_top]] $::pin_boxes]]
-            if {$free >= $wanted} break
-            set right [expr {$right + ($wanted - $free) / $::height}]
-        }
-        lappend slices [list $x $right]
-        set x $right
+# South band, west to east: the west end (AHB-Lite slave, registers, reset
+# synchronizer), channels 0 and 1, channels 2 to 5 under the foot's strip,
+# channels 6 and 7. Channels and the west end are held to region_density,
+# and the strip takes the depth that leaves. The foot's packers, crossbar,
+# claim arbiter, segment pool and timestamp stand in the strip, below the
+# channel into the spine.
+set channel_need 0.0
+for {set channel 0} {$channel < 8} {incr channel} {
+    set channel_need [expr {$channel_need + $need(channel_$channel)}]
+}
+set height       [expr {$south_top - $cy0}]
+set channel_area [expr {$channel_need / 8 / $region_density}]
+set west_width   [expr {$need(west) / $region_density / $height}]
+set full_width   [expr {$channel_area / $height}]
+set strip_width  [expr {($cx1 - $cx0 - $west_width - 4 * $full_width) / 4}]
+set strip_depth  [expr {$height - $channel_area / $strip_width}]
+set x [expr {$cx0 + $west_width}]
+set boxes(west) [list [snap_box [list $cx0 $cy0 $x $south_top]]]
+for {set channel 0} {$channel < 8} {incr channel} {
+    if {$channel >= 2 && $channel <= 5} {
+        set right [expr {$x + $strip_width}]
+        set top   [expr {$south_top - $strip_depth}]
+    } else {
+        set right [expr {$x + $full_width}]
+        set top   $south_top
     }
-    return $slices
-}
-set slices [slices_from [expr {($spine_x0 + $spine_x1) / 2}]]
-set slices_width [expr {[lindex $slices end 1] - [lindex $slices 0 0]}]
-set slices [slices_from [expr {($spine_x0 + $spine_x1 - $slices_width) / 2}]]
-set slices_width [expr {[lindex $slices end 1] - [lindex $slices 0 0]}]
-if {[lindex $slices 0 0] < $cx0 + $west_width || [lindex $slices end 1] > $cx1} {
-    fail [format "a south band of %.1f um leaves the front ends no room beside the west end" $height]
-}
-for {set channel 0} {$channel < 8} {incr channel} {
-    lassign [lindex $slices $channel] x right
+    set right [expr {$channel == 7 ? $cx1 : $right}]
     set slice(channel_$channel) [list $x $right]
-    set boxes(channel_$channel) [subtract_boxes [list [snap_box [list $x $cy0 $right $south_top]]] $pin_boxes]
+    set boxes(channel_$channel) [list [snap_box [list $x $cy0 $right $top]]]
+    set x $right
 }
-puts [format "south band %.1f um: west end %.1f um, front ends %.1f um from %.1f um" \
-    $height $west_width $slices_width [lindex $slices 0 0]]
-
-# Spine beside rows 0 and 1: one history column a channel, in channel
-# order, from the south band to the middle band.
-set middle_bottom [lindex [snap_box [list 0 0 0 [expr {[lindex $bank(2) 3] + $bank_halo}]] 1] 3]
-set middle_top    [lindex [snap_box [list 0 [expr {[lindex $bank(4) 1] - $bank_halo}] 0 0] 1] 1]
-set column_width  [expr {($spine_x1 - $spine_x0) / 8.0}]
-for {set channel 0} {$channel < 8} {incr channel} {
-    set x0 [expr {$spine_x0 + $channel * $column_width}]
-    set boxes(history_$channel) [list [snap_box [list $x0 $south_top [expr {$x0 + $column_width}] $middle_bottom]]]
+lassign [lindex $boxes(channel_2) 0] strip_x0 - - strip_y0
+set strip_x1 [lindex $boxes(channel_5) 0 2]
+if {$strip_depth <= $eco_area_height + $channel_foot_depth || $strip_x0 >= $spine_x0 || $strip_x1 <= $spine_x1} {
+    fail [format "a south band of %.1f um leaves the foot no strip under the spine" $height]
 }
+set channel_foot [lmap value [lindex [channel_boxes] 0] {microns $value}]
+set foot_strip [snap_box [list $strip_x0 $strip_y0 $strip_x1 $south_top]]
+set boxes(foot) [subtract_boxes [list $foot_strip] [concat $pin_boxes [list $channel_foot]]]
+puts [format "south band %.1f um: west end %.1f um, channels %.1f and %.1f um wide, foot strip %.1f x %.1f um" \
+    $height $west_width $full_width $strip_width [expr {$strip_x1 - $strip_x0}] $strip_depth]
 
-# Middle band: window builders, packers, crossbar, claim arbiter, segment
-# pool and timestamp, across the full width between rows 1 and 2.
-set boxes(foot) [subtract_boxes [list [snap_box [list $cx0 $middle_bottom $cx1 $middle_top]]] $pin_boxes]
-puts [format "middle band %.1f um from %.1f um" [expr {$middle_top - $middle_bottom}] $middle_bottom]
-
-set eco_y0 [expr {($middle_bottom + $middle_top - $eco_area_height) / 2}]
-set eco_box [snap_box [list [expr {$spine_x0 - $eco_area_reach}] $eco_y0 \
-                            [expr {$spine_x1 + $eco_area_reach}] [expr {$eco_y0 + $eco_area_height}]]]
+set eco_top [lindex $channel_foot 1]
+set eco_box [snap_box [list [expr {$spine_x0 - $eco_area_reach}] [expr {$eco_top - $eco_area_height}] \
+                            [expr {$spine_x1 + $eco_area_reach}] $eco_top]]
 create_blockage -max_density $eco_area_density -region $eco_box
 
-# north: the spine beside rows 2 and 3, and the north band within
-# north_band_reach of the spine. The readout takes the top of the spine,
-# under its pins. Cells of the north in the gaps beside the spine drew
-# wires straight across the banks, and readout cells spread up the spine
-# took rd_ready's path to the output registers 2 ns over (run 18a).
-set readout_height [expr {$need(readout) / $region_density / ($spine_x1 - $spine_x0)}]
-set readout_box [snap_box [list $spine_x0 [expr {$north_bottom - $readout_height}] $spine_x1 $north_bottom] 1]
-set boxes(readout) [list $readout_box]
-set north_spine [snap_box [list $spine_x0 $middle_top $spine_x1 [lindex $readout_box 1]] 1]
+# north: the spine from the top of the channel, through the write gap and
+# beside rows 2 and 3, and the north band within north_band_reach of the
+# spine. Cells of the north in the gaps beside the spine drew wires
+# straight across the banks.
+set north_spine [snap_box [list $spine_x0 [microns [lindex [channel_boxes] end end]] $spine_x1 $north_bottom] 1]
 set north_band  [snap_box [list [expr {$spine_x0 - $north_band_reach}] $north_bottom \
                                 [expr {$spine_x1 + $north_band_reach}] $cy1]]
 set boxes(north) [concat [list $north_spine] [subtract_boxes [list $north_band] $pin_boxes]]
@@ -345,19 +366,14 @@ set position      [expr {[place_edge north $north_trigger $position $pin_pitch_n
 set position      [expr {[place_edge north $north_readout $position $pin_pitch_ns] + $group_gap}]
 place_edge north $north_ack $position $pin_pitch_ns
 
-# clocks and AHB-Lite along the south band's west end, on every met3
-# track, since the banks above the band leave their wires no way in, and
-# test at the middle band's west end
+# clocks, AHB-Lite and test along the south band's west end
 set west_clock [ports_like {clk rst_n}]
 set west_ahb   [ports_like {hclk hresetn hsel htrans* hwrite hsize* hready haddr* hwdata* hreadyout hresp hrdata*}]
 set west_test  [ports_like {scan_en test_mode scan_in* scan_out*}]
-set position   [expr {$die_margin_y + 2.0}]
-set position   [expr {[place_edge west $west_clock $position $pin_pitch_we] + 2 * $pin_pitch_we}]
-set position   [place_edge west $west_ahb $position $pin_pitch_we]
-if {$position > $south_top} {
-    fail [format "west pins reach %.1f um, above the south band" $position]
-}
-place_edge west $west_test [expr {$middle_bottom + 10.0}] $pin_pitch_we
+set position   [expr {$die_margin_y + 4.0}]
+set position   [expr {[place_edge west $west_clock $position $pin_pitch_we] + 4.0}]
+set position   [expr {[place_edge west $west_ahb $position $pin_pitch_we] + 4.0}]
+place_edge west $west_test $position $pin_pitch_we
 
 foreach bterm [[block] getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

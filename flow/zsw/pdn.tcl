@@ -28,7 +28,7 @@ foreach inst [bank_instances] {
     }
     dict set rows [expr {[bank_index $inst] / 2}] [list [microns [$box yMin]] [microns [$box yMax]]]
 }
-foreach row {0 2} {
+for {set row 0} {$row < 3} {incr row} {
     lappend gaps [lindex [dict get $rows $row] 1] [lindex [dict get $rows [expr {$row + 1}]] 0]
 }
 
@@ -36,11 +36,27 @@ foreach row {0 2} {
 # Gap keep-outs
 # ----------------------------------------------------------------------
 
-# pdngen cuts straps at routing obstructions, so met4 over the read gaps
-# is held off by obstructions that are removed again once the grid is
-# built. The middle band keeps its straps, because its rows are full.
+# pdngen cuts straps at routing obstructions, so met4 over the gaps and
+# the routing channel is held off by obstructions that are removed again
+# once the grid is built. The straps reach a little way into the channel,
+# or the rail on the edge of the rows next to it gets no via.
 set met4 [[[ord::get_db] getTech] findLayer met4]
 set keepouts {}
+foreach channel [channel_boxes] {
+    lassign $channel x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create [block] $met4 \
+        $x0 [expr {$y0 + [dbu $strap_keepout]}] $x1 [expr {$y1 - [dbu $strap_keepout]}]]
+}
+
+# Within mouth_depth of either end of the channel and in the repeater
+# band, where every net into the channel turns, the spine keeps only the
+# straps at its two sides, which feed the short rows there.
+foreach channel [channel_boxes] {
+    lassign $channel x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create [block] $met4 \
+        [expr {$x0 + [dbu $strap4_pitch]}] [expr {$y0 - [dbu $mouth_depth]}] \
+        [expr {$x1 - [dbu $strap4_pitch]}] [expr {$y1 + [dbu $mouth_depth]}]]
+}
 foreach {bottom top} $gaps {
     foreach {x0 x1} [list $core_x0 $west_edge $east_edge $core_x1] {
         lappend keepouts [odb::dbObstruction_create [block] $met4 \
@@ -60,7 +76,7 @@ add_pdn_ring -grid core -layers {met5 met4} -widths $ring_width -spacings $ring_
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins -extend_to_core_ring
 
 # met4 stops at the banks and at the keep-outs, which leaves it over the
-# bands and the spine
+# bands and the spine outside the channel
 add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch \
     -offset [expr {$strap4_pitch / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer met5 -width $strap5_width -pitch $strap5_pitch \

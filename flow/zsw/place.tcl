@@ -42,6 +42,13 @@ foreach blockage [[block] getBlockages] {
 
 detailed_placement
 
+# The repeater band becomes a fence of its own once the units are placed,
+# so that repair's buffers in the channel join it and not the read boxes
+# beside it.
+lassign [lindex [channel_boxes] 0] band_x0 - band_x1 band_y0
+lassign [lindex [channel_boxes] end] - band_y1
+make_fence repeaters [list [list $band_x0 $band_y0 $band_x1 $band_y1]] {}
+
 file mkdir $layout_dir/3_place
 stitch_scan_chains [list clk $scan_chains_clk hclk $scan_chains_hclk] $layout_dir/3_place/scan_chains.txt
 build_reset_trees $reset_fanout

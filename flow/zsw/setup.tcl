@@ -47,56 +47,83 @@ set threads       8
 # Floorplan (core coordinates in um, die origin at 0 0)
 # ----------------------------------------------------------------------
 
-# The outline is the one frozen at RTL freeze: a core of 1,599.42 x
-# 2,059.04 um, for a die of 3,412,304 um2 at 48%. The banks stand in two
-# columns of four, and the write gap between rows 1 and 2 is widened into
-# a middle band, where the write ports of both rows face the packers and
-# the crossbar. Each channel's samples enter in the south band, and its
-# history climbs the spine beside rows 0 and 1 as a column of its own, so
-# that only the pair, its valid and the crossing flag leave the band.
-set outline_frozen      1
-set target_utilization  0.48
-set core_width_plan     1599.42
-set core_height_plan    2059.04
-set south_band_height   68.0
-set north_band_height   40.0
-
-# The low-density area kept for the header ECO stands in the middle band,
-# over the spine and eco_area_reach to either side of it, where the
-# history columns bring the pairs up to the packers: max density in
-# percent, height and reach.
+# The spine beside bank rows 0 and 1 is a routing channel with no rows and
+# no met4 straps, because every wire between the south and the north
+# passes it and needs all of its met2 and met4 tracks. It reaches
+# channel_foot_depth into the south band, where the wires from the foot
+# gather. The low-density area kept free for the header ECO stands at its
+# foot and eco_area_reach to either side of the spine, because the cells
+# that the foot crowded beside the channel's mouth left detailed routing
+# 5,300 violations there: max density in percent, height and reach.
+set channel_foot_depth  40.8
 set eco_area_density    40
 set eco_area_height     100.0
 set eco_area_reach      150.0
 
-# The south band's regions fill their rows to region_density. The north
-# band holds the readout and the trigger input within north_band_reach
-# of the spine on either side.
+# Nets through the channel are over a millimetre long, and repair buffers
+# them half way. The band of rows across the channel at the read gap
+# between rows 0 and 1 holds those buffers, which otherwise stood in the
+# read gap beside the channel and jammed its mouth.
+set repeater_band_height 80.0
+
+# Set for a layout on the outline frozen at RTL freeze, where the
+# floorplan check holds utilization to its target. The delivered layout
+# keeps run 8's outline, because no partition routed on the frozen one
+# (run 9), and the miss stands in signoff/pending.
+set outline_frozen      0
+set target_utilization  0.48
+
+# The core is two banks and the spine wide, in whole sites (0.46 um), and
+# the bank stack keeps its planned height. Each band is as tall as the
+# cells measured at placement in its regions need at region_density. The
+# south band holds the channels, the west end and the foot, less the
+# channel's reach into it, and the ECO area in it holds less. The north
+# band holds what the spine beside rows 2 and 3 and the write gap's share
+# of the spine leave of the north's cells, within north_band_reach of the
+# spine on either side, and is never less tall than north_band_min, which
+# the write buses of row 3 and the pins need. The core is then rounded up
+# to whole rows (2.72 um).
+#
+# At the target utilization the bands would total 188 um, and the south
+# band could not hold its cells at any density that routes. A region
+# density of 0.60, the highest that routed, gives 37.3%.
+set placed_cell_area    486971.0
+set placed_south_area   318100.0
+set placed_north_area   149400.0
 set region_density      0.60
+set north_band_min      50.0
 set north_band_reach    500.0
 set bank_width          683.1
 set bank_height         416.54
-set read_gap_height     48.0
+set spine_width         233.22
+set read_gap_height     40.46
+set write_gap_height    79.46
 set site_width          0.46
 set row_height          2.72
 set bank_halo           4.0
 set die_margin_x        20.24
 set die_margin_y        10.88
 
-set core_width        $core_width_plan
-set core_height       $core_height_plan
-set spine_width       [expr {$core_width - 2 * $bank_width}]
-set write_gap_height  [expr {$core_height - $south_band_height - $north_band_height - 4 * $bank_height - 2 * $read_gap_height}]
+set core_width        [expr {2 * $bank_width + $spine_width}]
 set stack_height      [expr {4 * $bank_height + 2 * $read_gap_height + $write_gap_height}]
+set spine_rows        [expr {$spine_width - 2 * $bank_halo}]
+set eco_withheld      [expr {$spine_width * $channel_foot_depth + \
+                               ($spine_width + 2 * $eco_area_reach) * $eco_area_height * (1.0 - $eco_area_density / 100.0)}]
+set south_band_height [expr {($placed_south_area / $region_density + $eco_withheld) / $core_width + $bank_halo}]
+set north_spine_area  [expr {$spine_rows * (2 * $bank_height + $read_gap_height + $write_gap_height)}]
+set north_band_width  [expr {$spine_width + 2 * $north_band_reach}]
+set north_band_height [expr {max($north_band_min, ($placed_north_area / $region_density - $north_spine_area) / $north_band_width + $bank_halo)}]
+set core_height       [expr {ceil(($south_band_height + $stack_height + $north_band_height) / $row_height) * $row_height}]
+set south_band_height [expr {$core_height - $stack_height - $north_band_height}]
 
 # bank rows: bottom edge in core y, orientation of the east and west column
 set row_pitch_read  [expr {$bank_height + $read_gap_height}]
 set row_pitch_write [expr {$bank_height + $write_gap_height}]
 set bank_rows [list \
-    0  $south_band_height                                                       MX  R180 \
+    0  $south_band_height                                                       R0  MY   \
     1  [expr {$south_band_height + $row_pitch_read}]                            MX  R180 \
     2  [expr {$south_band_height + $row_pitch_read + $row_pitch_write}]         R0  MY   \
-    3  [expr {$south_band_height + 2 * $row_pitch_read + $row_pitch_write}]     R0  MY   \
+    3  [expr {$south_band_height + 2 * $row_pitch_read + $row_pitch_write}]     MX  R180 \
 ]
 
 # Each bank top edge is put this far above a line of the router's 6.9 um
@@ -118,7 +145,7 @@ set read_box_depth      8.16
 set pin_layer_ns    met2
 set pin_layer_we    met3
 set pin_pitch_ns    2.76
-set pin_pitch_we    0.68
+set pin_pitch_we    1.36
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -135,6 +162,7 @@ set strap4_pitch    27.14
 set strap5_width    1.6
 set strap5_pitch    27.2
 set strap_keepout   6.0
+set mouth_depth     60.0
 
 # ----------------------------------------------------------------------
 # Placement, scan and reset tree
@@ -161,8 +189,8 @@ set clock_layers        met3-met5
 # length, 1,635 nets stayed over 600 um at placement, and 671 nets broke
 # the slew limit at the slow corner once routed, most of them single-load
 # nets of repair's own buffers routed 866 to 1,609 um (runs 10 and 11).
-set repair_slew_margin  25
-set repair_cap_margin   25
+set repair_slew_margin  40
+set repair_cap_margin   40
 set repair_wire_length  800
 set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
