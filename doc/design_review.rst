@@ -148,3 +148,51 @@ BU-5  With the banks flush, the core width left no    Minor     The strips run i
 LT-1  The first latency table, counted from the       Minor     The latency is counted from edge 0. The design  closed: bench workload, write
       input register, was one cycle too long.                   uses 22 of the 23 cycles and keeps one spare.   latency 26 = D/2 + 6
 ====  ==============================================  ========  ==============================================  ==============================
+
+2 Partitions on the frozen outline
+==================================
+
+Section 5.5 of the specification, which describes run 18c, was reviewed
+in the same way after the trials of run 18, by a reader who was given
+only the requirements and that section. The findings are given in the
+next table, with run 18e, which took PT-1's fix, as their cover where a
+run was needed.
+
+====  ==============================================  ========  ==============================================  ==============================
+ID    Finding                                         Severity  Fix, or reason for none                         Cover
+====  ==============================================  ========  ==============================================  ==============================
+PT-1  The bands' cut counts are several times what    Serious   Tried: the segment manager kept to the spine,   closed: run 18e. The south
+      the data flow needs there: with the north                 the readout in the north band under its pins,   band's overflow fell by 44%
+      region kept to the spine, the registers'                  the register file between channels 3 and 4,     and the north band's by 78%,
+      read-back beside the channels and the                     and the crossbar's bank select in a hub over    and the middle band's rose
+      crossbar's bank select at the spine, the                  the spine (run 18e). The conclusion is restated  2.7 times (14,709 gcell edges
+      south, middle and north cuts would need 135,              with the trial's figures.                       short in all, against 9,852)
+      340 and 35 nets, so the overflow does not
+      show a lack of height.
+
+PT-2  Port 1's address bits 2 to 6 and select stand   Serious   The banks stand flush with the core, and        open: run 18c's global route
+      on the banks' outer faces, which rows 0 and 3             those pins are reached through the 20.24 um     overflowed the west margin
+      turn to the die edge, and the section gives               die margins (section 5.2). Section 5.5 now      beside bank 0 (630 over
+      them no room.                                             says so, with the margins' overflow in 18c,     capacity, where the AHB-Lite
+                                                                where the AHB-Lite pins crowd the same          pins crowd it), 18e 48. No
+                                                                margin.                                         partition of run 18 is built
+
+PT-3  The free tracks count met1 in bands that are    Minor     The cut table now gives met3 and met5 in the    closed: section 5.5
+      52 to 63% full and leave out met5 over the                band and met5 over the next bank row, and
+      bank rows, which the banks do not block.                  leaves met1 out.
+
+PT-4  The read gap is given as 48 um and 45.76 um,    Minor     Both are given: 48 um planned and 45.76 um      closed: section 5.5
+      and the space between its boxes does not                  once the rows are put on the router's grid,
+      recompute.                                                with 10.56 um between the boxes inside the
+                                                                banks' 4 um halos.
+
+PT-5  The least width for turned banks leaves out     Minor     Restated with three 45.76 um channels: 1,844    closed: section 5.5
+      the channels between the columns.                         um with the die margins, and 4.08 mm2 at an
+                                                                aspect of 1.2.
+
+PT-6  "25% of the die" cannot be the bands' area,     Minor     It is the router's count of gcells asked for    closed: section 5.5, run 18's
+      which is 19%.                                             more than they hold, routes pushed over the     record (overflow by place)
+                                                                banks included. The section now says so, and
+                                                                the record gives the overflow by place.
+====  ==============================================  ========  ==============================================  ==============================
+

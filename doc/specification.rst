@@ -357,14 +357,14 @@ At RTL freeze ``A`` was 486,857 um2, which gives a core of 1,599.42 x
 2,059.04 um and a die of 1,639.90 x 2,080.80 um. The partition of this
 section does not fit it. The south band then has about 182 um, while its
 channels, west end and foot take 314,000 um2 of cells and have routed at
-no more than 60 to 63% of their rows. Four other partitions on that
-outline failed at placement or global routing (run 9), because every
-unit of the south band has hundreds of nets to its neighbours, and the
-only way past the banks is the spine's 226 um. The delivered layout
-therefore keeps the outline of run 8, a core of 1,599.42 x 2,238.56 um,
-at 37.3% placed and 41.8% routed utilization. This misses the target,
-and reaching it needs narrower interfaces between the channel units and
-the foot in the RTL.
+no more than 60 to 63% of their rows. Four partitions of the frozen RTL
+on that outline failed at placement or global routing (run 9), and five
+more, four of them with the window builder's interface narrowed (run
+18, section 5.5), failed global routing with 19 to 27% of the die over
+capacity. The
+delivered layout therefore keeps the outline of run 8, a core of
+1,599.42 x 2,238.56 um, at 38.5% placed and 41.6% routed utilization.
+This misses the target.
 
 5.4 Wire demand
 ---------------
@@ -388,6 +388,174 @@ Read gap, each side   32 after the column mux                                   
 No met4 strap crosses the gaps, so their met3 and met4 stay free for
 signals. The met4 straps over the spine take a part of its 254 met4
 tracks, which the use figure does not count.
+
+The interfaces of one channel are given in the next table, as nets that
+a partition cuts. The RTL column counts port bits at the top level, and
+the netlist column the nets between the units on the flat netlist of
+the frozen RTL, over the eight channels. A port that a register drives
+has exactly its RTL width in the netlist. Behind a combinational port
+the cut moves into the logic and takes the width of the registers behind
+it, so the window builder's three claim requests cross as its 20 pre
+extension marks and two state bits. The last column is the frozen RTL
+with the window builder keeping its own copy of the history's valid bits
+(commit ``3e7489f``, run 18).
+
+=============================================  ===  ==========  ==============
+Interface, per channel                         RTL  Netlist     Own valid bits
+=============================================  ===  ==========  ==============
+Front end to history (pair, valid)             25   25          25
+Front end to window builder                    1    1           2
+History valid bits to window builder           20   20          0
+History to packer (last stage, valid)          25   25          25
+Window builder and packer, both ways           5    8 to 29     7 to 14
+Window builder to claim arbiter                3    22 to 24    22 to 24
+Claim arbiter and pool to packer               7    35 to 48    37 to 40
+Packer to claim arbiter and pool               8    13 to 18    13 to 18
+Packer to crossbar                             45   46 to 51    46 to 48
+Packer to segment manager                      13   13          13
+Registers to front end                         25   35 to 40    36 to 40
+=============================================  ===  ==========  ==============
+
+The buses that serve every channel count once. They are the timestamp to
+the packers (48 bits, 47 nets, each net reaching all eight packers), the
+window limits to the window builders (13 bits), the channels'
+configuration (200 bits, 293 nets with the read-back of the registers),
+the trigger window and age limit to the segment manager (47), and the
+segment pool's links to the segment manager (96).
+
+Run 9 counted far more crossing nets than module ports (1,328 in trial
+9a, whose module cut is 746 nets). Repair buffers are not the cause,
+since traced back through them the nets of trial 9d are 1,907 logical
+nets for 1,933 crossings. The cause is the flow's region labels. The
+flat netlist keeps module names only on registers, and the other cells
+take the region of their neighbours. Shared logic, such as the window
+builders' comparisons with the window limit and the read-back and write
+data of the channels' registers, counted the votes of several channels
+for the foot, so in 9d it went above the band's edge while its
+registers stayed below, and 1,168 of the crossing nets were such split
+units. With every channel vote counted as cast, 9d's crossing fell to
+1,060 nets.
+
+The tracks of each mouth are given in the next table, from the
+technology LEF's pitches on the outline of run 17h. A vertical wire
+leaves a band only through the spine or the 20.24 um die margins, since
+the banks block met1 to met4, and a gap is reached only across the
+spine's edge. The met4 straps take 47 of the spine's 253 met4 tracks
+where they run, the met5 straps about half of a gap's met5 tracks, and
+the rails a fifth of met1.
+
+==============================  ======  ==================  =====================
+Mouth                           Layers  Tracks              Taken by the grid
+==============================  ======  ==================  =====================
+South band to spine, 233.22 um  met2    507                 none
+                                met4    253                 47 where straps run
+Spine to read gap, 40 um        met1    113 to 133          22 to 28 (rails)
+                                met3    56 to 66            none
+                                met5    10 to 12            4 to 6
+Spine to write gap, 80.26 um    met1    235                 54 (rails)
+                                met3    116                 none
+                                met5    22                  12
+Spine to north band, 233.22 um  met2    507                 none
+                                met4    253                 47
+Each die margin, 20.24 um       met2    44                  none
+                                met4    21 to 22            8 to 9 (ring)
+==============================  ======  ==================  =====================
+
+Run 17h puts 600 nets through the south mouth, which has no met4 straps
+there and so 760 free tracks. Trial 9d put 1,853 nets through the same
+mouth with its straps in place, 713 free tracks.
+
+5.5 Partitions on the frozen outline
+------------------------------------
+
+The frozen outline leaves 393 um of the core's height to everything that
+is not a bank: the south and north bands and the three gaps. The
+partition tried last on it as planned (run 18c) is described here with
+its figures, because it shows where that height runs out.
+
+The write gap between rows 1 and 2 is widened into a middle band of
+188.88 um, and rows 0 and 3 are turned (R180 and MX, and MY and R0), so
+that the write ports of every row face an inner gap and the read ports
+of rows 0 and 3 face the bands. The read gaps are 48 um as planned, and
+45.76 um once the rows stand on the router's grid. The south band is 68
+um and the north band 40 um. The regions are given in the next table,
+with their cells before buffering, as the floorplan measured them.
+
+==============  ===========================  ==========  ==========  =======
+Region          Place                        Cells       Area        Density
+                                             (um2)       (um2)
+==============  ===========================  ==========  ==========  =======
+Front ends      south band, 905.5 um under   33,578      56,000      60%
+                the spine, channel 0 west
+West end        south band, west edge        9,129       14,564      63%
+Histories       spine beside rows 0 and 1,   109,104     200,891     54%
+                one column a channel
+Foot            middle band, full width      142,759     273,360     52%
+North           spine beside rows 2 and 3,   120,285     211,440     57%
+                north band
+Readout         top of the spine             15,969      27,031      59%
+==============  ===========================  ==========  ==========  =======
+
+At each bank the crossbar's output registers stand in a box 19.04 um
+deep beside the 180 um of port 0's data pins, and the capture registers
+in one 8.16 um deep beside port 1's. In a read gap the two boxes face
+each other with 10.56 um between them inside the banks' 4 um halos.
+Port 1's address bits 2 to 6 and its select stand on each bank's outer
+face and are reached through the 20.24 um die margins, as in section
+5.2. The clock trunk and power grid are those of section 7, with met4
+straps over the middle band and the spine. The area kept for the
+header-flag ECO stands in the middle of the middle band, over the spine
+and 150 um to either side, at 40%.
+
+The nets through each cut of run 18c are given in the next table,
+counted on the placed database after the clock tree. A net counts at a
+band's cut when it has pins on both sides of the cut and one of them in
+the band. The free tracks are those in the preferred direction less
+the straps': met2 and met4 across the spine, and across a band its met3
+and met5 and the met5 over the next bank row (92 tracks a row), which
+the banks do not block. met1 is left out, since the cells take most of
+it.
+
+===================================  ========  ===========
+Cut                                  Nets      Free tracks
+===================================  ========  ===========
+Spine beside rows 0 and 1, y 500 um  439       713
+Spine to middle band, y 964 um       456       713
+Middle band to spine, y 1,146 um     398       713
+Middle band at the spine's edges     623, 848  487
+South band at x 600 and 1,040 um     381, 187  201
+North band at x 600 and 1,040 um     258, 276  152
+===================================  ========  ===========
+
+The history columns carry their 200 nets and the buses through the spine
+with 1% of the trial's overflow. Each band's busiest cut carries 1.7 to
+1.9 times its free tracks: the south band the channels' configuration
+and read-back between the west end and the front ends, beside the pins
+of the AHB-Lite slave, the middle band the crossbar's eight slot buses
+and the pairs from the spine, and the north band the trigger, the
+readout's pins and the segment manager's edge. The global router found
+9,852 gcell edges short, and 25% of the die's gcells asked for more
+than they hold, routes pushed over the banks included.
+
+Two more trials tested other arrangements. With the segment manager kept
+to the spine, the readout in the north band under its pins, the
+register file between channels 3 and 4 and the crossbar's bank select
+in a hub over the spine (run 18e), the south and north bands' overflow
+fell by 44% and 78%, and the middle band's rose 2.7 times, with 14,709
+gcell edges short in all. Trial 18d, which keeps the channels in a south
+band of 182 um and the foot in the spine beside rows 0 and 1 with the
+labels counted as cast, left a third to a half of 18c's overflow in the
+bands and the spine over capacity, with 4,654 gcell edges short (19% of
+the die). The wiring that meets where the data turns from the spine
+into a band needs up to twice the tracks that a band of this outline
+holds, and the outline has no height to give, because the banks take
+1,666 um of its 2,059 um.
+
+Turned banks in four columns of two need a die at least 1,844 um wide,
+with three channels of a read gap's height between the columns and the
+die margins, and so 4.08 mm2 at the least aspect of 1.2 (height over
+width, section 5.2), over the frozen area. Trial 9c placed them in a
+landscape die, which that target does not allow.
 
 6 Clocks, resets and modes
 ==========================

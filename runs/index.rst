@@ -60,6 +60,13 @@ Run  Change                                   Stage reached   WNS (ns)  TNS (ns)
 17g  17d, one set flip-flop mirrored after    partial run     +0.119    0.0       +0.122     0 edges     0      38.5%
      routing
 17h  17g from a clean checkout                GDS, sign-off   +0.119    0.0       +0.122     0 edges     0      38.5%
+18a  Middle band, histories up the spine      global route    -2.021    n/a       n/a        35,354      n/a    50.7%
+18a2 18a, limits' registers west, readout    global route    -0.890    -10.056   n/a        28,965      n/a    50.8%
+18a3 18a2, channel votes counted as cast      global route    n/a       n/a       n/a        11,194      n/a    n/a
+18b  Taller middle band, readout at the top   global route    -1.836    -17.433   n/a        11,555      n/a    48.9%
+18c  18b, every write port to an inner gap    global route    -1.401    -26.112   n/a        9,852       n/a    48.5%
+18d  9d with the labels counted as cast       global route    -0.608    -1.758    n/a        4,654       n/a    47.5%
+18e  18c, hub, register file, north in spine  global route    -1.074    -17.010   n/a        14,709      n/a    48.5%
 ===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -69,7 +76,8 @@ The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r10_trees_and_release.rst``, ``r11_repair_stage.rst``,
 ``r12_header_flag_eco.rst``, ``r13_moves_round.rst``,
 ``r14_placement_margins.rst``, ``r15_port_registers.rst``,
-``r16_route_sizing.rst`` and ``r17_vias_and_contacts.rst``. Run 4's WNS and hold are after the clock
+``r16_route_sizing.rst``, ``r17_vias_and_contacts.rst`` and
+``r18_frozen_outline.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -105,4 +113,7 @@ placement differed from 17d's. Runs 17c and 17e give their repair
 stage's own figures and the router's violation count. From run 17 on,
 the flow's extraction holds the vias' resistance, and overflow is gcell
 edges short after repair at global routing.
+Run 18's figures are placed figures on the outline frozen at RTL freeze,
+and its overflow is gcell edges short at the end of global routing,
+which failed; its trials are not delivered.
 Utilization is the placed figure.
