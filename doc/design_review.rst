@@ -113,7 +113,7 @@ LM-7  rst_n released through the synchronizer at any  Minor     rst_n must be re
       trigger source's count.                                   edge k + 2 (interface, sections 3.2 and 4.1).   start time counts from edge k
                                                                                                                 + 2); constraints check
 
-LM-8  A short reset of clk alone during back-to-    Serious   Once the slave has seen the clk domain in       closed: bench run resets
+LM-8  A short reset of clk alone during back-to-      Serious   Once the slave has seen the clk domain in       closed: bench run resets
       back register transfers lets the clk side                 reset, it raises no request until it has seen   (400 short rst_n pulses
       take a request that the slave has already                 the domain ready at four hclk edges in a row,   against back-to-back
       ended with ERROR, and its acknowledge                     so such an acknowledge is seen, and has         transfers; the slave before
@@ -165,8 +165,8 @@ PT-1  The bands' cut counts are several times what    Serious   Tried: the segme
       the data flow needs there: with the north                 the readout in the north band under its pins,   band's overflow fell by 44%
       region kept to the spine, the registers'                  the register file between channels 3 and 4,     and the north band's by 78%,
       read-back beside the channels and the                     and the crossbar's bank select in a hub over    and the middle band's rose
-      crossbar's bank select at the spine, the                  the spine (run 18e). The conclusion is restated  2.7 times (14,709 gcell edges
-      south, middle and north cuts would need 135,              with the trial's figures.                       short in all, against 9,852)
+      crossbar's bank select at the spine, the                  the spine (run 18e). The conclusion is          2.7 times (14,709 gcell edges
+      south, middle and north cuts would need 135,              restated with the trial's figures.              short in all, against 9,852)
       340 and 35 nets, so the overflow does not
       show a lack of height.
 

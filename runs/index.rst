@@ -14,60 +14,60 @@ without taps, fill and decap over the core less the banks.
 
 The runs are given in the next table.
 
-===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
-Run  Change                                   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Utilization
-===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
-1    Planned floorplan, no regions, D = 32    global route    +0.637    0.0       +0.150     12% of die  n/a    51.6%
-2c   Regions by unit, bands at 48%            placement       -1.97     n/a       n/a        n/a         n/a    45.4%
-2e   Bands from placed area by region         global route    -1.39     -315      n/a        31% of die  n/a    45.0%
-3    Reduced netlist and pool, outline grown  detailed route  -1.451    n/a       +0.064     0 edges     5,326  42.4%
-4    D = 40, the CI build                     global route    +0.341    0.0       +0.150     n/a         n/a    43.2%
-5a   Foot spread, D = 32                      detailed route  +0.185    n/a       +0.077     0 edges     0      37%
-5b   Foot spread, D = 40                      detailed route  -6.835    n/a       +0.150     0 edges     1,478  40.8%
-6    Fenced band, deeper write boxes          GDS, sign-off   +0.006    0.0       +0.129     60 edges    0      37.3%
-7    Frozen RTL, balanced tree                detailed route  +0.151    0.0       +0.135     109 edges   0      37.3%
-8    Run 7 finished, whole sign-off           GDS, sign-off   +0.113    0.0       +0.124     109 edges   0      37.3%
-9a   Foot in the spine, frozen outline        global route    -0.307    -0.522    n/a        10,976      n/a    47.5%
-9b   Histories in the spine                   placement       -0.324    -3.509    n/a        n/a         n/a    48.3%
-9c   Banks turned, landscape die              global route    -1.162    -13.19    n/a        51,657      n/a    48.5%
-9d   9a, claim box in the band                global route    -0.455    -3.331    n/a        15,985      n/a    47.7%
-10a  Ties split, bank clock leaves             GDS, timing     +0.481    0.0       -0.026     103 edges   0      37.3%
-10b  Handshake fix, port registers moved      GDS, sign-off   +0.138    0.0       +0.133     20 edges    0      37.5%
-10c  Leaf buffer copies                       detailed route  n/a       n/a       n/a        0 edges     56     37.4%
-11   Post-route repair stage on run 8         repair, slack   -0.036    n/a       +0.125     n/a         0      37.3%
-12   Header-flag ECO on run 10b               GDS, sign-off   -0.666    -2.142    +0.121     n/a         2      37.5%
-13a  Moves round on run 10b                   partial run     pass      0.0       pass       n/a         n/a    37.5%
-13b  13a with the moved nets' diodes removed  repair          +0.315    n/a       +0.062     n/a         0      37.5%
-14   Placement margins, fences joined         GDS, sign-off   +0.417    0.0       +0.037     0 edges     0      38.8%
-15a  Port registers moved, on run 14          partial run     +0.409    0.0       +0.035     n/a         0      38.8%
-15b  15a rebuilt from placement               GDS, sign-off   +0.442    0.0       +0.067     0 edges     0      38.8%
-15c  Release 1.0 from a clean checkout        GDS, release    +0.442    0.0       +0.067     0 edges     0      38.8%
-16a  Sizing round after routing, on 15b       repair stopped  n/a       n/a       n/a        n/a         1,533  38.8%
-16b  Drivers sized on the global routes       GDS, sign-off   +0.443    0.0       +0.066     41 edges    2      38.8%
-16c  16b, sizes and buffers after routing     repair stopped  n/a       n/a       n/a        n/a         54     38.8%
-16d  16b, read band across the spine          repair stage    -0.021    -0.021    +0.114     20 edges    0      n/a
-16e  16b, 40% in hand, buffers on global      global route    -1.662    -2.158    +0.100     n/a         n/a    38.8%
-16f  16b, sizes alone after routing           repair stopped  n/a       n/a       n/a        n/a         96     38.8%
-16g  16b, flip-flop mirrored after routing    repair stopped  n/a       n/a       n/a        n/a         34     38.8%
-16h  16b, its reset net routed again          repair stopped  n/a       n/a       n/a        n/a         246    38.8%
-16i  16b, flip-flop mirrored before routing   GDS, sign-off   +0.439    0.0       +0.099     42 edges    0      38.8%
-17a  Kit's via resistances, per-corner RC     GDS, sign-off   +0.238    0.0       +0.116     0 edges     2      38.5%
-17b  17a with the sizing round after routing  GDS, sign-off   +0.235    0.0       +0.053     0 edges     6      38.5%
-17c  SET_B contacts blocked, sizing round     repair stage    +0.144    0.0       +0.001     0 edges     0      38.5%
-17d  17c, hold repaired after the round       GDS, sign-off   +0.119    0.0       +0.122     0 edges     2      38.5%
-17e  17a, bank port registers moved           repair stage    +0.135    n/a       -0.040     n/a         0      38.5%
-17f  Cell LEF with the SET_B contact, clean   partial run     pass      0.0       pass       0 edges     n/a    38.7%
-17g  17d, one set flip-flop mirrored after    partial run     +0.119    0.0       +0.122     0 edges     0      38.5%
-     routing
-17h  17g from a clean checkout                GDS, sign-off   +0.119    0.0       +0.122     0 edges     0      38.5%
-18a  Middle band, histories up the spine      global route    -2.021    n/a       n/a        35,354      n/a    50.7%
-18a2 18a, limits' registers west, readout    global route    -0.890    -10.056   n/a        28,965      n/a    50.8%
-18a3 18a2, channel votes counted as cast      global route    n/a       n/a       n/a        11,194      n/a    n/a
-18b  Taller middle band, readout at the top   global route    -1.836    -17.433   n/a        11,555      n/a    48.9%
-18c  18b, every write port to an inner gap    global route    -1.401    -26.112   n/a        9,852       n/a    48.5%
-18d  9d with the labels counted as cast       global route    -0.608    -1.758    n/a        4,654       n/a    47.5%
-18e  18c, hub, register file, north in spine  global route    -1.074    -17.010   n/a        14,709      n/a    48.5%
-===  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
+====  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
+Run   Change                                   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Utilization
+====  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
+1     Planned floorplan, no regions, D = 32    global route    +0.637    0.0       +0.150     12% of die  n/a    51.6%
+2c    Regions by unit, bands at 48%            placement       -1.97     n/a       n/a        n/a         n/a    45.4%
+2e    Bands from placed area by region         global route    -1.39     -315      n/a        31% of die  n/a    45.0%
+3     Reduced netlist and pool, outline grown  detailed route  -1.451    n/a       +0.064     0 edges     5,326  42.4%
+4     D = 40, the CI build                     global route    +0.341    0.0       +0.150     n/a         n/a    43.2%
+5a    Foot spread, D = 32                      detailed route  +0.185    n/a       +0.077     0 edges     0      37%
+5b    Foot spread, D = 40                      detailed route  -6.835    n/a       +0.150     0 edges     1,478  40.8%
+6     Fenced band, deeper write boxes          GDS, sign-off   +0.006    0.0       +0.129     60 edges    0      37.3%
+7     Frozen RTL, balanced tree                detailed route  +0.151    0.0       +0.135     109 edges   0      37.3%
+8     Run 7 finished, whole sign-off           GDS, sign-off   +0.113    0.0       +0.124     109 edges   0      37.3%
+9a    Foot in the spine, frozen outline        global route    -0.307    -0.522    n/a        10,976      n/a    47.5%
+9b    Histories in the spine                   placement       -0.324    -3.509    n/a        n/a         n/a    48.3%
+9c    Banks turned, landscape die              global route    -1.162    -13.19    n/a        51,657      n/a    48.5%
+9d    9a, claim box in the band                global route    -0.455    -3.331    n/a        15,985      n/a    47.7%
+10a   Ties split, bank clock leaves             GDS, timing     +0.481    0.0       -0.026     103 edges   0      37.3%
+10b   Handshake fix, port registers moved      GDS, sign-off   +0.138    0.0       +0.133     20 edges    0      37.5%
+10c   Leaf buffer copies                       detailed route  n/a       n/a       n/a        0 edges     56     37.4%
+11    Post-route repair stage on run 8         repair, slack   -0.036    n/a       +0.125     n/a         0      37.3%
+12    Header-flag ECO on run 10b               GDS, sign-off   -0.666    -2.142    +0.121     n/a         2      37.5%
+13a   Moves round on run 10b                   partial run     pass      0.0       pass       n/a         n/a    37.5%
+13b   13a with the moved nets' diodes removed  repair          +0.315    n/a       +0.062     n/a         0      37.5%
+14    Placement margins, fences joined         GDS, sign-off   +0.417    0.0       +0.037     0 edges     0      38.8%
+15a   Port registers moved, on run 14          partial run     +0.409    0.0       +0.035     n/a         0      38.8%
+15b   15a rebuilt from placement               GDS, sign-off   +0.442    0.0       +0.067     0 edges     0      38.8%
+15c   Release 1.0 from a clean checkout        GDS, release    +0.442    0.0       +0.067     0 edges     0      38.8%
+16a   Sizing round after routing, on 15b       repair stopped  n/a       n/a       n/a        n/a         1,533  38.8%
+16b   Drivers sized on the global routes       GDS, sign-off   +0.443    0.0       +0.066     41 edges    2      38.8%
+16c   16b, sizes and buffers after routing     repair stopped  n/a       n/a       n/a        n/a         54     38.8%
+16d   16b, read band across the spine          repair stage    -0.021    -0.021    +0.114     20 edges    0      n/a
+16e   16b, 40% in hand, buffers on global      global route    -1.662    -2.158    +0.100     n/a         n/a    38.8%
+16f   16b, sizes alone after routing           repair stopped  n/a       n/a       n/a        n/a         96     38.8%
+16g   16b, flip-flop mirrored after routing    repair stopped  n/a       n/a       n/a        n/a         34     38.8%
+16h   16b, its reset net routed again          repair stopped  n/a       n/a       n/a        n/a         246    38.8%
+16i   16b, flip-flop mirrored before routing   GDS, sign-off   +0.439    0.0       +0.099     42 edges    0      38.8%
+17a   Kit's via resistances, per-corner RC     GDS, sign-off   +0.238    0.0       +0.116     0 edges     2      38.5%
+17b   17a with the sizing round after routing  GDS, sign-off   +0.235    0.0       +0.053     0 edges     6      38.5%
+17c   SET_B contacts blocked, sizing round     repair stage    +0.144    0.0       +0.001     0 edges     0      38.5%
+17d   17c, hold repaired after the round       GDS, sign-off   +0.119    0.0       +0.122     0 edges     2      38.5%
+17e   17a, bank port registers moved           repair stage    +0.135    n/a       -0.040     n/a         0      38.5%
+17f   Cell LEF with the SET_B contact, clean   partial run     pass      0.0       pass       0 edges     n/a    38.7%
+17g   17d, one set flip-flop mirrored after    partial run     +0.119    0.0       +0.122     0 edges     0      38.5%
+      routing
+17h   17g from a clean checkout                GDS, sign-off   +0.119    0.0       +0.122     0 edges     0      38.5%
+18a   Middle band, histories up the spine      global route    -2.021    n/a       n/a        35,354      n/a    50.7%
+18a2  18a, limits' registers west, readout     global route    -0.890    -10.056   n/a        28,965      n/a    50.8%
+18a3  18a2, channel votes counted as cast      global route    n/a       n/a       n/a        11,194      n/a    n/a
+18b   Taller middle band, readout at the top   global route    -1.836    -17.433   n/a        11,555      n/a    48.9%
+18c   18b, every write port to an inner gap    global route    -1.401    -26.112   n/a        9,852       n/a    48.5%
+18d   9d with the labels counted as cast       global route    -0.608    -1.758    n/a        4,654       n/a    47.5%
+18e   18c, hub, register file, north in spine  global route    -1.074    -17.010   n/a        14,709      n/a    48.5%
+====  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r03_routing.rst``, ``r04_depth_40.rst``, ``r05_detailed_route.rst``,

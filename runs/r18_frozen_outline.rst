@@ -65,9 +65,9 @@ Trial  Change                                       Utilization  WNS (ns)   Over
 =====  ===========================================  ===========  =========  =========  =================
 18a    Middle band 188 um, south band 72 um, north  50.7%        -2.021     35,354     42%, peak 1,238%
        band 52 um, read gaps 40.46 um
-18a2   18a with the window limits' registers at the 50.8%        -0.890     28,965     40%, peak 404%
-       west end and the readout in a box of the
-       north band
+18a2   18a with the window limits' registers at     50.8%        -0.890     28,965     40%, peak 404%
+       the west end and the readout in a box of
+       the north band
 18a3   18a2 with channel votes counted as cast      n/a          n/a        11,194     25%, peak 545%
 18b    Middle band 211 um, north band 46 um, read   48.9%        -1.836     11,555     26%, peak 724%
        gaps 32 um, readout at the spine's top,
