@@ -67,6 +67,7 @@ Run   Change                                   Stage reached   WNS (ns)  TNS (ns
 18c   18b, every write port to an inner gap    global route    -1.401    -26.112   n/a        9,852       n/a    48.5%
 18d   9d with the labels counted as cast       global route    -0.608    -1.758    n/a        4,654       n/a    47.5%
 18e   18c, hub, register file, north in spine  global route    -1.074    -17.010   n/a        14,709      n/a    48.5%
+19    17h from a clean checkout, release 1.1   GDS, release    +0.119    0.0       +0.122     0 edges     0      38.5%
 ====  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -76,8 +77,8 @@ The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r10_trees_and_release.rst``, ``r11_repair_stage.rst``,
 ``r12_header_flag_eco.rst``, ``r13_moves_round.rst``,
 ``r14_placement_margins.rst``, ``r15_port_registers.rst``,
-``r16_route_sizing.rst``, ``r17_vias_and_contacts.rst`` and
-``r18_frozen_outline.rst``. Run 4's WNS and hold are after the clock
+``r16_route_sizing.rst``, ``r17_vias_and_contacts.rst``,
+``r18_frozen_outline.rst`` and ``r19_release_1_1.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -115,5 +116,7 @@ the flow's extraction holds the vias' resistance, and overflow is gcell
 edges short after repair at global routing.
 Run 18's figures are placed figures on the outline frozen at RTL freeze,
 and its overflow is gcell edges short at the end of global routing,
-which failed; its trials are not delivered.
+which failed; its trials are not delivered. Run 19 gives sign-off's
+figures of release 1.1, the layout of 17h rebuilt from a clean checkout
+of commit ``8d2b524`` with the same final DEF.
 Utilization is the placed figure.
