@@ -38,6 +38,7 @@ proc nearest_free_row {x y} {
         set box [$inst getBBox]
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    lappend blocked {*}[channel_boxes]
     set best ""
     foreach row [[block] getRows] {
         set box [$row getBBox]

@@ -17,7 +17,7 @@ read_constraints
 # Die, core and rows
 # ----------------------------------------------------------------------
 
-set die_width  [expr {$core_width + 2 * $die_margin_x}]
+set die_width  [expr {$core_width + $die_margin_x + $die_margin_east}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -89,9 +89,13 @@ foreach inst $banks {
 # Routing channel
 # ----------------------------------------------------------------------
 
-# Each row that crosses a part of the channel is made again as the two
-# pieces on either side of it.
-set cut_rows 0
+# Each row that crosses a part of the channel is cut into the two pieces
+# on either side of it while the taps are placed, so that the rows beside
+# the channel get the taps of rows at an edge. Sign-off's placement check
+# stopped on a core with no row across the channel (run 19), so the
+# pieces are joined again across it after the taps (below), and a hard
+# placement blockage over each part of the channel keeps cells out of it.
+set cut_rows {}
 foreach channel [channel_boxes] {
     lassign $channel channel_x0 channel_y0 channel_x1 channel_y1
     foreach row [[block] getRows] {
@@ -115,12 +119,14 @@ foreach channel [channel_boxes] {
         if {$east_sites > 0} {
             odb::dbRow_create [block] ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
         }
-        incr cut_rows
+        lappend cut_rows [list $name $site $orient $spacing $x0 $x1 $y]
     }
-    puts [format "channel  %.2f %.2f %.2f %.2f um" [microns $channel_x0] [microns $channel_y0] \
-        [microns $channel_x1] [microns $channel_y1]]
+    create_blockage -region [list [microns $channel_x0] [microns $channel_y0] \
+                                  [microns $channel_x1] [microns $channel_y1]]
+    puts [format "channel  %.2f %.2f %.2f %.2f um, placement blockage" [microns $channel_x0] \
+        [microns $channel_y0] [microns $channel_x1] [microns $channel_y1]]
 }
-puts "channel  $cut_rows rows cut"
+puts "channel  [llength $cut_rows] rows cut for the taps"
 
 # ----------------------------------------------------------------------
 # Taps
@@ -128,6 +134,57 @@ puts "channel  $cut_rows rows cut"
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $bank_halo -halo_width_y $bank_halo
+
+# The rows are joined again across the channel: each row that was cut
+# becomes one row over its pieces that the taps left and the channel
+# between them, less the banks' halos where the row passes beside a bank.
+set halo [dbu $bank_halo]
+set banks_x {}
+foreach inst $banks {
+    set box [$inst getBBox]
+    lappend banks_x [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set joined 0
+foreach cut $cut_rows {
+    lassign $cut name site orient spacing x0 x1 y
+    set height [$site getHeight]
+    # free spans of the original row: the row less the banks' halos
+    set spans [list [list $x0 $x1]]
+    foreach bank_box $banks_x {
+        lassign $bank_box bx0 by0 bx1 by1
+        if {$by0 >= $y + $height || $by1 <= $y} continue
+        set next {}
+        foreach span $spans {
+            lassign $span sx0 sx1
+            if {$bx1 <= $sx0 || $bx0 >= $sx1} {
+                lappend next $span
+                continue
+            }
+            if {$bx0 > $sx0} { lappend next [list $sx0 $bx0] }
+            if {$bx1 < $sx1} { lappend next [list $bx1 $sx1] }
+        }
+        set spans $next
+    }
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y} {
+            odb::dbRow_destroy $row
+        }
+    }
+    set piece 0
+    foreach span $spans {
+        lassign $span sx0 sx1
+        set first [expr {$x0 + (($sx0 - $x0 + $spacing - 1) / $spacing) * $spacing}]
+        set sites [expr {($sx1 - $first) / $spacing}]
+        if {$sites <= 0} continue
+        odb::dbRow_create [block] [expr {$piece ? "${name}_$piece" : $name}] $site $first $y $orient \
+            HORIZONTAL $sites $spacing
+        incr piece
+    }
+    incr joined
+}
+puts "channel  $joined rows joined across the channel"
 
 # ----------------------------------------------------------------------
 # Scan flip-flops

@@ -38,19 +38,13 @@ for {set row 0} {$row < 3} {incr row} {
 
 # pdngen cuts straps at routing obstructions, so met4 over the gaps and
 # the routing channel is held off by obstructions that are removed again
-# once the grid is built. The straps reach a little way into the channel,
-# or the rail on the edge of the rows next to it gets no via.
+# once the grid is built. Along the channel, within mouth_depth of either
+# end of it and in the repeater band, where every net into the channel
+# turns, the spine keeps only the straps at its two sides. They feed the
+# rails of the rows there: the channel's rows hold taps and no cells
+# (floorplan.tcl), and the rows at its mouths are short.
 set met4 [[[ord::get_db] getTech] findLayer met4]
 set keepouts {}
-foreach channel [channel_boxes] {
-    lassign $channel x0 y0 x1 y1
-    lappend keepouts [odb::dbObstruction_create [block] $met4 \
-        $x0 [expr {$y0 + [dbu $strap_keepout]}] $x1 [expr {$y1 - [dbu $strap_keepout]}]]
-}
-
-# Within mouth_depth of either end of the channel and in the repeater
-# band, where every net into the channel turns, the spine keeps only the
-# straps at its two sides, which feed the short rows there.
 foreach channel [channel_boxes] {
     lassign $channel x0 y0 x1 y1
     lappend keepouts [odb::dbObstruction_create [block] $met4 \
