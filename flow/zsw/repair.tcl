@@ -86,8 +86,14 @@ proc report_slack {label} {
 # Changed cells and nets
 # ----------------------------------------------------------------------
 
+# A cell that joins a fence counts as changed too, so that the legalizer
+# may move it into the fence: an antenna buffer of the route stage that
+# joined the registers at a bank's port 0 stayed locked outside their
+# fence and failed the region check (run 20f).
 proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set group [$inst getGroup]
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+        [expr {$group eq "NULL" ? "" : [$group getName]}]]
 }
 
 proc cell_snapshot {} {
