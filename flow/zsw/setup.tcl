@@ -47,9 +47,10 @@ set threads       8
 # Floorplan (core coordinates in um, die origin at 0 0)
 # ----------------------------------------------------------------------
 
-# The spine beside bank rows 0 and 1 is a routing channel with no rows and
-# no met4 straps, because every wire between the south and the north
-# passes it and needs all of its met2 and met4 tracks. It reaches
+# The spine beside bank rows 0 and 1 is a routing channel whose rows hold
+# taps and no cells, under a placement blockage, with met4 straps only at
+# its two sides, because every wire between the south and the north
+# passes it and needs nearly all of its met2 and met4 tracks. It reaches
 # channel_foot_depth into the south band, where the wires from the foot
 # gather. The low-density area kept free for the header ECO stands at its
 # foot and eco_area_reach to either side of the spine, because the cells
@@ -86,22 +87,34 @@ set target_utilization  0.48
 #
 # At the target utilization the bands would total 188 um, and the south
 # band could not hold its cells at any density that routes. A region
-# density of 0.60, the highest that routed, gives 37.3%.
+# density of 0.60, the highest that routed, gives 37.3%; at 0.64 the
+# global routes left 10 gcell edges short at the spine's south mouth
+# (run 20c).
+#
+# The gaps were cut from 40.46 and 79.46 um to 32.64 and 62.56 um, and
+# the east die margin, which holds the ring and the east banks' port 1
+# address wires but no pins, from 20.24 to 10.88 um (run 20b): on run
+# 19's global routes no vertical cut of a read gap carried more than 80
+# of its 148 horizontal tracks, nor of the write gap more than 169 of
+# 327. The north band is 57.12 um, not 50: at 50 um the global routes
+# asked up to 186 of its 178 horizontal tracks beside the spine (run
+# 20f), and at 57.12 um at most 198 of 208 (run 20h).
 set placed_cell_area    486971.0
 set placed_south_area   318100.0
 set placed_north_area   149400.0
 set region_density      0.60
-set north_band_min      50.0
+set north_band_min      57.12
 set north_band_reach    500.0
 set bank_width          683.1
 set bank_height         416.54
 set spine_width         233.22
-set read_gap_height     40.46
-set write_gap_height    79.46
+set read_gap_height     32.64
+set write_gap_height    62.56
 set site_width          0.46
 set row_height          2.72
 set bank_halo           4.0
 set die_margin_x        20.24
+set die_margin_east     10.88
 set die_margin_y        10.88
 
 set core_width        [expr {2 * $bank_width + $spine_width}]
@@ -316,9 +329,11 @@ set design_slew_limit   0.75
 # routing and 893 once routed). Tie cells, delay cells and diodes keep
 # their size. In run 16b this sized 1,426 drivers, most of them in the
 # first pass, and the repair stage then found 97 pins over at the slow
-# corner, where it had found 893 in run 15b.
+# corner, where it had found 893 in run 15b. With 30% in hand on run
+# 20h's layout the repair stage found 128 pins over and its sizing round
+# left 36; with 40% it found 56 and left 3 (run 20i).
 set size_passes         4
-set route_slew_margin   30
+set route_slew_margin   40
 set eco_fixed_cells {
     sky130_fd_sc_hd__conb_*     sky130_fd_sc_hd__dlygate*   sky130_fd_sc_hd__dlymetal*
     sky130_fd_sc_hd__diode_*    sky130_fd_sc_hd__clkdlybuf*
@@ -333,7 +348,10 @@ set eco_fixed_cells {
 # the vias' resistance in the estimates, the global routes' sizing left 46
 # pins over at the slow corner (run 17a), and the round sized 19 drivers,
 # buffered 7 nets with 13 buffers, and its route closed with none (17b).
-set eco_size_round      1
+# On run 20i's layout the round left 3 pins over at the slow corner, on
+# the nets of buffers that it had added itself, and a second round takes
+# those.
+set eco_size_round      2
 
 # With the small buffers, repair strung chains of up to 14 of them along
 # the long nets and took functional setup from -0.07 to -1.50 ns, so it
