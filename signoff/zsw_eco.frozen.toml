@@ -40,25 +40,20 @@ except = [
     "_28273_",
     "_28276_",
     "_28277_",
-    "_28390_",
     "_28391_",
-    "_28394_",
     "_28395_",
     "_28512_",
     "_28513_",
     "_28514_",
-    "_28516_",
-    "_28517_",
     "_28518_",
-    "load_slew110158",
-    "load_slew110178",
-    "load_slew110179",
-    "load_slew110320",
-    "load_slew110334",
-    "load_slew110335",
-    "load_slew110396",
-    "load_slew110397",
-    "load_slew110409",
+    "hold130951",
+    "hold131044",
+    "load_slew122539",
+    "load_slew122675",
+    "load_slew122742",
+    "load_slew122764",
+    "remap128083",
+    "remap128084",
     # new flip-flops, each on the leaf net of its nearest flip-flop
     "g_channel[0].u_packer.continuation_flag$_DFFE_PP0P_",
     "g_channel[0].u_packer.fill_flag$_DFFE_PP0P_",
@@ -79,19 +74,20 @@ except = [
     # base drivers of changed nets, sized up and moved by the legalizer
     "_21330_",
     "_21370_",
-    "_27401_",
-    "_27424_",
+    "_21468_",
+    "_22350_",
     "_27483_",
-    "_27536_",
-    "_27680_",
-    "_28166_",
+    "_27494_",
+    "_28162_",
     "_28275_",
+    "_28389_",
+    "_28393_",
     "_28397_",
-    "_28401_",
-    "_28407_",
     "g_channel[0].u_packer.entry_start[30]$_DFFE_PP_",
     "g_channel[0].u_packer.entry_start[31]$_DFFE_PP_",
+    "g_channel[0].u_packer.entry_start[79]$_DFFE_PP_",
     "g_channel[0].u_packer.newest$_DFFE_PP0P_",
+    "g_channel[1].u_packer.entry_start[79]$_DFFE_PP_",
     "g_channel[1].u_packer.newest$_DFFE_PP0P_",
-    "g_channel[2].u_packer.newest$_DFFE_PP0P_",
+    "g_channel[1].u_packer.state[1]$_DFFE_PP0P_",
 ]
