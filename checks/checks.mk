@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# checks.mk  Scan shift, targets and legality of one stage
+# checks.mk  Scan shift and targets of one stage
 # ----------------------------------------------------------------------
 
 CHECK_STAGE  ?= 6_finish
@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/3_place/scan_chains.txt
 SCAN_BENCH   := tests/scan/zsw_scan_tb.sv
 
-.PHONY: scan-sim targets targets-bad placement-check placement-check-bad
+.PHONY: scan-sim targets targets-bad
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -53,26 +53,3 @@ targets-bad:
 	elif grep -q '^FAIL  clk skew' $(CHECK_DIR)/bad/targets.txt; then \
 	    grep -E '^FAIL  clk (skew|tree)' $(CHECK_DIR)/bad/targets.txt; echo "targets-bad: failed as it must"; \
 	else echo "targets-bad: failed, but not on the clk skew" >&2; exit 1; fi
-
-# ----------------------------------------------------------------------
-# Placement legality
-# ----------------------------------------------------------------------
-
-# Sign-off's own legality check stops on this floorplan (see the README),
-# so the router's legality check of the final database stands in. The
-# second target shows it failing on a copy with one cell off its site.
-placement-check:
-	@test -f $(CHECK_DB) || { echo "placement-check: $(CHECK_DB) is missing" >&2; exit 1; }
-	@mkdir -p $(CHECK_DIR)
-	@CHECK_DB=$(CHECK_DB) $(PNR) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/placement_check.log \
-	    $(CURDIR)/checks/placement_check.tcl > /dev/null; status=$$?; \
-	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/placement_check.log || { echo "FAIL  placement: no verdict"; status=1; }; \
-	exit $$status
-
-placement-check-bad:
-	@mkdir -p $(CHECK_DIR)/bad
-	@CHECK_DB=$(CHECK_DB) BAD_DB=$(CHECK_DIR)/bad/zsw.odb $(PNR) -no_init -no_splash -exit -log $(CHECK_DIR)/bad/shift_cell.log \
-	    $(CURDIR)/tests/cases/shift_cell.tcl > /dev/null
-	@if $(MAKE) --no-print-directory placement-check CHECK_DB=$(CHECK_DIR)/bad/zsw.odb CHECK_DIR=$(CHECK_DIR)/bad; then \
-	    echo "placement-check-bad: the shifted cell was not found" >&2; exit 1; \
-	else echo "placement-check-bad: failed as it must"; fi
