@@ -196,3 +196,72 @@ PT-6  "25% of the die" cannot be the bands' area,     Minor     It is the router
                                                                 the record gives the overflow by place.
 ====  ==============================================  ========  ==============================================  ==============================
 
+
+3 The delivered partition
+=========================
+
+Section 5.6 of the specification, which describes the partition of
+release 1.2, was reviewed by a reader who was given only the
+requirements and a first draft of that section, and who worked its
+sizes, densities and track counts through by hand. The findings are
+given in the next table. Where the draft's figures were replaced, the
+cover is the section as it now stands.
+
+=====  ==============================================  ========  ==============================================  ==============================
+ID     Finding                                         Severity  Fix, or reason for none                         Cover
+=====  ==============================================  ========  ==============================================  ==============================
+DP-1   The section does not say plainly that the die   Serious   The section now opens with both misses, the     closed: section 5.6; the
+       area and utilization miss their targets, nor              frozen outline's area, the cell areas behind    misses stay open in the README
+       give the figures behind 39.8% and 45.3%.                  both figures and the area beside the banks.     and signoff/pending
+
+DP-2   The reasons given for the gap heights do not    Serious   The planned heights are given as whole rows     closed: section 5.6
+       support them: a read gap grew from plan, the              chosen for about two thirds use of run 19's
+       other shrank, and the cited cut was half used.            busiest cuts, and the difference from plan as
+                                                                 the bank rows' move onto the router's grid.
+
+DP-3   Nets counted by their pins exceed most gap and  Serious   The cut table now counts the nets whose global  closed: section 5.6, counted
+       band tracks by 1.0 to 2.6 times, so the rule              routes cross each cut, by layer, against the    on run 21's route guides and
+       cannot show whether the nets fit.                         tracks free of the power grid along the cut.    database
+                                                                 The write gap's east mouth (101%) and the
+                                                                 north band's west cut (118%) still ask more
+                                                                 than those tracks, and the section says so.
+
+DP-4   The spine beside rows 2 and 3 counts only the   Serious   Counted on the database: the straps take 48     closed: section 5.6 (636 free
+       met4 straps, not their vias, and has about 637            met4 and their vias 77 met2 tracks, so 636 are  tracks, 98% used beside row 2)
+       free tracks, not 713.                                     free, and the cut beside row 2 is 98% used.
+
+DP-5   The met5 grid is not taken off the gap and      Minor     The free tracks of every cut are now counted    closed: section 5.6
+       band tracks.                                              less the grid's straps, rails and vias.
+
+DP-6   The north band's 178 tracks of run 20f and the  Minor     The 178 is no longer quoted. Every track count  closed: section 5.6
+       table's counts follow different conventions.              in the table is one side of a cut, counted on
+                                                                 run 21's database.
+
+DP-7   The register boxes are too small for eight      Serious   Each box serves one bank. The table now says    closed: section 5.6
+       32-bit captures.                                          so, with its size and its registers (32 read
+                                                                 data registers, or the crossbar's 42 output
+                                                                 registers and their clock gate).
+
+DP-8   The foot's and the north region's areas cannot  Minor     The table names what is taken off each strip    open: the areas are the
+       be recomputed from their strips.                          (the routing channel's foot and the banks'      floorplan's own figures on
+                                                                 port 0 boxes). The rest is the boxes' snap to   snapped boxes, not derived in
+                                                                 rows and sites.                                 full
+
+DP-9   The section does not map the units to regions,  Minor     The region table now names each region's units  closed: section 5.6
+       nor give the bank size.                                   and the ECO's header multiplexers in the foot,
+                                                                 and the text gives the banks' size and
+                                                                 orientations (section 5.1).
+
+DP-10  The margins are not derived from what they      Minor     Each margin now has its contents: the west      closed: section 5.6
+       hold, and the pins' edges are unclear.                    edge's pins and the port 1 wires in the west
+                                                                 margin, the ring and the port 1 wires in the
+                                                                 east one, and the ring and met2 pins in the
+                                                                 south and north ones.
+
+DP-11  The ECO area's width is ambiguous.              Minor     Its coordinates are given.                      closed: section 5.6
+
+DP-12  "Channel" names both the input channels'        Minor     The spine's channel is now the routing channel  closed: section 5.6
+       regions and the spine's routing channel,                  and the input channels' regions are channel
+       "mouth" is not defined, and the channel's                 regions. A mouth is defined, and the break is
+       break at the read gap is not explained.                   the repeater band across the read gap.
+=====  ==============================================  ========  ==============================================  ==============================

@@ -362,9 +362,13 @@ on that outline failed at placement or global routing (run 9), and five
 more, four of them with the window builder's interface narrowed (run
 18, section 5.5), failed global routing with 19 to 27% of the die over
 capacity. The
-delivered layout therefore keeps the outline of run 8, a core of
-1,599.42 x 2,238.56 um, at 38.5% placed and 41.6% routed utilization.
-This misses the target.
+layout therefore kept the outline of run 8, a core of 1,599.42 x
+2,238.56 um, at 38.5% placed and 41.6% routed utilization, up to
+release 1.1. Release 1.2 takes height from the gaps and width from the
+east margin (section 5.6): a core of 1,599.42 x 2,214.08 um and a die
+of 3,645,627 um2, at 39.8% placed and 45.3% final utilization (run 20i).
+A denser south band (64%) overflowed at the spine's south mouth (run
+20c). Both miss the target.
 
 5.4 Wire demand
 ---------------
@@ -462,7 +466,9 @@ Each die margin, 20.24 um       met2    44                  none
 ==============================  ======  ==================  =====================
 
 Run 17h puts 600 nets through the south mouth, which has no met4 straps
-there and so 760 free tracks. Trial 9d put 1,853 nets through the same
+there and so 760 free tracks. Since run 20 rows cross the channel, and the straps at
+its two sides, which feed their rails, take 18 met2 and 11 met4 tracks
+along it, so that it keeps 732 free (section 5.6). Trial 9d put 1,853 nets through the same
 mouth with its straps in place, 713 free tracks.
 
 5.5 Partitions on the frozen outline
@@ -556,6 +562,131 @@ with three channels of a read gap's height between the columns and the
 die margins, and so 4.08 mm2 at the least aspect of 1.2 (height over
 width, section 5.2), over the frozen area. Trial 9c placed them in a
 landscape die, which that target does not allow.
+
+5.6 The delivered partition
+---------------------------
+
+The layout of release 1.2 (run 20i, rebuilt from a clean checkout in
+run 21) keeps the arrangement of section 5.1, with banks of 683.1 x
+416.54 um in the orientations given there, and the regions of run 8, on
+a smaller outline. It misses two targets of section 5.3. The die is
+3,645,627 um2, 6.8% over the frozen outline's 3,412,304 um2. The
+utilization, by the definition of section 5.3, is 39.8% placed (503,211
+um2 of cells) and 45.3% final (572,554 um2), against 48%, in a core
+that leaves 1,264,936 um2 beside the banks. The sizes are given in the
+next table, in die coordinates, after the bank rows are put on the
+router's grid (section 5.2).
+
+==========================  =========================  ==========================================
+Part                        Size                       Reason
+==========================  =========================  ==========================================
+Die                         1,630.54 x 2,235.84 um     aspect 1.371, within 1.2 to 1.6
+Core                        1,599.42 x 2,214.08 um     two banks and the spine wide, four banks,
+                                                       three gaps and two bands tall
+West margin                 20.24 um                   the pins of the west edge (AHB-Lite,
+                                                       clocks, resets and scan), the ring, and
+                                                       the west banks' port 1 address wires
+East margin                 10.88 um                   the ring and the east banks' port 1
+                                                       address wires, which asked at most 19
+                                                       tracks in run 19
+South and north margins     10.88 um                   the ring, with the pins on met2
+South band                  360.18 um                  the channel regions, the west end and the
+                                                       foot at the densities of the next table
+Read gap, rows 0 and 1      38.86 um (32.64 planned)   the planned height is 12 rows, for about
+                                                       two thirds use of run 19's busiest cut
+                                                       (80 of 148 tracks at 40.46 um)
+Write gap                   59.56 um (62.56 planned)   23 rows planned, from run 19's busiest
+                                                       cut (169 of 327 tracks at 79.46 um)
+Read gap, rows 2 and 3      31.96 um (32.64 planned)   as for rows 0 and 1
+North band                  57.36 um (57.12 planned)   at 50 um the band's busiest cut beside the
+                                                       spine asked more than its tracks (run 20f)
+==========================  =========================  ==========================================
+
+A gap differs from its planned height because each bank row moves onto
+the router's grid by up to 3.45 um (section 5.2). Each gap holds 4 um
+halos on both banks, so that the rows in it are not whole.
+
+The spine beside bank rows 0 and 1 is a routing channel: x 703.34 to
+936.56 um, from y 323.68 to 767.04 um and from 845.92 to 1,243.00 um.
+Between the two parts, 78.88 um across the read gap, a band of rows
+holds the repeaters of the long nets through the channel. The core's
+rows cross the channel and hold only the PDK's tap cells, under a hard
+placement blockage. They are cut at the channel while the taps are
+placed, so that the rows beside it get the taps of rows at an edge, and
+joined across it again afterwards. The met4 straps stand only at the
+channel's two sides and feed its rails. A mouth, in this section, is
+where wires leave the spine into a gap or a band.
+
+The regions, their units and their cells before buffering are given in
+the next table, as the floorplan measured them on the frozen RTL. The
+ECO's header multiplexers are in the packers, in the foot.
+
+==========================  ==============================================  ==========  ==========  =======
+Region                      Place and units                                 Cells       Area        Density
+                                                                            (um2)       (um2)
+==========================  ==============================================  ==========  ==========  =======
+West end                    south band, 43.1 um wide at the west edge:      9,138       15,290      60%
+                            AHB-Lite slave, configuration registers,
+                            reset synchronizer
+Channel regions 0, 1, 6     south band, 89.2 um wide and full height:       18,924 to   31,555      60%
+and 7, each                 input registers, front end, history and         18,956
+                            window builder of one input channel
+Channel regions 2 to 5,     south band, 299.8 um wide under the foot's      18,888 to   31,767 to   59 to
+each                        strip, with the same units                      18,986      31,816      60%
+Foot                        strip of 1,199.2 x 248.4 um under the spine,    128,861     280,431     46%
+                            less the routing channel's foot and the port
+                            0 boxes of banks 0 and 1: packers, claim
+                            arbiter, segment pool, crossbar, timestamp
+North                       spine from the routing channel's top to the     135,947     267,189     51%
+                            north band, and the north band within 500 um
+                            of the spine, less the port 0 boxes of banks
+                            6 and 7: segment manager, trigger match and
+                            descriptors, readout, acknowledge
+Crossbar output registers,  19.04 x 206.6 um beside the bank's port 0       1,129       3,934       29%
+each bank                   data pins: the 42 data, address and write
+                            registers and their clock gate
+Capture registers, each     8.16 x 517.1 um beside the bank's port 1 data   1,041       4,219       25%
+bank                        pins: the 32 read data registers
+==========================  ==============================================  ==========  ==========  =======
+
+The low-density area for the header-flag ECO, x 553.34 to 1,086.56 um
+and y 223.68 to 323.68 um, lies in the foot under the routing channel,
+at a placement density of at most 40%. The north band's ends beyond 500
+um of the spine and the gaps outside the register boxes hold no region,
+and the placer uses them for buffers only.
+
+The wires through each cut are given in the next table. The nets are
+those whose global routes cross the cut, counted on the route guides of
+run 21 by layer and summed. The free tracks are the technology LEF's
+tracks over the cut's length less those that the power grid's straps,
+rails and vias block anywhere along it, counted on the same database.
+Across the spine they are met2 and met4, and across a gap or a band met1,
+met3 and met5 (the cells take part of met1, so its tracks are an upper
+bound). A gap's tracks are those of its west or east side.
+
+==========================================  ========  ===========  =====
+Cut                                         Nets      Free tracks  Use
+==========================================  ========  ===========  =====
+Routing channel beside row 0, y 579.6 um    584       731          80%
+Routing channel beside row 1, y 1,035.0 um  610       731          83%
+Spine beside row 2, y 1,511.1 um            624       636          98%
+Spine beside row 3, y 1,959.6 um            585       636          92%
+Read gap, rows 0 and 1, west and east       94, 82    153          61%
+Write gap, west and east                    203, 233  230          101%
+Read gap, rows 2 and 3, west and east       107, 120  124          97%
+North band at the spine's west edge         214       182          118%
+==========================================  ========  ===========  =====
+
+The channel keeps 489 met2 and 242 met4 tracks free, since the straps
+at its sides and their via stacks take 18 and 12. Beside rows 2 and 3
+the met4 straps take 48 met4 tracks and their vias 77 met2 tracks, and
+the north region's cells sit under them at 51%, so that cut is the
+spine's tightest. The write gap's east mouth and the north band's west
+cut ask more than the tracks that are free along their whole length,
+and fit on tracks that the grid blocks over only part of it (39 of the
+north band's 84 met3 tracks there). The global routes left 77 gcell edges
+short in all, the tightest near (1,600.8, 2,097.6) um at the east
+margin beside bank 7, and detailed routing closed with no violation.
 
 6 Clocks, resets and modes
 ==========================
