@@ -73,6 +73,13 @@ set eco_base_drive       2
 # 40% it was sized, with 26 base drivers in all and 17 of them moved.
 set eco_branch_margin    40
 
+# A new cell at the largest drive of its family that still breaks that
+# margin drives a long wire, and gets one buffer of this cell at a share
+# of the way from it to its loads. At half way, an o2111ai_4 still drove
+# the buffer's input at 0.89 ns at the slow corner (run 21).
+set eco_long_buffer      sky130_fd_sc_hd__buf_6
+set eco_long_share       0.25
+
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------

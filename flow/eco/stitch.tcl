@@ -355,12 +355,91 @@ for {set pass 1} {$pass <= $size_passes} {incr pass} {
 }
 puts "stitch  [dict size $base_sized] base drivers and $new_sized new cells sized up for the limits"
 
+# ----------------------------------------------------------------------
+# Buffers on long new nets
+# ----------------------------------------------------------------------
+
+# A new cell stands beside the base cells whose nets it reads, so its own
+# output can run far: in run 21 an o2111ai_4, the largest of its family,
+# drove a packer slot register 434 um away at 1.19 ns. Each such net gets
+# a buffer on its wire, in the fence that holds that point, and the
+# buffer is legalized with the resized cells.
+estimate_parasitics -placement
+set_max_transition $goal [current_design]
+set long_nets {}
+foreach name [limit_pins slew slow $eco_dir/3_stitch/limits_long_slew.rpt] {
+    set iterm [[block] findITerm [string map {\\ ""} $name]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $changed_nets [$net getName]]} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [$output getInst] ni $added} continue
+    dict set long_nets [$net getName] $output
+}
+set_max_transition $design_slew_limit [current_design]
+
+set buffered {}
+dict for {name output} $long_nets {
+    set net [[block] findNet $name]
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+        incr count
+    }
+    lassign [[$output getInst] getLocation] dx dy
+    set mx [expr {round($dx + $eco_long_share * ($sx / $count - $dx))}]
+    set my [expr {round($dy + $eco_long_share * ($sy / $count - $dy))}]
+    set driver_pin [get_pins "[[$output getInst] getName]/[[$output getMTerm] getName]"]
+    set load_pins [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"]
+    set before [lmap inst [[block] getInsts] {$inst getName}]
+    insert_buffer -buffer_cell $eco_long_buffer -load_pins $load_pins \
+        -location [list [microns $mx] [microns $my]] \
+        -buffer_name ${eco_prefix}long_[llength $buffered] -net_name ${eco_prefix}long_net_[llength $buffered]
+    set inst ""
+    foreach other [[block] getInsts] {
+        if {[string match ${eco_prefix}long_[llength $buffered]* [$other getName]] && [$other getName] ni $before} {
+            set inst $other
+        }
+    }
+    if {$inst eq ""} {
+        fail "insert_buffer added no buffer on $name"
+    }
+    $inst setLocation $mx $my
+    $inst setPlacementStatus PLACED
+    foreach group [[block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$mx >= [$box xMin] && $mx < [$box xMax] && $my >= [$box yMin] && $my < [$box yMax]} {
+                $group addInst $inst
+                break
+            }
+        }
+        if {[$inst getGroup] ne "NULL"} break
+    }
+    mark $inst eco_added
+    lappend added $inst
+    dict set masters $inst [list [$inst getMaster] [$inst getLocation]]
+    lappend buffered $inst
+    foreach iterm [$inst getITerms] {
+        mark_reroute [$iterm getNet]
+    }
+    puts [format "stitch  %s buffered by %s at %.1f %.1f um" $name [$inst getName] [microns $mx] [microns $my]]
+}
+puts "stitch  [llength $buffered] long new nets buffered"
+
 set resized {}
 foreach inst [concat $added [dict keys $base_sized]] {
     if {[$inst getMaster] ne [lindex [dict get $masters $inst] 0]} {
         lappend resized $inst
     }
 }
+lappend resized {*}$buffered
 if {[llength $resized]} {
     set reach [dbu $eco_window]
     set row [dbu $row_height]
