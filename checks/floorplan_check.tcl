@@ -117,15 +117,23 @@ foreach inst [[block] getInsts] {
 }
 verdict [expr {$intruders == 0}] "$intruders cells inside the bank halos"
 
-# routing channel: no row, cell or met4 strap in the spine beside bank
-# rows 0 and 1, but for the strap ends that feed the rows next to it
+# routing channel: rows across the spine beside bank rows 0 and 1 under
+# a hard placement blockage, with taps and no other cell, and met4
+# straps only within one strap pitch of its sides, but for the strap ends
+# that feed the rows next to it. Rows stop at the banks' halos, on the
+# site grid.
 set in_channel 0
 set channel_rows 0
+set short_rows 0
 set channel_straps 0
+set unblocked 0
 set keep [dbu $strap_keepout]
+set side [dbu $strap4_pitch]
+set row_reach [dbu [expr {$bank_halo + $site_width}]]
 foreach channel [channel_boxes] {
     lassign $channel x0 y0 x1 y1
     foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_cell} continue
         set cell [$inst getBBox]
         if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
             incr in_channel
@@ -135,14 +143,28 @@ foreach channel [channel_boxes] {
         set box [$row getBBox]
         if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
             incr channel_rows
+            if {[$box xMin] > $x0 + $row_reach || [$box xMax] < $x1 - $row_reach} {
+                incr short_rows
+            }
         }
+    }
+    set covered 0
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+        set box [$blockage getBBox]
+        if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        incr unblocked
     }
     foreach net [[block] getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {
                 if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
-                if {[$wire xMax] > $x0 && [$wire xMin] < $x1 &&
+                if {[$wire xMax] > $x0 + $side && [$wire xMin] < $x1 - $side &&
                     [$wire yMax] > $y0 + $keep && [$wire yMin] < $y1 - $keep} {
                     incr channel_straps
                 }
@@ -150,8 +172,9 @@ foreach channel [channel_boxes] {
         }
     }
 }
-verdict [expr {$in_channel == 0 && $channel_rows == 0 && $channel_straps == 0}] \
-    "routing channel clear: $in_channel cells, $channel_rows rows, $channel_straps met4 straps"
+verdict [expr {$in_channel == 0 && $channel_rows > 0 && $short_rows == 0 && $unblocked == 0 && $channel_straps == 0}] \
+    "routing channel clear: $in_channel cells but taps, $channel_rows rows ($short_rows not across it),\
+     $unblocked parts without a placement blockage, $channel_straps met4 straps inside its sides"
 
 # low-density area at the spine's foot, kept for the header ECO
 set partial 0
