@@ -148,15 +148,24 @@ foreach channel [channel_boxes] {
             }
         }
     }
-    set covered 0
+    # the blockage may leave out the one-site columns of the taps
+    set spans {}
     foreach blockage [[block] getBlockages] {
         if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
         set box [$blockage getBBox]
-        if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
-            set covered 1
+        if {[$box yMin] <= $y0 && [$box yMax] >= $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
+            lappend spans [list [$box xMin] [$box xMax]]
         }
     }
-    if {!$covered} {
+    set x $x0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span span_x0 span_x1
+        if {$span_x0 - $x > [dbu $site_width]} {
+            incr unblocked
+        }
+        set x [expr {max($x, $span_x1)}]
+    }
+    if {$x1 - $x > [dbu $site_width]} {
         incr unblocked
     }
     foreach net [[block] getNets] {
@@ -174,7 +183,7 @@ foreach channel [channel_boxes] {
 }
 verdict [expr {$in_channel == 0 && $channel_rows > 0 && $short_rows == 0 && $unblocked == 0 && $channel_straps == 0}] \
     "routing channel clear: $in_channel cells but taps, $channel_rows rows ($short_rows not across it),\
-     $unblocked parts without a placement blockage, $channel_straps met4 straps inside its sides"
+     $unblocked gaps in its placement blockage wider than a site, $channel_straps met4 straps inside its sides"
 
 # low-density area at the spine's foot, kept for the header ECO
 set partial 0

@@ -73,6 +73,74 @@ detailed_placement
 optimize_mirroring
 
 # ----------------------------------------------------------------------
+# Taps in the routing channel
+# ----------------------------------------------------------------------
+
+# The rows across the channel take taps at the pitch and in the
+# alternating pattern of the others, and one more at a row's end where
+# the last is too far from it, since sign-off's early placement check
+# wants every row within 15 um of a tap. The legalizer refuses a fixed
+# cell under a placement blockage, so each channel's blockage is then
+# made again as strips between the tap columns. A gap of one site takes
+# no logic cell, and the cells placed so far keep their places.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_sites  [expr {int(2 * $tap_distance / $site_width)}]
+set channel_taps 0
+foreach channel [channel_boxes] {
+    lassign $channel channel_x0 channel_y0 channel_x1 channel_y1
+    set columns {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $channel_y0 || [$box yMin] >= $channel_y1} continue
+        set spacing [$row getSpacing]
+        set origin [lindex [$row getOrigin] 0]
+        set start [expr {max([$box xMin], $channel_x0)}]
+        set end   [expr {min([$box xMax], $channel_x1)}]
+        if {$end - $start < $spacing} continue
+        set first [expr {$origin + (($start - $origin + $spacing - 1) / $spacing) * $spacing}]
+        set last  [expr {$origin + (($end - $origin) / $spacing - 1) * $spacing}]
+        set parity [expr {([$box yMin] / [$box dy]) % 2}]
+        set places {}
+        for {set x [expr {$first + $parity * $tap_sites / 2 * $spacing}]} {$x <= $last} {incr x [expr {$tap_sites * $spacing}]} {
+            lappend places $x
+        }
+        if {![llength $places] || $last - [lindex $places end] > $tap_sites / 2 * $spacing} {
+            lappend places $last
+        }
+        if {[lindex $places 0] - $first > $tap_sites / 2 * $spacing} {
+            set places [linsert $places 0 $first]
+        }
+        foreach x $places {
+            set tap [odb::dbInst_create [block] $tap_master "TAP_CHANNEL_$channel_taps"]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $x [$box yMin]
+            $tap setPlacementStatus FIRM
+            dict set columns $x [$tap_master getWidth]
+            incr channel_taps
+        }
+    }
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] == $channel_x0 && [$box yMin] == $channel_y0 &&
+            [$box xMax] == $channel_x1 && [$box yMax] == $channel_y1} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    set x $channel_x0
+    foreach column [lsort -integer [dict keys $columns]] {
+        if {$column > $x} {
+            odb::dbBlockage_create [block] $x $channel_y0 $column $channel_y1
+        }
+        set x [expr {$column + [dict get $columns $column]}]
+    }
+    if {$channel_x1 > $x} {
+        odb::dbBlockage_create [block] $x $channel_y0 $channel_x1 $channel_y1
+    }
+}
+puts "channel  $channel_taps taps in the channel's rows"
+connect_supplies
+
+# ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
 
