@@ -4,36 +4,36 @@ zsw,bench_pretrigger_samples,40
 zsw,bench_qualify_latency_cycles,3
 zsw,bench_readout_words_per_kcycle,1000
 zsw,bench_write_latency_cycles,26
-zsw,cell_area_um2,572554
+zsw,cell_area_um2,571008
 zsw,core_area_um2,3.54124e+06
 zsw,die_area_um2,3.64563e+06
 zsw,excepted_endpoints,1314
 zsw,exceptions,10
-zsw,hold_slack_ns,0.093732
+zsw,hold_slack_ns,0.052651
 zsw,max_delays_ns,13.111
 zsw,period_ns,11.111
-zsw,power_mw,187.322
-zsw,setup_slack_ns,0.425464
+zsw,power_mw,187.313
+zsw,setup_slack_ns,0.035659
 zsw,synth_cells,29112
 zsw,timed_endpoints,51802
-zsw,wire_length_um,3.67928e+06
+zsw,wire_length_um,3.69165e+06
 zsw,write_latency_beyond_history_cycles,6
 zsw_eco,bench_cycles,36612
 zsw_eco,bench_pretrigger_samples,40
 zsw_eco,bench_qualify_latency_cycles,3
 zsw_eco,bench_readout_words_per_kcycle,1000
 zsw_eco,bench_write_latency_cycles,26
-zsw_eco,cell_area_um2,573997
+zsw_eco,cell_area_um2,572483
 zsw_eco,core_area_um2,3.54124e+06
 zsw_eco,die_area_um2,3.64563e+06
 zsw_eco,excepted_endpoints,1314
 zsw_eco,exceptions,10
-zsw_eco,hold_slack_ns,0.094056
+zsw_eco,hold_slack_ns,0.054472
 zsw_eco,max_delays_ns,13.111
 zsw_eco,period_ns,11.111
-zsw_eco,power_mw,187.456
-zsw_eco,setup_slack_ns,0.425464
+zsw_eco,power_mw,187.45
+zsw_eco,setup_slack_ns,0.033378
 zsw_eco,synth_cells,29184
 zsw_eco,timed_endpoints,51882
-zsw_eco,wire_length_um,3.69815e+06
+zsw_eco,wire_length_um,3.70957e+06
 zsw_eco,write_latency_beyond_history_cycles,6

@@ -45,15 +45,21 @@ except = [
     "_28512_",
     "_28513_",
     "_28514_",
+    "_28516_",
     "_28518_",
-    "hold130951",
-    "hold131044",
+    "hold130405",
     "load_slew122539",
+    "load_slew122540",
     "load_slew122675",
     "load_slew122742",
     "load_slew122764",
-    "remap128083",
-    "remap128084",
+    "load_slew122765",
+    "remap127881",
+    "remap127882",
+    "remap128020",
+    "remap128021",
+    "remap128022",
+    "remap128023",
     # new flip-flops, each on the leaf net of its nearest flip-flop
     "g_channel[0].u_packer.continuation_flag$_DFFE_PP0P_",
     "g_channel[0].u_packer.fill_flag$_DFFE_PP0P_",
@@ -73,15 +79,18 @@ except = [
     "g_channel[7].u_packer.fill_flag$_DFFE_PP0P_",
     # base drivers of changed nets, sized up and moved by the legalizer
     "_21330_",
+    "_21332_",
     "_21370_",
     "_21468_",
-    "_22350_",
+    "_21585_",
+    "_27401_",
+    "_27452_",
+    "_27454_",
     "_27483_",
-    "_27494_",
-    "_28162_",
-    "_28275_",
+    "_27536_",
+    "_27690_",
+    "_27935_",
     "_28389_",
-    "_28393_",
     "_28397_",
     "g_channel[0].u_packer.entry_start[30]$_DFFE_PP_",
     "g_channel[0].u_packer.entry_start[31]$_DFFE_PP_",
