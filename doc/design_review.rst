@@ -196,7 +196,6 @@ PT-6  "25% of the die" cannot be the bands' area,     Minor     It is the router
                                                                 the record gives the overflow by place.
 ====  ==============================================  ========  ==============================================  ==============================
 
-
 3 The delivered partition
 =========================
 
@@ -222,13 +221,13 @@ DP-2   The reasons given for the gap heights do not    Serious   The planned hei
 DP-3   Nets counted by their pins exceed most gap and  Serious   The cut table now counts the nets whose global  closed: section 5.6, counted
        band tracks by 1.0 to 2.6 times, so the rule              routes cross each cut, by layer, against the    on run 21's route guides and
        cannot show whether the nets fit.                         tracks free of the power grid along the cut.    database
-                                                                 The write gap's east mouth (101%) and the
-                                                                 north band's west cut (118%) still ask more
-                                                                 than those tracks, and the section says so.
+                                                                 The north band's west cut (115%) still asks
+                                                                 more than those tracks, and the section says
+                                                                 so.
 
 DP-4   The spine beside rows 2 and 3 counts only the   Serious   Counted on the database: the straps take 48     closed: section 5.6 (636 free
-       met4 straps, not their vias, and has about 637            met4 and their vias 77 met2 tracks, so 636 are  tracks, 98% used beside row 2)
-       free tracks, not 713.                                     free, and the cut beside row 2 is 98% used.
+       met4 straps, not their vias, and has about 637            met4 and their vias 77 met2 tracks, so 636 are  tracks, 97% used beside row 2)
+       free tracks, not 713.                                     free, and the cut beside row 2 is 97% used.
 
 DP-5   The met5 grid is not taken off the gap and      Minor     The free tracks of every cut are now counted    closed: section 5.6
        band tracks.                                              less the grid's straps, rails and vias.

@@ -17,7 +17,7 @@ function and its behaviour at the ports are specified in *ZSW segment
 writer: specification* and *ZSW segment writer: interface*.
 
 The block is one flat level, ``zsw``, with eight SRAM banks inside. The
-die is 1,639.90 x 2,260.32 um, as the abstract view of the hand-off
+die is 1,630.54 x 2,235.84 um, as the abstract view of the hand-off
 build gives it (section 8). The block routes signals on met1 to met5,
 which is every metal layer of the kit, so no chip wire may cross it.
 
@@ -61,15 +61,15 @@ registers, not from the clock pin. The Liberty views carry the block's
 clock insertion delay as its clock tree path, so the chip balances its
 own registers against that arrival when it builds its trees. The
 insertion of a rising edge at the registers is given in the next table,
-from the Liberty views of run 17's hand-off build (17h) at a transition of 0.1 ns
-at the clock pin.
+from the Liberty views of release 1.2's hand-off build (run 21) at a
+transition of 0.1 ns at the clock pin.
 
 =============  =================  =================
 Corner         clk                hclk
 =============  =================  =================
-ss_100C_1v60   3.026 to 3.649 ns  0.649 to 0.661 ns
-tt_025C_1v80   1.671 to 2.010 ns  0.377 to 0.384 ns
-ff_n40C_1v95   1.101 to 1.331 ns  0.259 to 0.264 ns
+ss_100C_1v60   4.248 to 4.991 ns  0.661 to 0.672 ns
+tt_025C_1v80   2.322 to 2.669 ns  0.387 to 0.394 ns
+ff_n40C_1v95   1.519 to 1.732 ns  0.269 to 0.273 ns
 =============  =================  =================
 
 4 Resets
@@ -171,9 +171,9 @@ The block has one supply net and one ground net, VPWR and VGND, whose
 pins are given in section 2. Its own static IR drop, from the ends of
 its met5 straps to its cells, is held to 3% of the supply on each rail
 (54 mV at 1.80 V) at the workload's power, with each bank counted at
-8 mW. Run 17 measured 0.423% (7.61 mV) on VPWR and 0.369% (6.64 mV) on
-VGND on the delivered base (17h). The workload drew 186.1 mW at
-tt_025C_1v80 in run 17h, about 103 mA from the 1.80 V supply, of which
+8 mW. Run 21 measured 0.383% (6.89 mV) on VPWR and 0.405% (7.28 mV) on
+VGND on the delivered base (release 1.2). The workload drew 187.3 mW at
+tt_025C_1v80 in run 21, about 104 mA from the 1.80 V supply, of which
 the banks took 103.9 mW.
 
 The drop on the chip's grid down to the strap ends adds to the block's
@@ -262,24 +262,24 @@ check fails there.
 8.3 Results of the hand-off build
 ---------------------------------
 
-The hand-off views of ``zsw`` were built from run 17's final database
-(17h) by ``make signoff`` from a clean checkout of commit ``d1b99a0``,
-the delivered base. All figures of this section come from that build.
+The hand-off views of ``zsw`` were built from run 20i's flow by ``make
+signoff`` from a clean build of commit ``c378554`` (run 21, release
+1.2, commit ``661b843``). All figures of this section come from that build.
 The sizes of the views are given in the next table.
 
 ===========  ================================  ===================================
 View         File                              Size
 ===========  ================================  ===================================
-Layout       zsw.gds                           90.0 MB
-Abstract     zsw.lef                           168 kB, 366 signal pins
-Netlist      zsw.v                             7.0 MB, 40,200 instances, 8 banks
-Parasitics   zsw_ss_100C_1v60.spef             100.7 MB
-             zsw_tt_025C_1v80.spef             97.1 MB
-             zsw_ff_n40C_1v95.spef             92.8 MB
+Layout       zsw.gds                           95.0 MB
+Abstract     zsw.lef                           171 kB, 366 signal pins
+Netlist      zsw.v                             7.2 MB, 41,667 instances, 8 banks
+Parasitics   zsw_ss_100C_1v60.spef             107.7 MB
+             zsw_tt_025C_1v80.spef             104.0 MB
+             zsw_ff_n40C_1v95.spef             99.1 MB
 Timing       zsw_ss_100C_1v60.lib              0.92 MB
              zsw_tt_025C_1v80.lib              1.08 MB
-             zsw_ff_n40C_1v95.lib              1.07 MB
-Constraints  zsw_func.sdc, zsw_scan_shift.sdc  177 kB each
+             zsw_ff_n40C_1v95.lib              1.08 MB
+Constraints  zsw_func.sdc, zsw_scan_shift.sdc  182 kB each
 ===========  ================================  ===================================
 
 The worst arcs of the Liberty views over the functional pins are given
@@ -291,26 +291,26 @@ hold the insertion delay of section 3.
 =============  ============================  ============================  ===========================  ==============================
 Corner         Clock to output, latest       Clock to output, earliest     Setup, largest               Hold, largest
 =============  ============================  ============================  ===========================  ==============================
-ss_100C_1v60   6.969 ns (rd_data[2], clk)    1.650 ns (hrdata[3], hclk)    4.482 ns (haddr[8], hclk)    2.378 ns (smp_data[23], clk)
-tt_025C_1v80   3.730 ns (rd_data[2], clk)    0.882 ns (hrdata[3], hclk)    2.098 ns (haddr[8], hclk)    1.366 ns (smp_data[23], clk)
-ff_n40C_1v95   2.367 ns (rd_data[2], clk)    0.583 ns (hrdata[3], hclk)    1.195 ns (haddr[8], hclk)    0.902 ns (smp_data[124], clk)
+ss_100C_1v60   7.400 ns (rd_data[14], clk)   1.654 ns (hrdata[27], hclk)   4.229 ns (haddr[8], hclk)    3.644 ns (smp_data[141], clk)
+tt_025C_1v80   4.023 ns (rd_data[0], clk)    0.888 ns (hrdata[24], hclk)   1.947 ns (haddr[8], hclk)    2.006 ns (smp_data[87], clk)
+ff_n40C_1v95   2.599 ns (rd_data[0], clk)    0.590 ns (hrdata[24], hclk)   1.111 ns (haddr[8], hclk)    1.313 ns (smp_data[49], clk)
 =============  ============================  ============================  ===========================  ==============================
 
 The worst slack of the hand-off set alone (netlist, each corner's
 parasitics and the written constraints, timed in OpenROAD) is given in
 the next table. Sign-off extracts its own parasitics and read setup
-+0.119 ns at ss_100C_1v60 and hold +0.122 ns at ff_n40C_1v95 on the same
++0.036 ns at ss_100C_1v60 and hold +0.053 ns at ff_n40C_1v95 on the same
 layout.
 
 =============  ==============  =============  ===================  ==================
 Corner         Setup, func     Hold, func     Setup, scan_shift    Hold, scan_shift
 =============  ==============  =============  ===================  ==================
-ss_100C_1v60   +0.012 ns       +0.389 ns      +17.870 ns           +0.389 ns
-tt_025C_1v80   +2.791 ns       +0.201 ns      +18.549 ns           +0.201 ns
-ff_n40C_1v95   +4.020 ns       +0.128 ns      +18.771 ns           +0.128 ns
+ss_100C_1v60   +0.049 ns       +0.190 ns      +18.096 ns           +0.190 ns
+tt_025C_1v80   +2.766 ns       +0.097 ns      +18.615 ns           +0.097 ns
+ff_n40C_1v95   +3.871 ns       +0.052 ns      +18.794 ns           +0.052 ns
 =============  ==============  =============  ===================  ==================
 
-Of the drivers in the netlist, 417 have no parasitics, and none of them
+Of the drivers in the netlist, 471 have no parasitics, and none of them
 drives a load. They are the banks' unused read data of the write ports,
 the unused outputs of tie cells and a few antenna buffers whose outputs
 are open.
@@ -353,7 +353,7 @@ rest on that view and are estimates:
 - the clock insertion delay of section 3 and the clock-to-output
   times of section 8.3 at ss_100C_1v60 and ff_n40C_1v95, to the extent
   that the banks' clock pins load the clock tree,
-- the power of section 7 (the banks' 103.9 mW of run 17h), and
+- the power of section 7 (the banks' 103.9 mW of run 21), and
 - the IR drop of section 7, where each bank is counted at 8 mW.
 
 Every output comes from a register, and every input reaches a register

@@ -366,7 +366,7 @@ layout therefore kept the outline of run 8, a core of 1,599.42 x
 2,238.56 um, at 38.5% placed and 41.6% routed utilization, up to
 release 1.1. Release 1.2 takes height from the gaps and width from the
 east margin (section 5.6): a core of 1,599.42 x 2,214.08 um and a die
-of 3,645,627 um2, at 39.8% placed and 45.3% final utilization (run 20i).
+of 3,645,627 um2, at 39.8% placed and 45.1% final utilization (run 21).
 A denser south band (64%) overflowed at the spine's south mouth (run
 20c). Both miss the target.
 
@@ -566,13 +566,13 @@ landscape die, which that target does not allow.
 5.6 The delivered partition
 ---------------------------
 
-The layout of release 1.2 (run 20i, rebuilt from a clean checkout in
-run 21) keeps the arrangement of section 5.1, with banks of 683.1 x
+The layout of release 1.2 (run 21, with run 20i's placement) keeps the
+arrangement of section 5.1, with banks of 683.1 x
 416.54 um in the orientations given there, and the regions of run 8, on
 a smaller outline. It misses two targets of section 5.3. The die is
 3,645,627 um2, 6.8% over the frozen outline's 3,412,304 um2. The
 utilization, by the definition of section 5.3, is 39.8% placed (503,211
-um2 of cells) and 45.3% final (572,554 um2), against 48%, in a core
+um2 of cells) and 45.1% final (571,008 um2), against 48%, in a core
 that leaves 1,264,936 um2 beside the banks. The sizes are given in the
 next table, in die coordinates, after the bank rows are put on the
 router's grid (section 5.2).
@@ -611,10 +611,12 @@ The spine beside bank rows 0 and 1 is a routing channel: x 703.34 to
 Between the two parts, 78.88 um across the read gap, a band of rows
 holds the repeaters of the long nets through the channel. The core's
 rows cross the channel and hold only the PDK's tap cells, under a hard
-placement blockage. They are cut at the channel while the taps are
-placed, so that the rows beside it get the taps of rows at an edge, and
-joined across it again afterwards. The met4 straps stand only at the
-channel's two sides and feed its rails. A mouth, in this section, is
+placement blockage. They are cut at the channel while the floorplan's
+taps are placed, so that the rows beside it get the taps of rows at an
+edge, and joined across it again afterwards. Once the cells are placed,
+the rows across the channel take taps of their own at the same pitch,
+and the blockage is made again as strips between the tap columns. The
+met4 straps stand only at the channel's two sides and feed its rails. A mouth, in this section, is
 where wires leave the spine into a gap or a band.
 
 The regions, their units and their cells before buffering are given in
@@ -667,26 +669,26 @@ bound). A gap's tracks are those of its west or east side.
 ==========================================  ========  ===========  =====
 Cut                                         Nets      Free tracks  Use
 ==========================================  ========  ===========  =====
-Routing channel beside row 0, y 579.6 um    584       731          80%
+Routing channel beside row 0, y 579.6 um    586       731          80%
 Routing channel beside row 1, y 1,035.0 um  610       731          83%
-Spine beside row 2, y 1,511.1 um            624       636          98%
-Spine beside row 3, y 1,959.6 um            585       636          92%
-Read gap, rows 0 and 1, west and east       94, 82    153          61%
-Write gap, west and east                    203, 233  230          101%
-Read gap, rows 2 and 3, west and east       107, 120  124          97%
-North band at the spine's west edge         214       182          118%
+Spine beside row 2, y 1,511.1 um            614       636          97%
+Spine beside row 3, y 1,959.6 um            587       636          92%
+Read gap, rows 0 and 1, west and east       96, 81    153          63%
+Write gap, west and east                    196, 223  230          97%
+Read gap, rows 2 and 3, west and east       112, 120  124          97%
+North band at the spine's west edge         209       182          115%
 ==========================================  ========  ===========  =====
 
 The channel keeps 489 met2 and 242 met4 tracks free, since the straps
 at its sides and their via stacks take 18 and 12. Beside rows 2 and 3
 the met4 straps take 48 met4 tracks and their vias 77 met2 tracks, and
 the north region's cells sit under them at 51%, so that cut is the
-spine's tightest. The write gap's east mouth and the north band's west
-cut ask more than the tracks that are free along their whole length,
-and fit on tracks that the grid blocks over only part of it (39 of the
-north band's 84 met3 tracks there). The global routes left 77 gcell edges
-short in all, the tightest near (1,600.8, 2,097.6) um at the east
-margin beside bank 7, and detailed routing closed with no violation.
+spine's tightest. The north band's west cut asks more than the tracks
+that are free along its whole length, and fits on tracks that the grid
+blocks over only part of it (39 of the band's 84 met3 tracks there).
+The global routes left 35 gcell edges short in all, the tightest near
+(952.2, 2,180.4) um at the spine's east edge in the north band, and
+detailed routing closed with no violation.
 
 6 Clocks, resets and modes
 ==========================
