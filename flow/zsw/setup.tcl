@@ -69,8 +69,9 @@ set repeater_band_height 80.0
 
 # Set for a layout on the outline frozen at RTL freeze, where the
 # floorplan check holds utilization to its target. The delivered layout
-# keeps run 8's outline, because no partition routed on the frozen one
-# (run 9), and the miss stands in signoff/pending.
+# keeps run 8's arrangement on an outline 1.65% under run 8's (run 20),
+# because no partition routed on the frozen one (runs 9 and 18), and the
+# miss stands in signoff/pending.
 set outline_frozen      0
 set target_utilization  0.48
 
