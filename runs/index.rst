@@ -68,6 +68,16 @@ Run   Change                                   Stage reached   WNS (ns)  TNS (ns
 18d   9d with the labels counted as cast       global route    -0.608    -1.758    n/a        4,654       n/a    47.5%
 18e   18c, hub, register file, north in spine  global route    -1.074    -17.010   n/a        14,709      n/a    48.5%
 19    17h from a clean checkout, release 1.1   GDS, release    +0.119    0.0       +0.122     0 edges     0      38.5%
+20a   Rows across the core, run 8's outline    detailed route  -0.339    n/a       +0.131     0 edges     21     38.7%
+20b   Step 1: gaps and east margin narrowed    GDS, partial    +0.510    0.0       +0.128     0 edges     0      40.2%
+20c   Step 2: south band regions at 0.64       global route    -0.137    n/a       +0.112     10 edges    n/a    41.2%
+20d   20b's placement, bank clocks grouped     repair stage    -0.160    n/a       +0.134     6 edges     0      40.2%
+20e   Rows joined after the taps, grouped      global route    +0.253    0.0       +0.137     218 edges   n/a    40.2%
+20f   20e with the tree as before              repair stage    -0.272    n/a       +0.137     7 edges     0      40.2%
+20g   20e, north band 57.12 um                 global route    -0.354    n/a       +0.060     2 edges     n/a    39.8%
+20h   20f, north band 57.12 um                 GDS, partial    +0.431    0.0       +0.099     51 edges    0      39.8%
+20i   20h, 40% slew margin, two sizing rounds  GDS, partial    +0.433    0.0       +0.085     77 edges    0      39.8%
+21    20i, channel taps, ECO buffers, release  GDS, release    +0.036    0.0       +0.053     35 edges    0      39.8%
 ====  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -78,7 +88,8 @@ The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r12_header_flag_eco.rst``, ``r13_moves_round.rst``,
 ``r14_placement_margins.rst``, ``r15_port_registers.rst``,
 ``r16_route_sizing.rst``, ``r17_vias_and_contacts.rst``,
-``r18_frozen_outline.rst`` and ``r19_release_1_1.rst``. Run 4's WNS and hold are after the clock
+``r18_frozen_outline.rst``, ``r19_release_1_1.rst``,
+``r20_rows_and_outline.rst`` and ``r21_release_1_2.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -119,4 +130,15 @@ and its overflow is gcell edges short at the end of global routing,
 which failed; its trials are not delivered. Run 19 gives sign-off's
 figures of release 1.1, the layout of 17h rebuilt from a clean checkout
 of commit ``8d2b524`` with the same final DEF.
+Run 20's WNS, TNS and hold are the global-route stage's own, in the
+layout's constraints, where ``scan_en`` and ``test_mode`` are free, and
+its overflow is gcell edges short at the end of global routing; its DRC
+column is the router's violation count after detailed routing (20a's
+when it was stopped), and its TNS was read only where WNS was positive.
+Trials 20b, 20h and 20i were judged by a part of sign-off's groups
+(their record says which); 20i's placement is the delivered one. Run
+21 gives sign-off's figures of release 1.2, 20i's flow with the
+channel's taps and the ECO's buffers, built from a clean checkout of
+commit ``c378554`` and judged at commit ``661b843``; its overflow is
+gcell edges short at the end of global routing.
 Utilization is the placed figure.

@@ -12,7 +12,9 @@ with its port's registers in the clock tree. Each trial ran the layout
 stages at 8 threads from its own clone and build folder, with the
 netlist of the frozen RTL, and was judged at placement and global
 routing by the congestion report, the worst paths and the guides'
-demand by cut. Trial 20i is the delivered base of release 1.2 (run 21).
+demand by cut. Trial 20i's flow and placement are those of release 1.2
+(run 21), which adds taps in the channel's rows after placement and so
+builds a different clock tree and routing.
 
 Rows across the core
 ====================
@@ -134,7 +136,7 @@ place of 30%. It sized 2,997 drivers, and the repair stage found 56
 pins over; its first sizing round left 3, on nets of buffers that it
 had added itself, and a second round left none. The repair stage ended with
 setup +0.395 ns and hold +0.092 ns in its own timing and no pin over a
-limit at the slow or fast corner. This is the delivered base: die
+limit at the slow or fast corner. This is the delivered outline: die
 1,630.54 x 2,235.84 um, 3,645,627 um2, 1.65% under run 8's and 6.8%
 over the frozen 3,412,304 um2, at 39.8% placed and 45.3% final
 utilization. Sign-off's placement check passed four items of four.
