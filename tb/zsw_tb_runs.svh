@@ -969,6 +969,7 @@
     bit [31:0] value;
     longint at;
     longint zone;
+    longint hold_end;
     int spacing[$] = '{2, 3, 9, 2, 14, 4, 12, 5, 2, 16, 3, 10, 6, 2, 12, 8, 3, 14};
     start_up();
     for (int ch = 0; ch < CHANNELS; ch++) channel_setup(ch, 100, 300);
@@ -1035,6 +1036,25 @@
       at += spacing[i];
     end
     wait_cycles(1200);
+
+    // Channel 0 crosses again near the cycle in which its first window's
+    // header word 1 takes its slot, at the full pre extension, while 1 to 7
+    // hold the other banks. Bank 7 goes back and must be claimed again.
+    quiet_write(REG_WINDOW, 32'(depth_pairs));
+    at = cycle + 20;
+    hold_end = at + 1400;
+    for (int ch = 1; ch < CHANNELS; ch++) plan_pulse(ch, at, 1400);
+    at += 30;
+    for (int offset = -3; offset <= 3; offset++) begin
+      for (int k = 0; k < 2; k++) begin
+        plan_pulse(0, at, 1);
+        planned_accept[at + 10] = time_at(at - depth_pairs);
+        board.expect_bank[zsw_scoreboard::key(0, start_of(at - depth_pairs))] = 7;
+        at += (k == 0) ? depth_pairs + 6 + offset : 150;
+      end
+    end
+    wait_cycles(int'(hold_end - cycle) + 300);
+    quiet_write(REG_WINDOW, 32'h0);
 
     // the whole pool once for each of three lengths
     quiet_write(REG_AGE, 32'h20);
@@ -1488,6 +1508,7 @@
 
   task automatic run_config();
     bit [31:0] value;
+    longint long_from = -1;
     start_up();
     traffic_setup(8, 16, 24, 24, 1200);
     random_traffic(3, 1, 50, 2);
@@ -1509,8 +1530,18 @@
     for (int change = 0; change < 14; change++) begin
       case (rng.range(0, 5))
         0: quiet_write(REG_CONTROL, 32'(rng.range(1, 255)));
-        1: quiet_write(REG_WINDOW, {8'h0, 8'(rng.chance(20) ? rng.range(100, 255) : rng.range(0, 40)),
-                                    11'h0, 5'(rng.range(0, 31))});
+        // Eight channels of windows 100 pairs or longer can hold every
+        // bank, and the model does not follow claims, so their drops are
+        // allowed.
+        1: begin
+          quiet_write(REG_WINDOW, {8'h0, 8'(rng.chance(20) ? rng.range(100, 255) : rng.range(0, 40)),
+                                   11'h0, 5'(rng.range(0, 31))});
+          if (settings.post < 100 && long_from >= 0) begin
+            board.model.allow_drops(long_from, cycle);
+            long_from = -1;
+          end
+          if (settings.post >= 100 && long_from < 0) long_from = cycle;
+        end
         2: random_channel(rng.range(0, 7));
         3: quiet_write(REG_TRIGGER, {16'(rng.range(0, 40)), 16'(rng.range(0, 40))});
         4: quiet_write(REG_AGE, 32'(rng.range(400, 3000)));
@@ -1532,5 +1563,6 @@
     quiet_write(REG_CONTROL, 32'hFF);
     plan_event(60);
     wait_cycles(500);
+    if (long_from >= 0) board.model.allow_drops(long_from, cycle);
     audit(1);
   endtask
