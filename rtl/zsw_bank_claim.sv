@@ -96,7 +96,8 @@ module zsw_bank_claim
   // A bank goes back once none of the channel's open segments or pending
   // close words are in it, and either no window is pending or it has no
   // ready segment. The list drops it at the edge that registers the
-  // release, one edge before held clears.
+  // release, one edge before held clears, and the claims count it as
+  // available from that edge on.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       for (int i = 0; i < 2; i++) begin
@@ -161,7 +162,9 @@ module zsw_bank_claim
     end
   end
 
-  assign available = bank_free & ~held;
+  // A bank released at the last edge is still marked held in this cycle,
+  // but no channel's list has it any more, so it may be claimed again now.
+  assign available = bank_free & (~held | released);
 
   // Ranks
   always_comb begin
@@ -218,7 +221,7 @@ module zsw_bank_claim
     assert property (@(posedge clk) disable iff (!rst_n) !open[c] || bank_free[open_bank[c]]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (granted & held) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (granted & held & ~released) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) (released & ~held) == '0);
   /* verilator lint_on SYNCASYNCNET */
 
