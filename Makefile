@@ -180,7 +180,7 @@ signoff: gds handoff layout-power-sources equiv-finish xcheck eco-layout eco-equ
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := ci-function ci-synth ci-layout ci-equiv
+CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-eco-function ci-eco-synth
 
 # Each step runs even when an earlier one failed, and the count closes the
 # log in the form that the CI service reads.
@@ -203,6 +203,14 @@ ci-synth: synth sdc-check equiv xcheck
 ci-layout: layout-ci
 
 ci-equiv: equiv-place
+
+# The ECO revision: its patched copy, the locked testbench on it, and the
+# synthesis of the copy with its proof and the early sign-off.
+ci-eco-function: eco-src
+	signoff run signoff/zsw_eco.toml --only lock,design,bench --out build/signoff/ci-eco
+
+ci-eco-synth: eco-synth eco-sdc-check eco-equiv $(BANK_VIEWS)
+	signoff run signoff/zsw_eco.toml --early $(ECO_SYNTH_DIR)/zsw.v
 
 # ----------------------------------------------------------------------
 # Protocol models
