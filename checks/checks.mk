@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/3_place/scan_chains.txt
 SCAN_BENCH   := tests/scan/zsw_scan_tb.sv
 
-.PHONY: scan-sim targets targets-bad
+.PHONY: scan-sim targets targets-bad targets-reset-bad
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -53,3 +53,15 @@ targets-bad:
 	elif grep -q '^FAIL  clk skew' $(CHECK_DIR)/bad/targets.txt; then \
 	    grep -E '^FAIL  clk (skew|tree)' $(CHECK_DIR)/bad/targets.txt; echo "targets-bad: failed as it must"; \
 	else echo "targets-bad: failed, but not on the clk skew" >&2; exit 1; fi
+
+# The third shows the reset delay failing on a copy with thirty delay cells
+# between the acknowledge register and its synchronizer.
+targets-reset-bad:
+	@mkdir -p $(CHECK_DIR)/reset_bad
+	@CHECK_DB=$(CHECK_DB) BAD_DEF=$(CHECK_DIR)/reset_bad/zsw.def $(PNR) -no_init -no_splash -exit -log $(CHECK_DIR)/reset_bad/reset_detour.log \
+	    $(CURDIR)/tests/cases/reset_detour.tcl > /dev/null
+	@if $(MAKE) --no-print-directory targets CHECK_DEF=$(CHECK_DIR)/reset_bad/zsw.def CHECK_DIR=$(CHECK_DIR)/reset_bad > $(CHECK_DIR)/reset_bad/targets.txt; then \
+	    echo "targets-reset-bad: the detour was not found" >&2; exit 1; \
+	elif grep -q '^FAIL  reset of clk alone: rst_n to the acknowledge' $(CHECK_DIR)/reset_bad/targets.txt; then \
+	    grep -E '^(PASS|FAIL)  reset of clk alone' $(CHECK_DIR)/reset_bad/targets.txt; echo "targets-reset-bad: failed as it must"; \
+	else echo "targets-reset-bad: failed, but not on the acknowledge's reset delay" >&2; exit 1; fi

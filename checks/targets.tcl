@@ -185,6 +185,45 @@ if {[file exists $stage_spef]} {
     puts "NOTE  parasitics estimated from placement"
 }
 
+# ----------------------------------------------------------------------
+# Reset of clk alone
+# ----------------------------------------------------------------------
+
+# rst_n reaches the acknowledge and clk_ready registers through their
+# asynchronous clear, which timing leaves out unless the clear arcs are
+# enabled. The delay from the port to the hclk synchronizer's first stage,
+# setup included, must stay within the need of each bit. The port's budget
+# is taken off, so that the delay counts from the cut at the port.
+set reset_needs {
+    acknowledge {u_registers.acknowledge* u_ahb.u_sync.first_stage[0]* 10.0}
+    clk_ready   {u_registers.clk_ready*   u_ahb.u_sync.first_stage[1]* 20.0}
+}
+set sta_preset_clear_arcs_enabled 1
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+dict for {bit need} $reset_needs {
+    lassign $need source capture need_ns
+    set source_cells [get_cells -quiet -of_objects [get_pins -quiet "$source/CLK"]]
+    set capture_pins [get_pins -quiet "$capture/D"]
+    if {[llength $source_cells] != 1 || [llength $capture_pins] != 1} {
+        missing "reset delay of $bit ([llength $source_cells] registers, [llength $capture_pins] synchronizer inputs)"
+        continue
+    }
+    set paths [find_timing_paths -from [get_ports rst_n] -fall_from [get_ports rst_n] \
+                   -through [get_pins -of_objects $source_cells -filter "direction == output"] \
+                   -to $capture_pins -path_delay max -unconstrained]
+    if {![llength $paths]} {
+        missing "reset delay of $bit (no path through the clear arcs)"
+        continue
+    }
+    set path_end [lindex $paths 0]
+    set arrival [expr {[$path_end data_arrival_time] * 1e9}]
+    set setup   [expr {[$path_end margin] * 1e9}]
+    verdict [expr {$arrival + $setup <= $need_ns}] \
+        [format "reset of clk alone: rst_n to the %s synchronizer %.3f ns, setup %.3f ns, need %.1f ns" \
+            $bit $arrival $setup $need_ns]
+}
+set sta_preset_clear_arcs_enabled 0
+
 # Insertion delay is the nominal arrival at the slow corner, so the
 # constraints' on-chip variation is taken off.
 unset_timing_derate
