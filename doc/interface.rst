@@ -77,7 +77,8 @@ comes from a register.
 ``clk`` drives the sample path, the banks, the segment manager, the
 readout and the configuration registers. ``hclk`` drives the AHB-Lite
 slave. The two clocks have no phase relation. Every crossing between
-them is a synchronized request with held data.
+them is a synchronized request with held data. ``hclk`` may stop between
+transfers.
 
 3.2 Reset of the clk domain
 ---------------------------
@@ -130,9 +131,9 @@ and shifts the scan chains.
 
 Sample time counts sample periods, two per clock, from reset. The pair
 taken at edge ``k + 2 + n``, that is at the n-th edge after the first
-edge out of reset, has sample times 2n (earlier sample) and 2n + 1. The
-count is 48 bits wide and wraps. It runs whether or not ``smp_valid`` is
-high.
+edge out of reset, has sample times 2n (earlier sample) and 2n + 1.
+``t(p)`` is the edge that takes pair ``p``. The count is 48 bits wide
+and wraps. It runs whether or not ``smp_valid`` is high.
 
 4.2 Pedestal and threshold
 --------------------------
@@ -162,9 +163,15 @@ in a window, so a crossing inside an open window, or within its reach,
 extends it, and a window never spans an invalid pair. Two windows of one
 channel are separated by at least one pair that is not in a window.
 
-Changing WINDOW, CONTROL or a channel register while that channel has a
-window pending gives windows of either setting near the change. Every
-segment still holds consecutive valid samples and an exact header.
+A write to WINDOW, CONTROL or a channel register takes effect at one clk
+edge ``W`` (section 9.3). Its fields apply to the crossings of pairs
+taken from these edges on: the post extension from ``W - S - 1``, the
+pre extension from ``W - 1``, the channel enable from ``W``, and the
+pedestal and threshold from ``W + 1``. A window around crossings of
+pairs taken from edge ``W - S - 1`` to edge ``W`` may therefore follow
+either setting or a mix of the two. Samples of pairs taken from edge
+``W`` on are stored less the new pedestal. Every segment still holds
+consecutive valid samples and an exact header.
 
 5 Segments
 ==========
@@ -206,29 +213,64 @@ first sample time. When a segment holds 82 pairs and its window goes on,
 the next pair opens a continuation segment, which has its own header.
 A segment closes at the end of its window or when it fills.
 
-Each channel holds a bank while it has a window pending or open, and
-writes only into segments of banks that it holds. No bank is held by two
-channels, and a channel holds at most two. A window is pending from the
-cycle after its first crossing leaves the pedestal stage until it
-closes. A channel asks for a claim in each cycle in which it has a
-window pending or open, holds fewer than two banks, and none of its
-banks has a free segment. A claim gets a bank that no channel holds and
-that has a free segment. Claims in one cycle are served in channel
-order, each taking the lowest-numbered such bank. A segment opens in a
-held bank that has a free segment, the longer-held bank first. A bank is
-released once it holds none of the channel's open segments or pending
-close words, and either the channel has no window pending or the bank
-has no free segment.
+Each channel holds a bank while it has a window pending, and writes only
+into segments of banks that it holds. No bank is held by two channels,
+and a channel holds at most two. A window whose first crossing pair is
+``f`` and whose last pair is ``L`` is pending, open part included, from
+edge ``t(f) + 1`` to edge ``t(L) + S + 3``, one edge after ``L`` reaches
+the packing stage (section 11.1). A channel asks for a claim in each
+cycle in which it has a window pending, holds fewer than two banks, and
+none of its banks has a free segment. A claim gets a bank that no
+channel holds and that has a free segment. Claims in one cycle are
+served in channel order, each taking the lowest-numbered such bank. A
+segment opens in a held bank that has a free segment, the longer-held
+bank first. A bank is released once it holds none of the channel's open
+segments or pending close words, and either the channel has no window
+pending or the bank has no free segment.
+
+A claim is decided in one cycle and registered at the edge that ends
+it. From that edge STATUS shows the bank as held, and the channel can
+open a segment in it from the next edge. The edges from which registered
+claims take account of port events are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Claims registered from edge
+   * - Window pending, first crossing pair ``f``, last pair ``L``
+     - ``t(f) + 2``, up to ``t(L) + S + 3``
+   * - Bank released
+     - Two edges after the first edge from which the release condition
+       holds, that is ``h + 2`` when header word 1 of the channel's last
+       segment in the bank takes the slot at edge ``h``, ``t(L) + S + 5``
+       when the bank waits for window ``L`` to end, and at the earliest
+       ``g + 3`` for a bank claimed at edge ``g``. STATUS shows the bank
+       as not held from the same edge unless a claim takes it there.
+   * - Segment freed by an acknowledge taken at edge ``a``, or by aging
+       (section 7)
+     - The edge at which STATUS counts it free, ``a + 4`` for an
+       acknowledge (section 5.3)
+   * - Last free segment of a bank taken by an opening at edge ``o``
+     - ``o + 2`` for the next claim of the bank's channel
 
 A window, or the rest of a window after a fill, is dropped when no
 segment can be had for it. Its pairs are not stored, and DROPS counts
 one. A channel never has more than two segments that are open or have
 close words pending. A window or continuation that would make a third
-is dropped in the same way. A segment counts toward this limit from its
-opening until its header word 1 takes the write slot. A window being
-dropped still counts as pending, so its channel can claim and hold a
-bank until that window ends. The protocol model found this case, and it
-costs one bank for the rest of the dropped window at most.
+is dropped in the same way. A segment whose first pair is ``first``
+opens at edge ``t(first) + S + 3``, one edge after that pair reaches the
+packing stage. It counts toward this limit from that edge up to and
+including the edge at which its header word 1 takes the write slot, so a
+segment whose header word 1 takes the slot at the edge at which another
+opens still counts.
+
+A window being dropped still counts as pending, so its channel may claim
+a bank and hold it. The channel releases such a bank in time for claims
+registered at edge ``t(L) + S + 6``, unless another of its windows is
+pending by then. The protocol model found this case, and it costs one
+bank for the rest of the dropped window at most.
 
 5.3 Segment states
 ------------------
@@ -236,17 +278,19 @@ costs one bank for the rest of the dropped window at most.
 Every segment is in one of the states in the next table. A separate
 qualified bit is kept for open and closed segments.
 
-==========  ================================================  ======================================
-State       Entered                                           Left
-==========  ================================================  ======================================
-free        reset, aging, acknowledge                         opened for a window
-open        a window's first pair, or a continuation          the segment closes
-closed      the bank takes header word 1                      drain starts (qualified) or aging
-draining    the readout reads its first word                  its last word is read from the bank
-delivered   its last word is read from the bank               acknowledge with its number
-==========  ================================================  ======================================
+==========  ====================================================  ======================================
+State       Entered                                               Left
+==========  ====================================================  ======================================
+free        reset, aging, acknowledge                             opened for a window
+open        a window's first pair, or a continuation              the segment closes
+closed      the bank takes header word 1                          drain starts (qualified) or aging
+draining    the readout reads its first word                      its last word is read from the bank
+delivered   its last word is read from the bank (section 8.2)     acknowledge with its number
+==========  ====================================================  ======================================
 
-STATUS reports the number of free segments.
+STATUS reports the number of free segments. The count changes 3 edges
+after a segment is freed, which is 4 edges after the edge that takes its
+acknowledge, and 2 edges after an opening.
 
 6 Trigger accepts
 =================
@@ -286,12 +330,22 @@ that accept either setting.
 
 A closed segment that is not qualified is freed when its start time is
 older than AGE samples, that is when ``(now - start) mod 2^16 > AGE``,
-with ``now`` the low 16 bits of the time of the pair being taken. It is
-freed at most 11 cycles after that first holds. AGE must be below 2^15
-and above ``BEFORE`` plus the longest trigger latency of the experiment
-plus 16 samples. A segment that a trigger can still qualify is then
-never aged. An accept and the aging of one segment in the same cycle
-qualify it.
+with ``now`` the low 16 bits of the time of the earlier sample of the
+pair being taken. It is freed 1 to 10 cycles after the first edge at
+which it is closed and this holds. AGE must be below 2^15 and above
+``BEFORE`` plus the longest trigger latency of the experiment plus 16
+samples. A segment that a trigger can still qualify is then never aged.
+An accept taken at the edge that takes the first pair for which this
+holds still qualifies the segment.
+
+With an AGE below this bound, a segment can already be older than AGE
+when it closes. An accept taken 2 or more cycles before its close
+qualifies it, and one taken later may find it freed.
+
+When a write to AGE takes effect at edge ``W`` (section 9.3), a segment
+that is first both closed and older than the old AGE at an edge from
+``W - 7`` to ``W + 1`` may be freed or kept. One that is so at an
+earlier edge is freed, and the new AGE applies to the others.
 
 8 Readout and acknowledge
 =========================
@@ -307,12 +361,17 @@ at which ``rd_valid`` and ``rd_ready`` are both high. While ``rd_valid``
 is high and the word is not transferred, the word stays unchanged.
 ``rd_ready`` may change in any cycle. While qualified, closed segments
 wait and ``rd_ready`` is high, one word is sent in every cycle, with no
-gap between segments.
+gap between segments. A segment counts as waiting from the fifth edge
+after the edge at which it becomes both closed and qualified.
 
 The first word of a segment is offered 5 cycles after the edge at which
-it becomes both closed and qualified, when the readout is idle. The
-order among segments that become ready close together is free, and the
-bench checks only that each is sent once and whole.
+it becomes both closed and qualified, when the readout is idle. The next
+segment is chosen from those that are closed and qualified at the edge
+at which the previous one becomes draining, at least 3 edges before the
+previous one's first word is offered. If there are none, it is chosen
+from those of the first later edge at which there are. The choice is the
+lowest segment number above that of the previous one, or else the
+lowest.
 
 8.2 Acknowledge
 ---------------
@@ -322,6 +381,13 @@ the segment is delivered, it is freed. Otherwise the acknowledge is
 ignored and BAD_ACKS counts one. Acknowledges may come in any order and
 in every cycle. An acknowledge taken at the edge after the one that
 transferred the segment's last word always finds it delivered.
+
+The readout reads a segment from its bank up to 5 words ahead of the
+stream, and the segment is delivered once its last word has been read.
+An acknowledge taken while at most 5 of the segment's words are still to
+be transferred may therefore find it delivered, and one taken earlier is
+ignored and counted in BAD_ACKS. Words already read are sent even when
+the acknowledge frees the segment first.
 
 9 Configuration interface
 =========================
