@@ -18,7 +18,8 @@ on the latency count is LT-1. CP-1 records a later change of plan, with
 its reasoning. OP-6, OP-7, LM-6 and LM-7 came from a later reading of
 the plan and were each checked against the design with a directed test
 or an assertion. LM-8 came from a probe of the register handshake with
-random crossing delays, after the RTL freeze.
+random crossing delays, and LM-9 from a directed case of a window that
+crosses as its channel's bank is released, both after the RTL freeze.
 
 Every finding is given in the next table. Sections named in it are those
 of *ZSW segment writer: specification*, and the interface document is
@@ -119,6 +120,14 @@ LM-8  A short reset of clk alone during back-to-      Serious   Once the slave h
       ended with ERROR, and its acknowledge                     so such an acknowledge is seen, and has         transfers; the slave before
       completes the next transfer with the                      fallen, first (interface section 9.4,           the fix fails it)
       previous register's data.                                 commit 2f78548).
+
+LM-9  A window that becomes pending in the cycle      Serious   A bank released at the last edge counts as      closed: bench run banks
+      after its channel releases its bank cannot                available to the claims in that cycle, so the   (channel 0 crossing from 3
+      claim that bank, which is still marked held               released bank can be claimed again at once      cycles before to 3 after its
+      though no channel holds it. The window takes              (interface section 5.2, commit 4a681eb).        previous window's header
+      the next unheld bank, or is dropped at P = S                                                              word 1 slot at P = S, banks
+      while its own bank has free segments.                                                                     0 to 6 held; the arbiter
+                                                                                                                before the fix fails it)
 
 BU-1  With the packers in the south band that band    Serious   The floorplan is solved again with the packers  open: runs 1 to 4 and 9; 48%
       ran at 80% density, and shrinking the core to             and header muxes at the foot of the spine, a    not routed (specification 5.3)
