@@ -218,9 +218,21 @@ dict for {bit need} $reset_needs {
     set path_end [lindex $paths 0]
     set arrival [expr {[$path_end data_arrival_time] * 1e9}]
     set setup   [expr {[$path_end margin] * 1e9}]
+
+    # the clear pin is the one ahead of the register's output on the path
+    set path_pins [[$path_end path] pins]
+    set output [lsearch -exact [lmap pin $path_pins {get_full_name $pin}] \
+                    [get_full_name [get_pins -of_objects $source_cells -filter "direction == output"]]]
+    set clear_paths [find_timing_paths -from [get_ports rst_n] -fall_from [get_ports rst_n] \
+                         -to [lindex $path_pins [expr {$output + 1}]] -path_delay max -unconstrained]
+    if {$output < 0 || ![llength $clear_paths]} {
+        missing "reset delay of $bit (no clear pin on the path)"
+        continue
+    }
+    set clear [expr {[[lindex $clear_paths 0] data_arrival_time] * 1e9}]
     verdict [expr {$arrival + $setup <= $need_ns}] \
-        [format "reset of clk alone: rst_n to the %s synchronizer %.3f ns, setup %.3f ns, need %.1f ns" \
-            $bit $arrival $setup $need_ns]
+        [format "reset of clk alone: rst_n to the %s register %.3f ns, to its synchronizer %.3f ns, setup %.3f ns, need %.1f ns" \
+            $bit $clear $arrival $setup $need_ns]
 }
 set sta_preset_clear_arcs_enabled 0
 
