@@ -350,9 +350,13 @@ set eco_fixed_cells {
 # pins over at the slow corner (run 17a), and the round sized 19 drivers,
 # buffered 7 nets with 13 buffers, and its route closed with none (17b).
 # On run 20i's layout the round left 3 pins over at the slow corner, on
-# the nets of buffers that it had added itself, and a second round takes
-# those.
-set eco_size_round      2
+# the nets of buffers that it had added itself, and a second round took
+# those. On run 22's layout the second round's antenna buffers joined the
+# full fences of the bank ports' registers, the legalizer carried them up
+# to 690 um away, their new wires broke the rule again in every pass, and
+# the route stopped with 4 violations and 57 antenna nets, so one round is
+# made. It leaves 36 pins over at the slow corner.
+set eco_size_round      1
 
 # With the small buffers, repair strung chains of up to 14 of them along
 # the long nets and took functional setup from -0.07 to -1.50 ns, so it
