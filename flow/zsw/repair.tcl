@@ -299,15 +299,23 @@ report_slack before
 
 # The first round mirrors the cells of mirrored_cells and moves stray
 # hold cells and port registers that stand far from their clock's mean, the second sizes up clock leaves that are
-# then overloaded, and an optional third sizes up the drivers of nets
-# over the slew limit. Each is routed and extracted before the next, and
+# then overloaded, an optional third sizes up the drivers of nets over
+# the slew limit, and a last one sizes the cells of paths that miss
+# setup. Each is routed and extracted before the next, and
 # before slew and load are repaired: the repair reads the extracted wires,
 # which for a moved cell's nets would still be the old long ones.
-set rounds [list moves leaves {*}[lrepeat $eco_size_round sizes] {*}[lrepeat $eco_rounds repair]]
+set rounds [list moves leaves {*}[lrepeat $eco_size_round sizes] {*}[lrepeat $eco_setup_round setup] \
+                {*}[lrepeat $eco_rounds repair]]
 set round 0
 foreach kind $rounds {
     incr round
     if {$kind in {sizes repair} && $violators == 0} continue
+    if {$kind eq "setup"} {
+        functional_mode
+        set setup_slack [worst_slack -max]
+        layout_mode
+        if {$setup_slack >= $eco_setup_margin} continue
+    }
     remove_fillers
     set before [cell_snapshot]
     set signatures [net_signatures]
@@ -321,6 +329,16 @@ foreach kind $rounds {
         layout_mode
     } elseif {$kind eq "leaves"} {
         upsize_clock_leaves
+    } elseif {$kind eq "setup"} {
+        # Setup that the extracted wires broke is repaired by cell sizes and
+        # pin swaps alone, which keep every net, so that little is routed
+        # again, and the clock tree is left as it is.
+        functional_mode
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap} -skip_last_gasp
+        layout_mode
+        if {[worst_slack -min] < 0} {
+            repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+        }
     } elseif {$kind eq "sizes"} {
         upsize_slew_drivers $eco_slew_margin $out/limit_pins.rpt
         buffer_slew_nets $eco_slew_margin $out/limit_pins.rpt

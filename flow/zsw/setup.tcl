@@ -358,6 +358,12 @@ set eco_fixed_cells {
 # made. It leaves 36 pins over at the slow corner.
 set eco_size_round      1
 
+# On run 22's layout the extracted wires left setup at -0.417 ns after
+# the route (the claim arbiter's held bits and the readout's rd_data
+# registers, both -0.02 ns on the global routes), so a last round sizes
+# the cells of the paths below the setup margin.
+set eco_setup_round     1
+
 # With the small buffers, repair strung chains of up to 14 of them along
 # the long nets and took functional setup from -0.07 to -1.50 ns, so it
 # may use only the larger ones.
