@@ -164,12 +164,18 @@ include eco/eco.mk
 SIGNOFF_CONFIGS := $(wildcard signoff/zsw.toml signoff/zsw_eco.toml)
 
 .PHONY: signoff
-# The command's verdict first, then the project's own checks of what it
-# does not judge; every one of them runs even when another fails.
+# The command's verdicts first, the revisions judged side by side and
+# printed in turn, then the project's own checks of what it does not
+# judge; every one of them runs even when another fails.
 signoff: gds handoff layout-power-sources equiv-finish xcheck eco-layout eco-equiv-finish
 	@test -n "$(SIGNOFF_CONFIGS)" || { echo "no sign-off configuration in signoff/" >&2; exit 1; }
-	@failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config || failed=1; done; \
+	@mkdir -p build/signoff
+	@failed=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config > build/signoff/$$(basename $$config .toml).txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$(basename $$config .toml).txt; done; \
 	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_finish || failed=1; \
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_finish || failed=1; \
 	$(MAKE) --no-print-directory eco-scan-sim || failed=1; \
