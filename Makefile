@@ -163,6 +163,9 @@ include eco/eco.mk
 
 SIGNOFF_CONFIGS := $(wildcard signoff/zsw.toml signoff/zsw_eco.toml)
 
+# SIGNOFF_ARGS=--record writes the main figures into runs/signoff.csv.
+SIGNOFF_ARGS    ?=
+
 .PHONY: signoff
 # The command's verdicts first, the revisions judged side by side and
 # printed in turn, then the project's own checks of what it does not
@@ -172,7 +175,7 @@ signoff: gds handoff layout-power-sources equiv-finish xcheck eco-layout eco-equ
 	@mkdir -p build/signoff
 	@failed=0; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run $$config > build/signoff/$$(basename $$config .toml).txt 2>&1 & pids="$$pids $$!"; \
+	    signoff run $$config $(SIGNOFF_ARGS) > build/signoff/$$(basename $$config .toml).txt 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$(basename $$config .toml).txt; done; \

@@ -103,10 +103,23 @@ proc route_changed_nets {} {
 
 route_changed_nets
 
+# Antenna buffers go only onto a closed route. On run 22's base the route
+# left violations at the spine's mouths between the bank rows, and the
+# buffers had no room there with every other cell locked, so that the
+# legalizer stopped (DPL-0036). The stage then ends with the route as it
+# is, for sign-off to judge.
+set channel [open $eco_dir/6_finish/drc.rpt]
+set route_violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+set antenna_tries [expr {$route_violations ? 0 : $eco_antenna_tries}]
+if {$route_violations} {
+    puts "route  $route_violations router violations left, so no antenna buffers are added"
+}
+
 # A gate still over an antenna ratio gets the base's strong buffer. The
 # buffer is legalized with every other cell locked, and its nets are
 # routed as the patch's were.
-for {set round 0} {$round < $eco_antenna_tries} {incr round} {
+for {set round 0} {$round < $antenna_tries} {incr round} {
     global_route -start_incremental
     array unset before
     foreach inst [[block] getInsts] {
