@@ -181,15 +181,20 @@ save_stage 6_finish
 # ----------------------------------------------------------------------
 
 # Each corner takes its own extraction rules; the slow corner's SPEF is
-# the one kept.
-foreach corner {fast slow} {
-    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-    write_spef $out/$design.spef
-    read_spef -corner $corner $out/$design.spef
+# the one kept. Extraction refuses a route with shorts (RCX-0577), so an
+# open route gets no SPEF.
+if {$route_violations} {
+    puts "route  no parasitics: the route is open"
+} else {
+    foreach corner {fast slow} {
+        extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+        write_spef $out/$design.spef
+        read_spef -corner $corner $out/$design.spef
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
 report_utilization
 
 write_verilog -remove_cells [concat $fill_cells $decap_cells [list $tap_cell]] $out/$design.v
