@@ -366,7 +366,7 @@ layout therefore kept the outline of run 8, a core of 1,599.42 x
 2,238.56 um, at 38.5% placed and 41.6% routed utilization, up to
 release 1.1. Release 1.2 takes height from the gaps and width from the
 east margin (section 5.6): a core of 1,599.42 x 2,214.08 um and a die
-of 3,645,627 um2, at 39.8% placed and 45.1% final utilization (run 21).
+of 3,645,627 um2, at 39.8% placed and 46.3% final utilization (run 22).
 A denser south band (64%) overflowed at the spine's south mouth (run
 20c). Both miss the target.
 
@@ -566,13 +566,13 @@ landscape die, which that target does not allow.
 5.6 The delivered partition
 ---------------------------
 
-The layout of release 1.2 (run 21, with run 20i's placement) keeps the
+The delivered layout (run 22, on the floorplan of release 1.2) keeps the
 arrangement of section 5.1, with banks of 683.1 x
 416.54 um in the orientations given there, and the regions of run 8, on
 a smaller outline. It misses two targets of section 5.3. The die is
 3,645,627 um2, 6.8% over the frozen outline's 3,412,304 um2. The
-utilization, by the definition of section 5.3, is 39.8% placed (503,211
-um2 of cells) and 45.1% final (571,008 um2), against 48%, in a core
+utilization, by the definition of section 5.3, is 39.8% placed and
+46.3% final (586,083 um2 of cells), against 48%, in a core
 that leaves 1,264,936 um2 beside the banks. The sizes are given in the
 next table, in die coordinates, after the bank rows are put on the
 router's grid (section 5.2).
@@ -659,7 +659,8 @@ and the placer uses them for buffers only.
 
 The wires through each cut are given in the next table. The nets are
 those whose global routes cross the cut, counted on the route guides of
-run 21 by layer and summed. The free tracks are the technology LEF's
+run 21 (release 1.2) by layer and summed; they were not counted again on
+run 22. The free tracks are the technology LEF's
 tracks over the cut's length less those that the power grid's straps,
 rails and vias block anywhere along it, counted on the same database.
 Across the spine they are met2 and met4, and across a gap or a band met1,
@@ -686,9 +687,12 @@ the north region's cells sit under them at 51%, so that cut is the
 spine's tightest. The north band's west cut asks more than the tracks
 that are free along its whole length, and fits on tracks that the grid
 blocks over only part of it (39 of the band's 84 met3 tracks there).
-The global routes left 35 gcell edges short in all, the tightest near
-(952.2, 2,180.4) um at the spine's east edge in the north band, and
-detailed routing closed with no violation.
+On run 21 the global routes left 35 gcell edges short in all, the
+tightest near (952.2, 2,180.4) um at the spine's east edge in the north
+band. On run 22 they left 105, the tightest near (910.8, 1,242.0) um at
+the spine's east edge between bank rows 1 and 2, and detailed routing of
+the base closed with no violation, while the ECO's route on it did not
+close at that place.
 
 6 Clocks, resets and modes
 ==========================
@@ -925,8 +929,9 @@ word that is held while a request or acknowledge is in flight. Each is
 bounded by a maximum delay from the launching register's clock pin to
 the capturing pin, setup included, at every corner, and has no hold
 check. The case that needs the least delay on each crossing is given in
-the next table. The reset delays are those of the routed base of the
-frozen RTL at the slow corner (build of 2026-12-20).
+the next table. The reset delays are those that ``make targets`` reads
+on the delivered layout at the slow corner (run 22), and the ``request``
+row's ``hresetn`` delay is that of the routed base of 2026-12-20.
 
 ====================================  ===================================================  =================  ==========  ========
 Crossing                              Case                                                 Need               Bound       Margin
@@ -936,14 +941,15 @@ Crossing                              Case                                      
                                       the cut (section 6). It may take 33.3 ns on the clk  ``acknowledge``
                                       side, and ``hresetn`` takes 2.9 ns to reach the
                                       request register.
-``acknowledge``                       Reset of clk alone. The fall must reach the hclk     under 3.1 ns       2 ns        1.1 ns
+``acknowledge``                       Reset of clk alone. The fall must reach the hclk     under 1.53 ns      2 ns        -0.47 ns
                                       synchronizer within 10 ns of the cut (section 6),
-                                      and ``rst_n`` takes 6.9 ns to reach the acknowledge
-                                      register.
-``clk_ready``                         Reset of clk alone. ``clk_ready`` must be low at     under 13.1 ns      2 ns        11.1 ns
+                                      and ``rst_n`` takes 8.47 ns to reach the
+                                      acknowledge register. Measured from the register:
+                                      1.23 ns with setup.
+``clk_ready``                         Reset of clk alone. ``clk_ready`` must be low at     under 11.53 ns     2 ns        9.53 ns
                                       the hclk synchronizer 20 ns after the cut, so that
                                       an address phase 3 or more hclk edges after the cut
-                                      ends with ERROR. ``rst_n`` takes 6.9 ns to reach
+                                      ends with ERROR. ``rst_n`` takes 8.47 ns to reach
                                       its register.
 Request address, data and write flag  Normal transfer. The word is taken at the second     under 22.2 ns      11.111 ns   11.1 ns
                                       clk edge after the request is first sampled, at
@@ -953,14 +959,20 @@ Request address, data and write flag  Normal transfer. The word is taken at the 
                                       at least two hclk periods after launch.
 ====================================  ===================================================  =================  ==========  ========
 
-One bound does not serve all five. The acknowledge has 3.1 ns once its
+One bound does not serve all five. The acknowledge has 1.53 ns once its
 reset has arrived, while the held request word passes the register
-decode to 260 configuration registers, which takes 8.8 ns at the slow
-corner on the same base. The three synchronized bits therefore take
-2 ns and the held words one clk period. The reset reaches the
+decode to 260 configuration registers, which took 8.8 ns at the slow
+corner on the base of 2026-12-20. The three synchronized bits therefore
+take 2 ns and the held words one clk period. The reset reaches the
 acknowledge and ``clk_ready`` registers through their asynchronous
-clear, which the timer does not check, so that delay must be read again
-on every layout with the clear arcs enabled.
+clear, which timing leaves out unless the clear arcs are enabled, and
+on the delivered layout the 2 ns bound no longer covers the
+acknowledge's need. ``make targets`` therefore times the whole path on
+every layout with the clear arcs enabled, from the fall of ``rst_n`` at
+the port through each register to the first stage of the hclk
+synchronizer, setup included, and fails above 10 ns for the
+acknowledge and 20 ns for ``clk_ready``. Run 22 reads 9.70 ns (9.01 ns
+and 0.68 ns of setup) and 9.65 ns.
 
 9 Test
 ======
