@@ -61,15 +61,15 @@ registers, not from the clock pin. The Liberty views carry the block's
 clock insertion delay as its clock tree path, so the chip balances its
 own registers against that arrival when it builds its trees. The
 insertion of a rising edge at the registers is given in the next table,
-from the Liberty views of release 1.2's hand-off build (run 21) at a
+from the Liberty views of the hand-off build of run 22 (22c) at a
 transition of 0.1 ns at the clock pin.
 
 =============  =================  =================
 Corner         clk                hclk
 =============  =================  =================
-ss_100C_1v60   4.248 to 4.991 ns  0.661 to 0.672 ns
-tt_025C_1v80   2.322 to 2.669 ns  0.387 to 0.394 ns
-ff_n40C_1v95   1.519 to 1.732 ns  0.269 to 0.273 ns
+ss_100C_1v60   3.925 to 5.319 ns  0.651 to 0.664 ns
+tt_025C_1v80   2.130 to 2.924 ns  0.377 to 0.384 ns
+ff_n40C_1v95   1.401 to 1.910 ns  0.259 to 0.264 ns
 =============  =================  =================
 
 4 Resets
@@ -171,9 +171,9 @@ The block has one supply net and one ground net, VPWR and VGND, whose
 pins are given in section 2. Its own static IR drop, from the ends of
 its met5 straps to its cells, is held to 3% of the supply on each rail
 (54 mV at 1.80 V) at the workload's power, with each bank counted at
-8 mW. Run 21 measured 0.383% (6.89 mV) on VPWR and 0.405% (7.28 mV) on
-VGND on the delivered base (release 1.2). The workload drew 187.3 mW at
-tt_025C_1v80 in run 21, about 104 mA from the 1.80 V supply, of which
+8 mW. Run 22 measured 0.388% (6.98 mV) on VPWR and 0.494% (8.90 mV) on
+VGND on the delivered base (22c). The workload drew 187.6 mW at
+tt_025C_1v80 in run 22, about 104 mA from the 1.80 V supply, of which
 the banks took 103.9 mW.
 
 The drop on the chip's grid down to the strap ends adds to the block's
@@ -262,24 +262,26 @@ check fails there.
 8.3 Results of the hand-off build
 ---------------------------------
 
-The hand-off views of ``zsw`` were built from run 20i's flow by ``make
-signoff`` from a clean build of commit ``c378554`` (run 21, release
-1.2, commit ``661b843``). All figures of this section come from that build.
-The sizes of the views are given in the next table.
+The hand-off views of ``zsw`` were built from a clean checkout on the
+delivered layout of run 22 (22c, laid out by the flow of commit
+``0dc6ce5``). All figures of this section come from that build. Run 22
+has no hand-off views of ``zsw_eco``, because its ECO route left 107
+router violations and the route stage writes no parasitics on an open
+route. The sizes of the views are given in the next table.
 
 ===========  ================================  ===================================
 View         File                              Size
 ===========  ================================  ===================================
-Layout       zsw.gds                           95.0 MB
-Abstract     zsw.lef                           171 kB, 366 signal pins
-Netlist      zsw.v                             7.2 MB, 41,667 instances, 8 banks
-Parasitics   zsw_ss_100C_1v60.spef             107.7 MB
-             zsw_tt_025C_1v80.spef             104.0 MB
-             zsw_ff_n40C_1v95.spef             99.1 MB
-Timing       zsw_ss_100C_1v60.lib              0.92 MB
-             zsw_tt_025C_1v80.lib              1.08 MB
-             zsw_ff_n40C_1v95.lib              1.08 MB
-Constraints  zsw_func.sdc, zsw_scan_shift.sdc  182 kB each
+Layout       zsw.gds                           99.3 MB
+Abstract     zsw.lef                           167 kB, 366 signal pins
+Netlist      zsw.v                             7.3 MB, 42,640 instances, 8 banks
+Parasitics   zsw_ss_100C_1v60.spef             114.5 MB
+             zsw_tt_025C_1v80.spef             110.6 MB
+             zsw_ff_n40C_1v95.spef             105.4 MB
+Timing       zsw_ss_100C_1v60.lib              0.86 MB
+             zsw_tt_025C_1v80.lib              1.01 MB
+             zsw_ff_n40C_1v95.lib              1.01 MB
+Constraints  zsw_func.sdc, zsw_scan_shift.sdc  185 kB each
 ===========  ================================  ===================================
 
 The worst arcs of the Liberty views over the functional pins are given
@@ -291,29 +293,30 @@ hold the insertion delay of section 3.
 =============  ============================  ============================  ===========================  ==============================
 Corner         Clock to output, latest       Clock to output, earliest     Setup, largest               Hold, largest
 =============  ============================  ============================  ===========================  ==============================
-ss_100C_1v60   7.400 ns (rd_data[14], clk)   1.654 ns (hrdata[27], hclk)   4.229 ns (haddr[8], hclk)    3.644 ns (smp_data[141], clk)
-tt_025C_1v80   4.023 ns (rd_data[0], clk)    0.888 ns (hrdata[24], hclk)   1.947 ns (haddr[8], hclk)    2.006 ns (smp_data[87], clk)
-ff_n40C_1v95   2.599 ns (rd_data[0], clk)    0.590 ns (hrdata[24], hclk)   1.111 ns (haddr[8], hclk)    1.313 ns (smp_data[49], clk)
+ss_100C_1v60   7.481 ns (rd_data[26], clk)   1.624 ns (hrdata[17], hclk)   4.137 ns (haddr[8], hclk)    3.530 ns (smp_data[64], clk)
+tt_025C_1v80   4.010 ns (rd_data[26], clk)   0.870 ns (hrdata[17], hclk)   1.945 ns (haddr[8], hclk)    1.974 ns (smp_data[64], clk)
+ff_n40C_1v95   2.561 ns (rd_data[26], clk)   0.575 ns (hrdata[17], hclk)   1.111 ns (haddr[8], hclk)    1.276 ns (smp_data[64], clk)
 =============  ============================  ============================  ===========================  ==============================
 
 The worst slack of the hand-off set alone (netlist, each corner's
 parasitics and the written constraints, timed in OpenROAD) is given in
 the next table. Sign-off extracts its own parasitics and read setup
-+0.036 ns at ss_100C_1v60 and hold +0.053 ns at ff_n40C_1v95 on the same
++0.413 ns at ss_100C_1v60 and hold +0.059 ns at ff_n40C_1v95 on the same
 layout.
 
 =============  ==============  =============  ===================  ==================
 Corner         Setup, func     Hold, func     Setup, scan_shift    Hold, scan_shift
 =============  ==============  =============  ===================  ==================
-ss_100C_1v60   +0.049 ns       +0.190 ns      +18.096 ns           +0.190 ns
-tt_025C_1v80   +2.766 ns       +0.097 ns      +18.615 ns           +0.097 ns
-ff_n40C_1v95   +3.871 ns       +0.052 ns      +18.794 ns           +0.052 ns
+ss_100C_1v60   +0.116 ns       +0.416 ns      +18.643 ns           +0.416 ns
+tt_025C_1v80   +2.898 ns       +0.143 ns      +18.949 ns           +0.143 ns
+ff_n40C_1v95   +3.716 ns       +0.061 ns      +18.984 ns           +0.061 ns
 =============  ==============  =============  ===================  ==================
 
-Of the drivers in the netlist, 471 have no parasitics, and none of them
-drives a load. They are the banks' unused read data of the write ports,
-the unused outputs of tie cells and a few antenna buffers whose outputs
-are open.
+Of the drivers in the netlist, 486 have no parasitics, and none of them
+drives a load. They are the banks' unused read data of the write ports
+(256), the unused outputs of tie cells (140) and of adders' carries
+(63), 26 antenna buffers whose outputs are open and one clock leaf
+buffer that is left without sinks.
 
 9 Revisions
 ===========
@@ -353,7 +356,7 @@ rest on that view and are estimates:
 - the clock insertion delay of section 3 and the clock-to-output
   times of section 8.3 at ss_100C_1v60 and ff_n40C_1v95, to the extent
   that the banks' clock pins load the clock tree,
-- the power of section 7 (the banks' 103.9 mW of run 21), and
+- the power of section 7 (the banks' 103.9 mW of run 22), and
 - the IR drop of section 7, where each bank is counted at 8 mW.
 
 Every output comes from a register, and every input reaches a register
