@@ -78,6 +78,9 @@ Run   Change                                   Stage reached   WNS (ns)  TNS (ns
 20h   20f, north band 57.12 um                 GDS, partial    +0.431    0.0       +0.099     51 edges    0      39.8%
 20i   20h, 40% slew margin, two sizing rounds  GDS, partial    +0.433    0.0       +0.085     77 edges    0      39.8%
 21    20i, channel taps, ECO buffers, release  GDS, release    +0.036    0.0       +0.053     35 edges    0      39.8%
+22a   Claim mend, release 1.2's flow           repair stage    +0.010    0.0       +0.112     105 edges   4      39.8%
+22b   22a with one routed sizing round         GDS             -0.451    -9.510    +0.061     105 edges   0      39.8%
+22c   22b with a routed setup round            GDS, sign-off   +0.022    0.0       +0.061     105 edges   0      39.8%
 ====  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -142,3 +145,7 @@ channel's taps and the ECO's buffers, built from a clean checkout of
 commit ``c378554`` and judged at commit ``661b843``; its overflow is
 gcell edges short at the end of global routing.
 Utilization is the placed figure.
+Run 22's 22a figures are the global-route stage's own (its DRC column
+the router's count when the repair stage stopped), and 22b's and 22c's
+those of the finish stage's timing; run 22c was judged by sign-off in
+both revisions.
