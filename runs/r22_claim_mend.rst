@@ -100,7 +100,12 @@ The failing items of ``zsw`` read::
     fail port_skew/func/ss_100C_1v60/clk: 0.6917 ns (at most 0.5); 14 of 288 port registers over
     fail slew/func/tt_025C_1v80: 222.12 ps (at most 150), g_channel[2].u_frontend.port_pair[4]$_DFF_P_/CLK; 193 of 10710 pins over
 
-Those items and the ECO's are now in ``signoff/pending``. The project's
+Those items and the ECO's are now in ``signoff/pending``. With them, a
+second run of ``zsw`` at commit ``f3b26a9`` gave::
+
+    SIGNOFF OPEN zsw (not signed off): 27 passed; open: clocks, electrical, goals
+
+and its record check passed (21 of 21 figures). The project's
 own checks gave SCAN PASS on both revisions (3,162 and 3,174 shifts),
 214 cells added and 26 moved by the ECO (``make eco-count`` fails
 against 150), and these ``make targets`` lines::
