@@ -105,7 +105,11 @@ second run of ``zsw`` at commit ``f3b26a9`` gave::
 
     SIGNOFF OPEN zsw (not signed off): 27 passed; open: clocks, electrical, goals
 
-and its record check passed (21 of 21 figures). The project's
+and of ``zsw_eco``::
+
+    SIGNOFF OPEN zsw_eco (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals
+
+The record check passed on both (21 of 21 figures). The project's
 own checks gave SCAN PASS on both revisions (3,162 and 3,174 shifts),
 214 cells added and 26 moved by the ECO (``make eco-count`` fails
 against 150), and these ``make targets`` lines::
