@@ -131,18 +131,30 @@ proc seed_start_points {width} {
     global start_values start_bits mask driver master
     set mask [expr {(1 << $width) - 1}]
     set names {}
+    set in_base {}
     foreach key [array names driver] {
         lassign $driver($key) kind name pin
+        set netlist [lindex [split $key ,] 0]
         if {$kind eq "port"} {
-            lappend names "port:$name"
-        } elseif {[cell_kind $master([lindex [split $key ,] 0],$name)] eq "state"} {
-            lappend names "cell:$name/$pin"
+            set start "port:$name"
+        } elseif {[cell_kind $master($netlist,$name)] eq "state"} {
+            set start "cell:$name/$pin"
+        } else {
+            continue
+        }
+        lappend names $start
+        if {$netlist eq "base"} {
+            dict set in_base $start 1
         }
     }
     expr {srand(1)}
     set index 0
+    set ::new_start_bits 0
     foreach name [lsort -unique $names] {
         set start_bits($name) [expr {1 << $index}]
+        if {![dict exists $in_base $name]} {
+            set ::new_start_bits [expr {$::new_start_bits | $start_bits($name)}]
+        }
         incr index
         set value 0
         for {set bit 0} {$bit < $width} {incr bit 30} {
@@ -234,14 +246,17 @@ proc support {key net} {
 }
 
 # A patched net computes something else than a base net when its value
-# differs, or when it reads a start point that the base net does not. A
-# start point that only the base reads is taken for redundant logic that
-# one synthesis kept and the other dropped.
+# differs, or when it reads a start point that the base lacks, such as a
+# new flop. A start point of both netlists that only one of the nets reads
+# is taken for redundant logic that one synthesis kept and the other
+# dropped: the patched synthesis decoded the pre-trigger field anew and
+# read one more of its bits at the window's mark registers, whose values
+# matched, and copying those 32 cones took the ECO to 214 cells (run 22).
 proc differs {base_net patched_net} {
     if {[value base $base_net] != [value patched $patched_net]} {
         return 1
     }
-    return [expr {([support patched $patched_net] & ~[support base $base_net]) != 0}]
+    return [expr {([support patched $patched_net] & $::new_start_bits) != 0}]
 }
 
 proc ones {value} {
