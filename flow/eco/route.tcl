@@ -15,34 +15,40 @@ set out $eco_dir/6_finish
 file mkdir $out
 
 # ----------------------------------------------------------------------
-# Global route of the changed nets
+# Global route
 # ----------------------------------------------------------------------
 
-# The earlier stages marked every net whose pins changed or moved. Their
-# old wires are removed inside an incremental session, which routes them
-# again at its end and leaves every other wire as it is.
+# The spine's mouths between the bank rows carry more nets than tracks on
+# the global routes, and the base's detailed route packed them from the
+# guides of the whole design. The changed nets alone, routed through them
+# again among the base's wires, left 107 violations there (run 22), so
+# every signal net is routed again, globally and in detail, as in the
+# base's own stages. The clock nets keep their wires.
 set names {}
 foreach net [[block] getNets] {
     if {[marked $net eco_reroute]} {
         lappend names [$net getName]
     }
 }
+set cleared 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "route  [llength $names] nets changed, $cleared signal wires removed"
 
 # The base's router saw the contacts that the cells' abstracts lack as
 # blockages, and so does the ECO's.
 block_hidden_contacts
 
-global_route -start_incremental
-set destroyed 0
-foreach name [lsort $names] {
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -end_incremental
-puts "route  [llength $names] nets routed again, $destroyed of them had wires"
+global_route -congestion_iterations $route_iterations -congestion_report_file $out/congestion.rpt
 
 # ----------------------------------------------------------------------
 # Detailed route and antennas
