@@ -30,25 +30,13 @@ foreach net [[block] getNets] {
         lappend names [$net getName]
     }
 }
-set cleared 0
-foreach net [[block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-puts "route  [llength $names] nets changed, $cleared signal wires removed"
 
 # The base's router saw the contacts that the cells' abstracts lack as
 # blockages, and so does the ECO's.
 block_hidden_contacts
 
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $route_iterations -congestion_report_file $out/congestion.rpt
+set cleared [reroute_signal_nets]
+puts "route  [llength $names] nets changed, $cleared signal wires removed and routed again"
 
 # ----------------------------------------------------------------------
 # Detailed route and antennas
