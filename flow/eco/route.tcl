@@ -134,6 +134,10 @@ for {set round 0} {$round < $antenna_tries} {incr round} {
             lappend locked $inst
         }
     }
+    # The base's fill covers every free site, and the legalizer found no
+    # room for 3 antenna buffers with it in place (DPL-0036, run 23). The
+    # rows are filled again below.
+    remove_fillers
     set_placement_padding -masters $padded_cells -left 1 -right 1
     detailed_placement
     foreach inst $locked {
