@@ -115,6 +115,10 @@ if {$route_violations} {
 # routed as the patch's were.
 for {set round 0} {$round < $antenna_tries} {incr round} {
     global_route -start_incremental
+
+    # The base's fill covers every free site. The rows are filled again
+    # below.
+    remove_fillers
     array unset before
     foreach inst [[block] getInsts] {
         set before([$inst getName]) 1
@@ -134,10 +138,27 @@ for {set round 0} {$round < $antenna_tries} {incr round} {
             lappend locked $inst
         }
     }
-    # The base's fill covers every free site, and the legalizer found no
-    # room for 3 antenna buffers with it in place (DPL-0036, run 23). The
-    # rows are filled again below.
-    remove_fillers
+
+    # The legalizer found no room for the antenna buffers with every other
+    # cell locked, with the base's fill in place or out (DPL-0036, run 23),
+    # so each buffer outside a fence is first put on the nearest free span
+    # of a row.
+    foreach inst $buffers {
+        if {[$inst getGroup] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        set place {}
+        foreach reach {150.0 300.0 600.0} {
+            set place [free_site_near $x $y [[$inst getMaster] getWidth] $inst $reach]
+            if {[llength $place]} break
+        }
+        if {![llength $place]} {
+            fail "no free row near [$inst getName] at [microns $x] [microns $y] um"
+        }
+        lassign $place px py orient
+        $inst setOrient $orient
+        $inst setLocation $px $py
+        puts [format "route  %s put at %.2f %.2f um" [$inst getName] [microns $px] [microns $py]]
+    }
     set_placement_padding -masters $padded_cells -left 1 -right 1
     detailed_placement
     foreach inst $locked {
