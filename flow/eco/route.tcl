@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# route.tcl  Incremental route, fill and database of the ECO
+# route.tcl  Route, fill and database of the ECO
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -13,6 +13,97 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set out $eco_dir/6_finish
 file mkdir $out
+
+# ----------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------
+
+# Every signal net is routed again from a fresh global route with the
+# route stage's adjustments, for a detailed route from its guides. Clock
+# nets keep their wires.
+proc reroute_signal_nets {} {
+    set cleared 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $::route_iterations
+    return $cleared
+}
+
+# A place on a row near a point (dbu) with room for a cell of the given
+# width and a site on either side, clear of placed cells, fences, banks
+# with their halo, the channel and hard blockages. Returns {x y orient}
+# in dbu, or an empty list when no room lies within reach (um).
+proc free_site_near {x y width skip {reach 150.0}} {
+    set halo [dbu $::bank_halo]
+    set window [dbu $reach]
+    set site [dbu $::site_width]
+    set blocked {}
+    foreach group [[block] getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [bank_instances] {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    lappend blocked {*}[channel_boxes]
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # placed cells within reach, by the bottom of their row
+    set taken {}
+    foreach inst [[block] getInsts] {
+        if {$inst eq $skip || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        if {[$box yMax] < $y - $window || [$box yMin] > $y + $window} continue
+        if {[$box xMax] < $x - $window || [$box xMin] > $x + $window} continue
+        dict lappend taken [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    set best ""
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        if {abs($row_y - $y) > $window} continue
+        set span [list [list [expr {max([$box xMin], $x - $window)}] $row_y \
+                             [expr {min([$box xMax], $x + $window)}] [$box yMax]]]
+        set holes $blocked
+        if {[dict exists $taken $row_y]} {
+            lappend holes {*}[dict get $taken $row_y]
+        }
+        foreach piece [subtract_boxes $span $holes] {
+            lassign $piece x0 y0 x1 y1
+            if {$y0 != $row_y || $y1 != [$box yMax]} continue
+            set low [expr {$x0 + $site}]
+            set high [expr {$x1 - $site - $width}]
+            if {$high < $low} continue
+            set origin [$box xMin]
+            set at [expr {min(max($x, $low), $high)}]
+            set at [expr {$origin + (($at - $origin + $site - 1) / $site) * $site}]
+            if {$at > $high} continue
+            set distance [expr {abs($at - $x) + abs($row_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $at $row_y [$row getOrient]]
+            }
+        }
+    }
+    return [lrange $best 1 end]
+}
 
 # ----------------------------------------------------------------------
 # Global route

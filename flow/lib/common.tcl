@@ -326,26 +326,6 @@ proc unblock_hidden_contacts {} {
 # Each named cell is mirrored about its vertical axis where it stands,
 # which keeps it on its sites and rails, so that the router reaches its
 # pins from other points.
-# Every signal net is routed again from a fresh global route with the
-# route stage's adjustments, for a detailed route from its guides. Clock
-# nets keep their wires.
-proc reroute_signal_nets {} {
-    set cleared 0
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    foreach {layer adjustment} $::route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations $::route_iterations
-    return $cleared
-}
-
 proc mirror_cells {names} {
     set flipped {R0 MY MY R0 MX R180 R180 MX}
     foreach name $names {

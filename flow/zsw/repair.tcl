@@ -375,17 +375,6 @@ foreach kind $rounds {
     global_route -end_incremental
     detailed_route -output_drc $out/drc_$round.rpt -verbose 1
 
-    # A few changed nets at the spine's mouths between the bank rows, where
-    # the global routes hold more nets than tracks, left the incremental
-    # route 122 violations in the moves round of a layout whose route stage
-    # closed (run 23a). The round's route is then made again from a fresh
-    # global route of every signal net, as the route stage's is.
-    if {[route_violations $out/drc_$round.rpt] > 0} {
-        set cleared [reroute_signal_nets]
-        puts "repair  round $round  route not closed, $cleared signal wires removed and routed again"
-        detailed_route -output_drc $out/drc_$round.rpt -verbose 1
-    }
-
     # The router cures antennas with diodes and jumpers at the end of its
     # own run. repair_antennas inside an incremental session judges the
     # global routes instead, where it found 906 faults on a clean detailed
