@@ -616,15 +616,7 @@ proc join_regions {{fence_fill 0.9}} {
     foreach inst [[block] getInsts] {
         if {![placeable $inst] || [$inst getGroup] ne "NULL"} continue
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-        # Antenna buffers stay on the free rows beside the bank pins. Joined
-        # to the full fence of a port's registers, the legalizer carried
-        # them up to 690 um away, and their new wires broke the rule again
-        # in every pass (run 22a).
-        if {[string match antenna_buffer* [$inst getName]]} {
-            set group NULL
-        } else {
-            set group [write_port_group $inst]
-        }
+        set group [write_port_group $inst]
         if {$group ne "NULL" && $room($group) >= [inst_area $inst]} {
             $group addInst $inst
             set room($group) [expr {$room($group) - [inst_area $inst]}]
