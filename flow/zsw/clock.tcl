@@ -260,7 +260,7 @@ puts "port registers  $moved moved to a leaf nearer their mean"
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_wire_length
+repair_clock_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 connect_supplies

@@ -213,16 +213,8 @@ set setup_margin        0.05
 set hold_margin         0.15
 
 # Further options of the tree builder. Those that only the place-and-route
-# tool has are added with that tool's own files. Run 22's tree put its
-# root 1.67 mm from the clk pin and had trunk nets of up to 1.43 mm, with
-# 0.91 to 0.98 ns of slew at the slow corner and 1.69 ns of skew at the
-# clock stage. With at most 600 um between its cells the tree's skew was
-# 0.27 ns there (run 23a).
-set clock_tree_options  {-distance_between_buffers 600}
-
-# Longest clock wire that repair leaves unbuffered (um). Its own default
-# was 2,996 um, which left the net from the clk pin to the root as it was.
-set clock_wire_length   600
+# tool has are added with that tool's own files.
+set clock_tree_options  {}
 
 # leaves near a bank clock pin or a port register among which the
 # best-timed one clocks it, and the offset from the port registers' mean
