@@ -13,7 +13,7 @@ set_opt_config -area_per_period 20 -close_reachable 1
 # 41 of the 286 port registers stood more than 0.5 ns from the mean
 # arrival at the slow corner. -max_skew sets the bound of the balanced
 # tree, which also kept its latency 1 ns shorter than -no_timing alone.
-lappend ::clock_tree_options -no_timing -max_skew $::clock_max_skew
+set ::clock_tree_options [list -no_timing -max_skew $::clock_max_skew]
 
 # The ECO's route cured the antenna ratios of the nets that it routes
 # again with diodes: 7 on run 16i's base, which took the cells that the
