@@ -249,9 +249,10 @@ proc support {key net} {
 # differs, or when it reads a start point that the base lacks, such as a
 # new flop. A start point of both netlists that only one of the nets reads
 # is taken for redundant logic that one synthesis kept and the other
-# dropped: the patched synthesis decoded the pre-trigger field anew and
-# read one more of its bits at the window's mark registers, whose values
-# matched, and copying those 32 cones took the ECO to 214 cells (run 22).
+# dropped. The patched synthesis decoded the pre-trigger field anew, and
+# the cones of the window's 32 mark registers read registers there that
+# the base's did not, with equal values. Copying them took the ECO to 214
+# cells (run 22).
 proc differs {base_net patched_net} {
     if {[value base $base_net] != [value patched $patched_net]} {
         return 1
