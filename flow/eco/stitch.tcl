@@ -22,8 +22,10 @@ puts "stitch  [llength $new_flops] new flops"
 # Clock roots
 # ----------------------------------------------------------------------
 
-# Root of a clock pin: the port or the clock gate output that its net
-# comes from through the tree's buffers, as PORT or CELL/PIN.
+# Root of a clock or reset pin: the port, clock gate or reset register
+# output that its net comes from through the tree's buffers, as PORT or
+# CELL/PIN. Repair puts buffers and delay cells on the reset trunks too,
+# so those are walked through as well.
 proc clock_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} { return "" }
@@ -32,7 +34,7 @@ proc clock_root {net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+        if {![regexp {__(clkbuf|buf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
             return "[$inst getName]/[[$driver getMTerm] getName]"
         }
         set net [net_of $inst A]
