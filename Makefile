@@ -181,6 +181,7 @@ signoff: gds handoff layout-power-sources equiv-finish xcheck eco-layout eco-equ
 	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$(basename $$config .toml).txt; done; \
 	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_finish || failed=1; \
 	$(MAKE) --no-print-directory targets CHECK_STAGE=6_finish || failed=1; \
+	$(MAKE) --no-print-directory eco-targets-reset || failed=1; \
 	$(MAKE) --no-print-directory eco-scan-sim || failed=1; \
 	$(MAKE) --no-print-directory eco-count || failed=1; \
 	test $$failed -eq 0

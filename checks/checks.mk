@@ -8,6 +8,8 @@ CHECK_DIR    ?= $(CURDIR)/build/checks/$(CHECK_STAGE)
 CHECK_DB     := $(LAYOUT_DIR)/$(CHECK_STAGE)/zsw.odb
 CHECK_DEF    := $(LAYOUT_DIR)/$(CHECK_STAGE)/zsw.def
 CHECK_SDC    ?= $(CURDIR)/constraints/zsw_func.sdc
+# 1 to judge the reset delay of clk alone and nothing else
+CHECK_RESET_ONLY ?= 0
 OPENROAD     ?= openroad
 
 # Chains are stitched at placement and later stages keep them.
@@ -39,7 +41,7 @@ endif
 targets:
 	@test -f $(CHECK_DEF) || { echo "targets: $(CHECK_DEF) is missing" >&2; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) $(OPENROAD) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/targets.log \
+	@set -o pipefail; CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_RESET_ONLY=$(CHECK_RESET_ONLY) $(OPENROAD) -no_init -no_splash -threads 8 -exit -log $(CHECK_DIR)/targets.log \
 	    $(CURDIR)/checks/targets.tcl 2>&1 | grep -E '^(PASS|FAIL|NOTE|[0-9]+ failed)|ERROR|Error'
 
 # The second target shows the tree targets failing on a copy with forty

@@ -236,6 +236,12 @@ dict for {bit need} $reset_needs {
 }
 set sta_preset_clear_arcs_enabled 0
 
+# The ECO's layout is judged on its reset delay alone, since its other
+# targets are the base's.
+if {[info exists ::env(CHECK_RESET_ONLY)] && $::env(CHECK_RESET_ONLY) eq "1"} {
+    finish
+}
+
 # Insertion delay is the nominal arrival at the slow corner, so the
 # constraints' on-chip variation is taken off.
 unset_timing_derate

@@ -118,6 +118,24 @@ eco-count-bad: $(ECO_LAYOUT_DIR)/6_finish/zsw.def
 	done
 
 # ----------------------------------------------------------------------
+# Reset of clk alone
+# ----------------------------------------------------------------------
+
+# The ECO routes every signal net again, the reset tree's among them, so
+# the reset delay of clk alone is timed on its own finished layout, and
+# the bad copy shows that timing failing on the ECO's database.
+ECO_CHECK_DIR := $(LAYOUT_ROOT)/build/checks/eco_6_finish
+
+.PHONY: eco-targets-reset eco-targets-reset-bad
+eco-targets-reset: $(ECO_LAYOUT_DIR)/6_finish/zsw.def
+	$(MAKE) --no-print-directory targets CHECK_RESET_ONLY=1 LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) \
+	    CHECK_STAGE=6_finish CHECK_DIR=$(ECO_CHECK_DIR)
+
+eco-targets-reset-bad: $(ECO_LAYOUT_DIR)/6_finish/zsw.odb
+	$(MAKE) --no-print-directory targets-reset-bad CHECK_RESET_ONLY=1 LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) \
+	    CHECK_STAGE=6_finish CHECK_DIR=$(ECO_CHECK_DIR)
+
+# ----------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------
 
