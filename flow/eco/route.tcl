@@ -188,14 +188,138 @@ proc route_changed_nets {} {
 
 route_changed_nets
 
+# ----------------------------------------------------------------------
+# Setup round
+# ----------------------------------------------------------------------
+
+# Routing every signal net again moves the wires that the base's last
+# round sized its cells for: on run 22c's base the ECO's route took
+# functional setup from +0.114 to -0.482 ns, on the claim arbiter's grant
+# and held bits (run 23). As in that round, the cells of the paths below
+# eco_setup_margin are sized and their pins swapped, which keeps every
+# net, and hold is repaired where that leaves it below 0. Only the changed
+# cells are legalized, and only their nets are routed again. Base cells
+# that the legalizer moves are written to setup_sized.rpt, in the form of
+# the stitch stage's base_sized.rpt, for the frozen table.
+proc route_violation_count {} {
+    set channel [open $::eco_dir/6_finish/drc.rpt]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc read_route_parasitics {} {
+    foreach corner {fast slow} {
+        extract_parasitics -ext_model_file [dict get $::extraction_rules $corner]
+        write_spef $::out/setup_round.$corner.spef
+        read_spef -corner $corner $::out/setup_round.$corner.spef
+    }
+}
+
+proc cell_places {} {
+    set places {}
+    foreach inst [[block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+proc pin_sets {} {
+    set sets {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        dict set sets [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+    return $sets
+}
+
+set setup_report [open $out/setup_sized.rpt w]
+if {[route_violation_count]} {
+    puts "route  the route is open, so no setup round is made"
+} else {
+    read_route_parasitics
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set setup_slack [worst_slack -max]
+    puts [format "route  functional setup after the route %.3f ns" $setup_slack]
+    if {$setup_slack < $eco_setup_margin} {
+        set_dont_use $dont_use
+        set_placement_padding -masters $padded_cells -left 1 -right 1
+        remove_fillers
+        set places [cell_places]
+        set pins [pin_sets]
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap} -skip_last_gasp
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        if {[worst_slack -min] < 0} {
+            repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+        }
+
+        # legalize the new and resized cells alone
+        set locked {}
+        set changed {}
+        foreach inst [[block] getInsts] {
+            set name [$inst getName]
+            if {![dict exists $places $name]} {
+                mark $inst eco_added
+                lappend changed $inst
+            } elseif {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+                lappend changed $inst
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_cell_placement
+
+        set nets {}
+        set added 0
+        foreach inst $changed {
+            set name [$inst getName]
+            if {[dict exists $places $name]} {
+                lassign [dict get $places $name] old x0 y0
+                lassign [$inst getLocation] x y
+                puts $setup_report [list sized $name $old [[$inst getMaster] getName] \
+                    [expr {($x - $x0) / [dbu $site_width]}] [expr {($y - $y0) / [dbu $row_height]}]]
+            } else {
+                incr added
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        dict for {name ids} [pin_sets] {
+            if {![dict exists $pins $name] || [dict get $pins $name] ne $ids} {
+                dict set nets $name [[block] findNet $name]
+            }
+        }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        connect_supplies
+        global_route -end_incremental
+        route_changed_nets
+        puts "route  setup round: [expr {[llength $changed] - $added}] cells resized, $added added, [dict size $nets] nets routed again"
+    } else {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+}
+close $setup_report
+
 # Antenna buffers go only onto a closed route. On run 22's base the route
 # left violations at the spine's mouths between the bank rows, and the
 # buffers had no room there with every other cell locked, so that the
 # legalizer stopped (DPL-0036). The stage then ends with the route as it
 # is, for sign-off to judge.
-set channel [open $eco_dir/6_finish/drc.rpt]
-set route_violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+set route_violations [route_violation_count]
 set antenna_tries [expr {$route_violations ? 0 : $eco_antenna_tries}]
 if {$route_violations} {
     puts "route  $route_violations router violations left, so no antenna buffers are added"
