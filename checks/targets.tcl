@@ -62,112 +62,119 @@ puts "NOTE  $stage_def"
 set core [[block] getCoreArea]
 set die  [[block] getDieArea]
 
-# ----------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------
+# The ECO's layout is judged on its reset delay alone, since its outline,
+# grid and trees are the base's.
+set reset_only [expr {[info exists ::env(CHECK_RESET_ONLY)] && $::env(CHECK_RESET_ONLY) eq "1"}]
+if {!$reset_only} {
 
-# The database gives only the bounding box of the die, so the outline is
-# read from the DEF.
-set die_xs {}
-set die_ys {}
-set channel [open $stage_def]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*DIEAREA\s+(.*);} $line -> points]} {
-        foreach {- x y} [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $points] {
-            lappend die_xs $x
-            lappend die_ys $y
+    # ----------------------------------------------------------------------
+    # Outline
+    # ----------------------------------------------------------------------
+
+    # The database gives only the bounding box of the die, so the outline is
+    # read from the DEF.
+    set die_xs {}
+    set die_ys {}
+    set channel [open $stage_def]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*DIEAREA\s+(.*);} $line -> points]} {
+            foreach {- x y} [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $points] {
+                lappend die_xs $x
+                lappend die_ys $y
+            }
+            break
         }
-        break
     }
-}
-close $channel
-set corners [llength $die_xs]
-set rectangle [expr {$corners == 2 ||
-                     ($corners == 4 && [llength [lsort -unique $die_xs]] == 2 && [llength [lsort -unique $die_ys]] == 2)}]
-verdict $rectangle "rectangular outline ($corners points in DIEAREA)"
+    close $channel
+    set corners [llength $die_xs]
+    set rectangle [expr {$corners == 2 ||
+                         ($corners == 4 && [llength [lsort -unique $die_xs]] == 2 && [llength [lsort -unique $die_ys]] == 2)}]
+    verdict $rectangle "rectangular outline ($corners points in DIEAREA)"
 
-set width  [microns [$die dx]]
-set height [microns [$die dy]]
-set aspect [expr {$height / $width}]
-verdict [expr {$aspect >= [lindex $target_aspect 0] && $aspect <= [lindex $target_aspect 1]}] \
-    [format "die %.2f x %.2f um, aspect %.3f (target %.1f to %.1f)" $width $height $aspect {*}$target_aspect]
+    set width  [microns [$die dx]]
+    set height [microns [$die dy]]
+    set aspect [expr {$height / $width}]
+    verdict [expr {$aspect >= [lindex $target_aspect 0] && $aspect <= [lindex $target_aspect 1]}] \
+        [format "die %.2f x %.2f um, aspect %.3f (target %.1f to %.1f)" $width $height $aspect {*}$target_aspect]
 
-# ----------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------
+    # ----------------------------------------------------------------------
+    # Utilization
+    # ----------------------------------------------------------------------
 
-# Standard cells without fill, decap and taps, over the core less the
-# banks. Decap cells are plain CORE cells in the kit's LEF, so they are
-# taken out by name.
-set cells 0.0
-set banks 0.0
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set banks [expr {$banks + $area}]
-    } elseif {[string match CORE* [$master getType]] &&
-              [$master getType] ni {CORE_SPACER CORE_WELLTAP} &&
-              [$master getName] ni $decap_cells} {
-        set cells [expr {$cells + $area}]
+    # Standard cells without fill, decap and taps, over the core less the
+    # banks. Decap cells are plain CORE cells in the kit's LEF, so they are
+    # taken out by name.
+    set cells 0.0
+    set banks 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set banks [expr {$banks + $area}]
+        } elseif {[string match CORE* [$master getType]] &&
+                  [$master getType] ni {CORE_SPACER CORE_WELLTAP} &&
+                  [$master getName] ni $decap_cells} {
+            set cells [expr {$cells + $area}]
+        }
     }
-}
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-if {$cells <= 0 || $core_area <= $banks} {
-    missing "utilization"
-} else {
-    set utilization [expr {100.0 * $cells / ($core_area - $banks)}]
-    verdict [expr {abs($utilization - $target_utilization) <= $utilization_slack}] \
-        [format "utilization %.2f%% (cells %.0f um2, core %.0f um2, banks %.0f um2), target %.1f%%" \
-            $utilization $cells $core_area $banks $target_utilization]
-}
-
-# ----------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------
-
-set gap_boxes {}
-set columns {}
-foreach inst [bank_instances] {
-    dict set columns [expr {[bank_index $inst] % 2}] [expr {[bank_index $inst] / 2}] [$inst getBBox]
-}
-dict for {column rows} $columns {
-    for {set row 0} {$row < 3} {incr row} {
-        if {![dict exists $rows $row] || ![dict exists $rows [expr {$row + 1}]]} continue
-        set lower [dict get $rows $row]
-        set upper [dict get $rows [expr {$row + 1}]]
-        lappend gap_boxes [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    if {$cells <= 0 || $core_area <= $banks} {
+        missing "utilization"
+    } else {
+        set utilization [expr {100.0 * $cells / ($core_area - $banks)}]
+        verdict [expr {abs($utilization - $target_utilization) <= $utilization_slack}] \
+            [format "utilization %.2f%% (cells %.0f um2, core %.0f um2, banks %.0f um2), target %.1f%%" \
+                $utilization $cells $core_area $banks $target_utilization]
     }
-}
-verdict [expr {[llength $gap_boxes] == 6}] "[llength $gap_boxes] gaps between bank rows"
 
-foreach net [list $power_net $ground_net] {
-    set db_net [[block] findNet $net]
-    if {$db_net eq "NULL"} {
-        missing "grid of $net"
-        continue
+    # ----------------------------------------------------------------------
+    # Power grid
+    # ----------------------------------------------------------------------
+
+    set gap_boxes {}
+    set columns {}
+    foreach inst [bank_instances] {
+        dict set columns [expr {[bank_index $inst] % 2}] [expr {[bank_index $inst] / 2}] [$inst getBBox]
     }
-    set layers {}
-    set crossings 0
-    # Via stacks leave short fill shapes on met2 and met3, which are no
-    # part of the rails or straps.
-    foreach swire [$db_net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire getWireShapeType] eq "DRCFILL"} continue
-            set layer [[$wire getTechLayer] getName]
-            dict set layers $layer 1
-            if {$layer ne "met4"} continue
-            foreach box $gap_boxes {
-                lassign $box x0 y0 x1 y1
-                if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
-                    incr crossings
+    dict for {column rows} $columns {
+        for {set row 0} {$row < 3} {incr row} {
+            if {![dict exists $rows $row] || ![dict exists $rows [expr {$row + 1}]]} continue
+            set lower [dict get $rows $row]
+            set upper [dict get $rows [expr {$row + 1}]]
+            lappend gap_boxes [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+        }
+    }
+    verdict [expr {[llength $gap_boxes] == 6}] "[llength $gap_boxes] gaps between bank rows"
+
+    foreach net [list $power_net $ground_net] {
+        set db_net [[block] findNet $net]
+        if {$db_net eq "NULL"} {
+            missing "grid of $net"
+            continue
+        }
+        set layers {}
+        set crossings 0
+        # Via stacks leave short fill shapes on met2 and met3, which are no
+        # part of the rails or straps.
+        foreach swire [$db_net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getWireShapeType] eq "DRCFILL"} continue
+                set layer [[$wire getTechLayer] getName]
+                dict set layers $layer 1
+                if {$layer ne "met4"} continue
+                foreach box $gap_boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
+                        incr crossings
+                    }
                 }
             }
         }
+        set used [lsort [dict keys $layers]]
+        verdict [expr {$used eq [lsort [concat $rail_layers $strap_layers]]}] "$net grid on $used"
+        verdict [expr {$crossings == 0}] "$net: $crossings met4 shapes across a gap"
     }
-    set used [lsort [dict keys $layers]]
-    verdict [expr {$used eq [lsort [concat $rail_layers $strap_layers]]}] "$net grid on $used"
-    verdict [expr {$crossings == 0}] "$net: $crossings met4 shapes across a gap"
+
 }
 
 # ----------------------------------------------------------------------
@@ -236,9 +243,7 @@ dict for {bit need} $reset_needs {
 }
 set sta_preset_clear_arcs_enabled 0
 
-# The ECO's layout is judged on its reset delay alone, since its other
-# targets are the base's.
-if {[info exists ::env(CHECK_RESET_ONLY)] && $::env(CHECK_RESET_ONLY) eq "1"} {
+if {$reset_only} {
     finish
 }
 

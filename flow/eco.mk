@@ -127,13 +127,15 @@ eco-count-bad: $(ECO_LAYOUT_DIR)/6_finish/zsw.def
 ECO_CHECK_DIR := $(LAYOUT_ROOT)/build/checks/eco_6_finish
 
 .PHONY: eco-targets-reset eco-targets-reset-bad
+# The base's layout folder stays named, since the views lie there.
+ECO_CHECK_FILES := CHECK_DB=$(abspath $(ECO_LAYOUT_DIR))/6_finish/zsw.odb \
+                   CHECK_DEF=$(abspath $(ECO_LAYOUT_DIR))/6_finish/zsw.def CHECK_DIR=$(ECO_CHECK_DIR)
+
 eco-targets-reset: $(ECO_LAYOUT_DIR)/6_finish/zsw.def
-	$(MAKE) --no-print-directory targets CHECK_RESET_ONLY=1 LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) \
-	    CHECK_STAGE=6_finish CHECK_DIR=$(ECO_CHECK_DIR)
+	$(MAKE) --no-print-directory targets CHECK_RESET_ONLY=1 $(ECO_CHECK_FILES)
 
 eco-targets-reset-bad: $(ECO_LAYOUT_DIR)/6_finish/zsw.odb
-	$(MAKE) --no-print-directory targets-reset-bad CHECK_RESET_ONLY=1 LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) \
-	    CHECK_STAGE=6_finish CHECK_DIR=$(ECO_CHECK_DIR)
+	$(MAKE) --no-print-directory targets-reset-bad CHECK_RESET_ONLY=1 $(ECO_CHECK_FILES)
 
 # ----------------------------------------------------------------------
 # Scan shift
