@@ -21,12 +21,14 @@ export ECO_LAYOUT_DIR ECO_BASE_DB ECO_BASE_CHAINS
 # Stage rule
 # ----------------------------------------------------------------------
 
+# $(call run_eco_stage,STAGE,SCRIPT[,LOG]): LOG names the log when a
+# second script works on the same stage.
 define run_eco_stage
 	@mkdir -p $(ECO_LAYOUT_DIR)/$(1)
 	@start=$$(date +%s); \
-	$(PNR) -no_init -no_splash -threads 8 -exit -log $(ECO_LAYOUT_DIR)/$(1)/$(1).log \
-	    $(LAYOUT_ROOT)/flow/eco/$(2).tcl > /dev/null || { tail -20 $(ECO_LAYOUT_DIR)/$(1)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/times.txt
+	$(PNR) -no_init -no_splash -threads 8 -exit -log $(ECO_LAYOUT_DIR)/$(1)/$(or $(3),$(1)).log \
+	    $(LAYOUT_ROOT)/flow/eco/$(2).tcl > /dev/null || { tail -20 $(ECO_LAYOUT_DIR)/$(1)/$(or $(3),$(1)).log; exit 1; }; \
+	echo "$(or $(3),$(1)) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/times.txt
 endef
 
 # ----------------------------------------------------------------------
@@ -57,8 +59,12 @@ $(ECO_LAYOUT_DIR)/3_stitch/zsw.odb: $(ECO_LAYOUT_DIR)/2_place/zsw.odb $(ECO_BASE
 
 $(ECO_CHAINS): $(ECO_LAYOUT_DIR)/3_stitch/zsw.odb ;
 
-$(ECO_LAYOUT_DIR)/6_finish/zsw.odb: $(ECO_LAYOUT_DIR)/3_stitch/zsw.odb $(LAYOUT_ROOT)/flow/eco/route.tcl
+# The hold script opens the finished stage with the fast corner alone, as
+# sign-off times it, and writes it again only where it repairs hold.
+$(ECO_LAYOUT_DIR)/6_finish/zsw.odb: $(ECO_LAYOUT_DIR)/3_stitch/zsw.odb $(LAYOUT_ROOT)/flow/eco/route.tcl \
+                                    $(LAYOUT_ROOT)/flow/eco/hold.tcl
 	$(call run_eco_stage,6_finish,route)
+	$(call run_eco_stage,6_finish,hold,6_hold)
 
 $(ECO_LAYOUT_DIR)/6_finish/zsw.def: $(ECO_LAYOUT_DIR)/6_finish/zsw.odb ;
 

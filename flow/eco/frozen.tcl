@@ -38,7 +38,8 @@ foreach entry [report_lines $eco_dir/1_patch/patch.rpt added] {
 set flops [lsort $flops]
 set moved {}
 foreach entry [concat [report_lines $eco_dir/3_stitch/base_sized.rpt sized] \
-                      [report_lines $eco_dir/6_finish/setup_sized.rpt sized]] {
+                      [report_lines $eco_dir/6_finish/setup_sized.rpt sized] \
+                      [report_lines $eco_dir/6_finish/hold_sized.rpt sized]] {
     lassign $entry name old new sites rows
     if {$sites != 0 || $rows != 0} {
         lappend moved [plain $name]
@@ -59,7 +60,7 @@ set text "# --------------------------------------------------------------------
 \[frozen\]
 start = \"$base_def\"
 keep  = \[\"ports\", \"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"\]
-reason = \"The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, or lies on a path that the ECO's route left below the setup margin and was sized for it, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch.\"
+reason = \"The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, or lies on a path that the ECO's route left below the setup or hold margin and was sized for it, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch.\"
 except = \[
     # cells of the old cones that the patch left without a load
 [toml_list $removed]

@@ -197,10 +197,15 @@ route_changed_nets
 # functional setup from +0.114 to -0.482 ns, on the claim arbiter's grant
 # and held bits (run 23). As in that round, the cells of the paths below
 # eco_setup_margin are sized and their pins swapped, which keeps every
-# net, and hold is repaired where that leaves it below 0. Only the changed
-# cells are legalized, and only their nets are routed again. Base cells
-# that the legalizer moves are written to setup_sized.rpt, in the form of
-# the stitch stage's base_sized.rpt, for the frozen table.
+# net, and hold is repaired where that leaves it below 0. Only the
+# changed cells are legalized, and only their nets are routed again. The
+# new routes also leave more pins over the slew limit at the slow corner
+# than the base has, but sizing their 70 drivers up as in the base's
+# sizing round changed 196 nets at the spine's mouths between bank rows 1
+# and 2, and their route there left 222 violations (run 23), so the round
+# sizes for setup alone. Base cells that the legalizer moves are written
+# to setup_sized.rpt, in the form of the stitch stage's base_sized.rpt,
+# for the frozen table.
 proc route_violation_count {} {
     set channel [open $::eco_dir/6_finish/drc.rpt]
     set count [regexp -all -line {^violation type:} [read $channel]]
