@@ -60,12 +60,12 @@ set text "# --------------------------------------------------------------------
 \[frozen\]
 start = \"$base_def\"
 keep  = \[\"ports\", \"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"\]
-reason = \"The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, or lies on a path that the ECO's route left below the setup or hold margin and was sized for it, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch.\"
+reason = \"The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, or lies on a path that the ECO's route left below the setup or hold margin and was sized for it or moved a few sites by that repair, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch.\"
 except = \[
     # cells of the old cones that the patch left without a load
 [toml_list $removed]
     # new flip-flops, each on the leaf net of its nearest flip-flop
-[toml_list $flops][expr {[llength $moved] ? "\n    # base cells sized up for the limits or for setup and moved by the legalizer\n[toml_list $moved]" : ""}]
+[toml_list $flops][expr {[llength $moved] ? "\n    # base cells sized up for the limits or for timing, or moved by that repair\n[toml_list $moved]" : ""}]
 \]
 "
 

@@ -14,7 +14,7 @@
 # opens the finished layout with the fast corner alone, as sign-off does,
 # and repairs hold where it is below 0, in the functional mode and with
 # the test ports free. It writes the stage again only when it changes it.
-# Base cells that it sizes and the legalizer moves go to hold_sized.rpt.
+# Base cells whose size or place it changes go to hold_sized.rpt.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/regions.tcl
@@ -37,8 +37,8 @@ proc functional_hold {} {
     return $slack
 }
 
-# Base cells that the repair sizes and the legalizer moves, in the form of
-# the stitch stage's base_sized.rpt, for the frozen table.
+# Base cells whose size or place the repair changes, in the form of the
+# stitch stage's base_sized.rpt, for the frozen table.
 set sized_report [open $out/hold_sized.rpt w]
 
 set functional [functional_hold]
@@ -59,7 +59,7 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 remove_fillers
 set places {}
 foreach inst [[block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set pins {}
 foreach net [[block] getNets] {
@@ -96,7 +96,7 @@ foreach inst [[block] getInsts] {
         mark $inst eco_added
         lappend changed $inst
         incr added
-    } elseif {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -146,7 +146,7 @@ detailed_route -output_drc $out/drc_hold.rpt -verbose 1 {*}$eco_route_options
 set channel [open $out/drc_hold.rpt]
 set route_violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-puts "hold  $added cells added, [expr {[llength $changed] - $added}] resized, [dict size $nets] nets routed again, $route_violations router violations"
+puts "hold  $added cells added, [expr {[llength $changed] - $added}] resized or moved, [dict size $nets] nets routed again, $route_violations router violations"
 
 filler_placement -prefix $eco_fill_prefix $fill_cells
 connect_supplies

@@ -203,9 +203,11 @@ route_changed_nets
 # than the base has, but sizing their 70 drivers up as in the base's
 # sizing round changed 196 nets at the spine's mouths between bank rows 1
 # and 2, and their route there left 222 violations (run 23), so the round
-# sizes for setup alone. Base cells that the legalizer moves are written
-# to setup_sized.rpt, in the form of the stitch stage's base_sized.rpt,
-# for the frozen table.
+# sizes for setup alone. The repair also moves a few cells that it does
+# not size, by a site or so (_21586_ on run 23's ECO), so every cell whose
+# size or place changed is legalized, routed again and written to
+# setup_sized.rpt, in the form of the stitch stage's base_sized.rpt, for
+# the frozen table.
 proc route_violation_count {} {
     set channel [open $::eco_dir/6_finish/drc.rpt]
     set count [regexp -all -line {^violation type:} [read $channel]]
@@ -267,7 +269,7 @@ if {[route_violation_count]} {
             if {![dict exists $places $name]} {
                 mark $inst eco_added
                 lappend changed $inst
-            } elseif {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+            } elseif {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
                 lappend changed $inst
             } elseif {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
@@ -312,7 +314,7 @@ if {[route_violation_count]} {
         connect_supplies
         global_route -end_incremental
         route_changed_nets
-        puts "route  setup round: [expr {[llength $changed] - $added}] cells resized, $added added, [dict size $nets] nets routed again"
+        puts "route  setup round: [expr {[llength $changed] - $added}] cells resized or moved, $added added, [dict size $nets] nets routed again"
     } else {
         unset_case_analysis [get_ports {scan_en test_mode}]
     }
