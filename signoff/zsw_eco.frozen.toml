@@ -7,7 +7,7 @@
 [frozen]
 start = "build/layout/6_finish/zsw.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch."
+reason = "The ECO adds the header flags' cones and flip-flops to the base's routed database. Under placement, the logic cells of the old cones that no register reads any longer are removed. Under clock_tree, each new flip-flop is a new sink of an existing leaf net. A base cell moves only where it drives a net that the patch changed and was sized up for the slew and load limits, or lies on a path that the ECO's route left below the setup or hold margin and was sized for it or moved a few sites by that repair, and the legalizer found it room a few rows away. No layer is held, because the router moves the wires of neighbouring nets to make way for the changed ones. The power grid is special wiring, which the router does not touch."
 except = [
     # cells of the old cones that the patch left without a load
     "_27675_",
@@ -49,55 +49,10 @@ except = [
     "_28498_",
     "_28499_",
     "_28500_",
-    "_36932_",
-    "_36933_",
-    "_36941_",
-    "_36955_",
-    "_36965_",
-    "_36977_",
-    "_36980_",
-    "_36988_",
-    "_36994_",
-    "_37005_",
-    "_37009_",
-    "_37018_",
-    "_37024_",
-    "_37035_",
-    "_37037_",
-    "_37046_",
-    "_37052_",
-    "_37063_",
-    "_37065_",
-    "_37073_",
-    "_37079_",
-    "_37090_",
-    "_37092_",
-    "_37100_",
-    "_37106_",
-    "_37117_",
-    "_37119_",
-    "_37126_",
-    "_37132_",
-    "_37142_",
-    "_37144_",
-    "_37152_",
-    "_37158_",
-    "hold121442",
     "hold123232",
     "hold123251",
-    "hold123366",
-    "hold123534",
     "hold123547",
     "hold123592",
-    "load_slew113814",
-    "load_slew113815",
-    "load_slew113816",
-    "load_slew113817",
-    "load_slew113825",
-    "load_slew114622",
-    "load_slew114623",
-    "load_slew114624",
-    "load_slew115090",
     "load_slew115482",
     "load_slew115483",
     "load_slew115495",
@@ -129,11 +84,19 @@ except = [
     "g_channel[6].u_packer.fill_flag$_DFFE_PP0P_",
     "g_channel[7].u_packer.continuation_flag$_DFFE_PP0P_",
     "g_channel[7].u_packer.fill_flag$_DFFE_PP0P_",
-    # base drivers of changed nets, sized up and moved by the legalizer
+    # base cells sized up for the limits or for timing, or moved by that repair
+    "_20875_",
+    "_20879_",
+    "_21242_",
+    "_21586_",
     "_21633_",
     "_21635_",
     "_21658_",
+    "_21660_",
     "_21665_",
+    "_21719_",
+    "_21828_",
+    "_22249_",
     "_22275_",
     "_22570_",
     "_27392_",
@@ -146,14 +109,19 @@ except = [
     "_28152_",
     "_28268_",
     "_28385_",
-    "_32099_",
-    "_36922_",
-    "g_channel[0].u_packer.pair[22]$_DFF_P_",
+    "_29514_",
+    "_29515_",
+    "_29519_",
     "g_channel[2].u_packer.entry_start[30]$_DFFE_PP_",
     "g_channel[2].u_packer.entry_start[79]$_DFFE_PP_",
     "g_channel[3].u_packer.entry_start[30]$_DFFE_PP_",
     "g_channel[3].u_packer.entry_start[31]$_DFFE_PP_",
     "g_channel[3].u_packer.entry_start[79]$_DFFE_PP_",
+    "g_channel[3].u_window.window$_DFF_PP0_",
+    "g_channel[3].u_window.window$_DFF_PP0_",
     "g_channel[6].u_packer.newest$_DFFE_PP0P_",
-    "u_registers.pre_field[2]$_DFFE_PP1P_",
+    "load_slew112813",
+    "load_slew115540",
+    "remap119694",
+    "remap123133",
 ]
