@@ -61,8 +61,9 @@ registers, not from the clock pin. The Liberty views carry the block's
 clock insertion delay as its clock tree path, so the chip balances its
 own registers against that arrival when it builds its trees. The
 insertion of a rising edge at the registers is given in the next table,
-from the Liberty views of the hand-off build of run 22 (22c) at a
-transition of 0.1 ns at the clock pin.
+from the base's Liberty views of the hand-off build of run 23 (the
+layout of run 22c) at a transition of 0.1 ns at the clock pin; those of
+``zsw_eco`` lie within 6 ps of them.
 
 =============  =================  =================
 Corner         clk                hclk
@@ -262,31 +263,32 @@ check fails there.
 8.3 Results of the hand-off build
 ---------------------------------
 
-The hand-off views of ``zsw`` were built from a clean checkout on the
-delivered layout of run 22 (22c, laid out by the flow of commit
-``0dc6ce5``). All figures of this section come from that build. Run 22
-has no hand-off views of ``zsw_eco``, because its ECO route left 107
-router violations and the route stage writes no parasitics on an open
-route. The sizes of the views are given in the next table.
+The hand-off views of both revisions were built by ``make signoff``
+from a clean checkout (run 23): the base is the layout of run 22c,
+rebuilt by the flow of commit ``b58bf39`` with the same figures, and the
+ECO is that of commit ``e12639f``. All figures of this section come from
+that build. The sizes of the views are given in the next table.
 
-===========  ================================  ===================================
-View         File                              Size
-===========  ================================  ===================================
-Layout       zsw.gds                           99.3 MB
-Abstract     zsw.lef                           167 kB, 366 signal pins
-Netlist      zsw.v                             7.3 MB, 42,640 instances, 8 banks
-Parasitics   zsw_ss_100C_1v60.spef             114.5 MB
-             zsw_tt_025C_1v80.spef             110.6 MB
-             zsw_ff_n40C_1v95.spef             105.4 MB
-Timing       zsw_ss_100C_1v60.lib              0.86 MB
-             zsw_tt_025C_1v80.lib              1.01 MB
-             zsw_ff_n40C_1v95.lib              1.01 MB
-Constraints  zsw_func.sdc, zsw_scan_shift.sdc  185 kB each
-===========  ================================  ===================================
+===========  ================================  ===============================  ===============================
+View         File                              ``zsw``                          ``zsw_eco``
+===========  ================================  ===============================  ===============================
+Layout       zsw.gds                           99.3 MB                          98.1 MB
+Abstract     zsw.lef                           167 kB, 366 signal pins          168 kB, 366 signal pins
+Netlist      zsw.v                             7.3 MB, 42,640 instances,        7.3 MB, 42,723 instances,
+                                               8 banks                          8 banks
+Parasitics   zsw_ss_100C_1v60.spef             114.5 MB                         112.5 MB
+             zsw_tt_025C_1v80.spef             110.6 MB                         108.6 MB
+             zsw_ff_n40C_1v95.spef             105.4 MB                         103.5 MB
+Timing       zsw_ss_100C_1v60.lib              0.86 MB                          0.86 MB
+             zsw_tt_025C_1v80.lib              1.01 MB                          1.01 MB
+             zsw_ff_n40C_1v95.lib              1.01 MB                          1.02 MB
+Constraints  zsw_func.sdc, zsw_scan_shift.sdc  185 kB each                      184 kB each
+===========  ================================  ===============================  ===============================
 
-The worst arcs of the Liberty views over the functional pins are given
-in the next table, at a transition of 0.1 ns on clock and data pins and
-a load of 10 fF. The scan ports and ``scan_en`` and ``test_mode`` are
+The worst arcs of the base's Liberty views over the functional pins are
+given in the next table, at a transition of 0.1 ns on clock and data
+pins and a load of 10 fF; those of ``zsw_eco`` differ by at most 46 ps
+(clock to output at ss_100C_1v60, 7.525 against 7.481 ns). The scan ports and ``scan_en`` and ``test_mode`` are
 left out. The clock-to-output times count from the clock pin, so they
 hold the insertion delay of section 3.
 
@@ -301,19 +303,22 @@ ff_n40C_1v95   2.561 ns (rd_data[26], clk)   0.575 ns (hrdata[17], hclk)   1.111
 The worst slack of the hand-off set alone (netlist, each corner's
 parasitics and the written constraints, timed in OpenROAD) is given in
 the next table. Sign-off extracts its own parasitics and read setup
-+0.413 ns at ss_100C_1v60 and hold +0.059 ns at ff_n40C_1v95 on the same
-layout.
++0.413 ns at ss_100C_1v60 and hold +0.059 ns at ff_n40C_1v95 on
+``zsw``, and +0.292 ns and +0.053 ns on ``zsw_eco``.
 
-=============  ==============  =============  ===================  ==================
-Corner         Setup, func     Hold, func     Setup, scan_shift    Hold, scan_shift
-=============  ==============  =============  ===================  ==================
-ss_100C_1v60   +0.116 ns       +0.416 ns      +18.643 ns           +0.416 ns
-tt_025C_1v80   +2.898 ns       +0.143 ns      +18.949 ns           +0.143 ns
-ff_n40C_1v95   +3.716 ns       +0.061 ns      +18.984 ns           +0.061 ns
-=============  ==============  =============  ===================  ==================
+=============  ========  ==============  =============  ===================  ==================
+Corner         Revision  Setup, func     Hold, func     Setup, scan_shift    Hold, scan_shift
+=============  ========  ==============  =============  ===================  ==================
+ss_100C_1v60   zsw       +0.116 ns       +0.416 ns      +18.643 ns           +0.416 ns
+tt_025C_1v80   zsw       +2.898 ns       +0.143 ns      +18.949 ns           +0.143 ns
+ff_n40C_1v95   zsw       +3.716 ns       +0.061 ns      +18.984 ns           +0.061 ns
+ss_100C_1v60   zsw_eco   +0.056 ns       +0.415 ns      +18.660 ns           +0.415 ns
+tt_025C_1v80   zsw_eco   +2.905 ns       +0.143 ns      +18.961 ns           +0.143 ns
+ff_n40C_1v95   zsw_eco   +3.724 ns       +0.061 ns      +18.992 ns           +0.061 ns
+=============  ========  ==============  =============  ===================  ==================
 
-Of the drivers in the netlist, 486 have no parasitics, and none of them
-drives a load. They are the banks' unused read data of the write ports
+Of the drivers in either netlist, 486 have no parasitics, and none of
+them drives a load. They are the banks' unused read data of the write ports
 (256), the unused outputs of tie cells (140) and of adders' carries
 (63), 26 antenna buffers whose outputs are open and one clock leaf
 buffer that is left without sinks.

@@ -366,7 +366,8 @@ layout therefore kept the outline of run 8, a core of 1,599.42 x
 2,238.56 um, at 38.5% placed and 41.6% routed utilization, up to
 release 1.1. Release 1.2 takes height from the gaps and width from the
 east margin (section 5.6): a core of 1,599.42 x 2,214.08 um and a die
-of 3,645,627 um2, at 39.8% placed and 46.3% final utilization (run 22).
+of 3,645,627 um2, at 39.8% placed and 46.3% final utilization (runs 22
+and 23).
 A denser south band (64%) overflowed at the spine's south mouth (run
 20c). Both miss the target.
 
@@ -566,7 +567,8 @@ landscape die, which that target does not allow.
 5.6 The delivered partition
 ---------------------------
 
-The delivered layout (run 22, on the floorplan of release 1.2) keeps the
+The delivered layout (run 22c, rebuilt in run 23, on the floorplan of
+release 1.2) keeps the
 arrangement of section 5.1, with banks of 683.1 x
 416.54 um in the orientations given there, and the regions of run 8, on
 a smaller outline. It misses two targets of section 5.3. The die is
@@ -930,7 +932,7 @@ bounded by a maximum delay from the launching register's clock pin to
 the capturing pin, setup included, at every corner, and has no hold
 check. The case that needs the least delay on each crossing is given in
 the next table. The reset delays are those that ``make targets`` reads
-on the delivered layout at the slow corner (run 22), and the ``request``
+on the delivered base at the slow corner (runs 22 and 23), and the ``request``
 row's ``hresetn`` delay is that of the routed base of 2026-12-20.
 
 ====================================  ===================================================  =================  ==========  ========
@@ -971,8 +973,12 @@ acknowledge's need. ``make targets`` therefore times the whole path on
 every layout with the clear arcs enabled, from the fall of ``rst_n`` at
 the port through each register to the first stage of the hclk
 synchronizer, setup included, and fails above 10 ns for the
-acknowledge and 20 ns for ``clk_ready``. Run 22 reads 9.70 ns (9.01 ns
-and 0.68 ns of setup) and 9.65 ns.
+acknowledge and 20 ns for ``clk_ready``. The ECO routes every signal
+net again, the reset tree's among them, so ``make signoff`` times the
+same path on each revision's finished layout (``eco-targets-reset`` on
+``zsw_eco``). Run 23 reads 9.70 ns (9.01 ns and 0.68 ns of setup) and
+9.65 ns on ``zsw``, and 9.62 ns (8.93 ns and 0.68 ns) and 9.56 ns on
+``zsw_eco``.
 
 9 Test
 ======

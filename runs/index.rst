@@ -81,6 +81,9 @@ Run   Change                                   Stage reached   WNS (ns)  TNS (ns
 22a   Claim mend, release 1.2's flow           repair stage    +0.010    0.0       +0.112     105 edges   4      39.8%
 22b   22a with one routed sizing round         GDS             -0.451    -9.510    +0.061     105 edges   0      39.8%
 22c   22b with a routed setup round            GDS, sign-off   +0.022    0.0       +0.061     105 edges   0      39.8%
+23a   22c's placement, tree bounded at 600 um  repair stopped  +0.517    n/a       +0.063     95 edges    122    39.8%
+23b   23a, failing rounds routed in full       repair stopped  n/a       n/a       -0.570     n/a         n/a    39.8%
+23c   22c rebuilt, ECO routed in full          GDS, sign-off   +0.022    0.0       +0.061     105 edges   0      39.8%
 ====  =======================================  ==============  ========  ========  =========  ==========  =====  ===========
 
 The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
@@ -92,7 +95,8 @@ The records are ``r01_planned_floorplan.rst``, ``r02_regions.rst``,
 ``r14_placement_margins.rst``, ``r15_port_registers.rst``,
 ``r16_route_sizing.rst``, ``r17_vias_and_contacts.rst``,
 ``r18_frozen_outline.rst``, ``r19_release_1_1.rst``,
-``r20_rows_and_outline.rst`` and ``r21_release_1_2.rst``. Run 4's WNS and hold are after the clock
+``r20_rows_and_outline.rst``, ``r21_release_1_2.rst``,
+``r22_claim_mend.rst`` and ``r23_eco_rebuilt.rst``. Run 4's WNS and hold are after the clock
 tree; its placed WNS is -0.823 ns. Run 5b's WNS is after detailed
 routing. Runs 6 and 8 give sign-off's figures (extracted, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95); run 7's are the flow's after
@@ -149,3 +153,8 @@ Run 22's 22a figures are the global-route stage's own (its DRC column
 the router's count when the repair stage stopped), and 22b's and 22c's
 those of the finish stage's timing; run 22c was judged by sign-off in
 both revisions.
+Run 23a's figures are the repair stage's first extraction (its DRC
+column the router's count when the stage stopped), and 23b's hold is
+that of its first round after the full route. Run 23c is run 22c's base
+built again from a clean checkout, with the same figures, and the ECO
+rebuilt on it; ``make signoff`` judged both revisions.
