@@ -149,6 +149,13 @@ own checks gave SCAN PASS on both revisions (3,162 and 3,174 shifts),
 ``make signoff`` ends with an error from ``make targets`` on the base's
 utilization, tree skew, insertion delay and 13 bank clock pins.
 
+A clean checkout of commit ``c0cae27``, which adds this record to
+``e0abd15``, ran ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder in 85 minutes. The final DEFs of both revisions were byte
+for byte those of the run above, and the verdicts, the record's figures,
+the frozen table, the scan shifts, the ECO's count and the lines of
+``make targets`` and ``make eco-targets-reset`` were the same.
+
 The ECO's figures are given in the next table, against run 22.
 
 ===============================  ===================  ===================
